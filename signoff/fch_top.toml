@@ -1,0 +1,44 @@
+include = "signoff/fch_top.limits.toml"
+design = "designs/fch_top.json"
+patience = 3
+
+[files]
+synth = "build/fch_top/synth/fch_top.v"
+def = "build/fch_top/final/fch_top.def"
+gds = "build/fch_top/final/fch_top.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fch_port"
+lef = "build/fch_port/views/fch_port.lef"
+gds = "build/fch_port/final/fch_port.gds"
+lib = { slow = "build/fch_port/views/fch_port_slow.lib", typical = "build/fch_port/views/fch_port_typical.lib", fast = "build/fch_port/views/fch_port_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fch_top/func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/fch_top/scan_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/fch_top/mbist.sdc"]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by location after global placement"
