@@ -27,22 +27,20 @@ Messages
 
 M2S request header (112 bits):
 
-============  ===========  ==================================================
-field         bits         use
-============  ===========  ==================================================
-opcode        [3:0]        kept in the record; gives the credit class
-snoop type    [6:4]        checked against ``ATTR.snp_mask``
-meta field    [8:7]        checked against ``ATTR.meta_field_mask``
-meta value    [10:9]       checked against ``ATTR.meta_value_mask``
-tag           [26:11]      kept in the record
-address 51:6  [72:27]      line = ``[66:27]`` (address 45:6), ``[72:67]``
-                           checked against ``ROUTE.addr_hi``
-SPID          [84:73]      host = ``[76:73]``, ``[84:77]`` checked against
-                           ``ROUTE.spid_hi``
-DPID          [96:85]      checked against ``ROUTE.dpid``
-CKID          [109:97]     checked against ``CKID`` when enabled
-traffic class [111:110]    checked against ``ATTR.tc_mask``
-============  ===========  ==================================================
+==============  ===========  ================================================================================
+field           bits         use
+==============  ===========  ================================================================================
+opcode          [3:0]        kept in the record; gives the credit class
+snoop type      [6:4]        checked against ``ATTR.snp_mask``
+meta field      [8:7]        checked against ``ATTR.meta_field_mask``
+meta value      [10:9]       checked against ``ATTR.meta_value_mask``
+tag             [26:11]      kept in the record
+address 51:6    [72:27]      line = ``[66:27]`` (address 45:6), ``[72:67]`` checked against ``ROUTE.addr_hi``
+SPID            [84:73]      host = ``[76:73]``, ``[84:77]`` checked against ``ROUTE.spid_hi``
+DPID            [96:85]      checked against ``ROUTE.dpid``
+CKID            [109:97]     checked against ``CKID`` when enabled
+traffic class   [111:110]    checked against ``ATTR.tc_mask``
+==============  ===========  ================================================================================
 
 Opcodes and credit class. Class 0 (read) holds MemRd (1), MemRdData (2) and
 MemSpecRd (8). Class 1 (other) holds MemInv (0), MemRdFwd (3), MemWrFwd (4),
@@ -199,10 +197,15 @@ Partition behaviour at the ports
   ``TRACKER_DEPTH``.
 * Each accepted BISnp leaves once on ``bisnp_*`` with the rewritten tag,
   and each BIRsp leaves once on ``dev_birsp_*`` with the device's tag.
-* While ``rst_n`` is 0, every ready is 0 and every valid output is 0. The
-  first transfer can be offered in the first cycle after reset and is
-  taken as soon as its ready rises. A reset drops every request, record,
-  open BISnp and count, and reloads the registers.
+* Every ready is its flip-flop ANDed with ``rst_n``, so it is 0 in every
+  cycle in which ``rst_n`` is 0 and no transfer is taken at an edge at
+  which the logic is reset. Valid outputs come from flip-flops that the
+  reset clears, so they are 0 from the cycle after ``rst_n`` is first seen
+  0 until after the reset ends. The first transfer can be offered in the
+  first cycle after reset and is taken as soon as its ready rises. A reset
+  drops every request, record, open BISnp and count, and reloads the
+  registers.
+* A BIRsp whose BISnp entry is not open (after a reset, say) is dropped.
 * ``bist_start`` is accepted only while the port is idle; otherwise
   ``STATUS.bist_refused`` is set and nothing else changes. While BIST runs
   ``req_ready`` is 0. A run lasts 5,120 cycles plus at most 16, and ends
@@ -333,5 +336,6 @@ Top behaviour at the ports
   by its tag bits [11:9].
 * Credit returns of all partitions are summed per host and class, and
   each appears in ``host_crd_read`` or ``host_crd_other`` exactly once.
-* While the synchronized reset is asserted, every ready and valid output
-  is 0.
+* While the synchronized reset of a partition or of its spine stages is
+  asserted, the host readys of that partition are 0, and no valid output
+  rises.

@@ -1,0 +1,226 @@
+Maribor-FCH design review
+=========================
+
+The plan was reviewed before design work by engineers who had no part in it
+and had only the requirements and the plan. They worked concrete cases
+through it and reported the faults they could show. The first review found
+R1 to R14. A second review of the refined pipeline found C1 to C5. Every
+fix below is in "Maribor-FCH plan", and rule numbers refer to its section
+Ordering and replay rules. No test has been run yet, so every status is
+planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 27 24 8
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - R1
+     - Host 5's only record waits on a BISnp whose BIRsp takes about 60
+       cycles. It is replayed and fails every cycle, and holds a lane at P0
+       each time, so the partition grants about one a cycle.
+     - high
+     - Replay is driven by events. A head is replayed only after its
+       blocker clears (rules 7 and 8).
+     - Cycle-level model. Partition bench, long-open BISnp with the grant
+       rate measured.
+     - planned
+   * - R2
+     - A request is in P1 in cycle *n* with no BISnp on its line. A BISnp
+       on that line is written at edge *n* + 1, and the request, in P2 in
+       cycle *n* + 1, is granted onto a line with an open BISnp.
+     - high
+     - A BISnp is open from the edge at which it is written, and P1 and P2
+       both compare with the entry allocated in their cycle (rule 6).
+     - Cycle-level model and its directed case. Partition bench, a BISnp
+       and a request on one line one cycle apart.
+     - planned
+   * - R3
+     - 24 tracker entries at two grants a cycle are freed after 12 cycles.
+       A device that completes in 50 ns limits the partition to about 0.38
+       a cycle, and a depth of 8 never reaches two. 16 BISnp entries at one
+       BISnp every fourth cycle need every BIRsp within 64 cycles.
+     - high
+     - The plan derives both latencies (device at most 8 cycles at depth
+       24, host BIRsp within about 54 cycles), and the workloads use 6 and
+       40.
+     - Workload runs at both levels (grants per 1,000 cycles). Partition
+       bench, slow device with nothing lost.
+     - planned
+   * - R4
+     - Lane 0 carries host 3's request to a conflicted line and lane 1 its
+       next request to a free line. Both reach P2 and the younger leaves
+       first. A replay that stalled only lane 1 let a younger lane-0 request
+       pass as well.
+     - medium
+     - Lanes move in step. A host with any waiting record sends every new
+       request to the retry store (rule 4), which replaced the per-class
+       flag first planned.
+     - Message-level model (order). Per-host grant order is checked in
+       every bench run.
+     - planned
+   * - R5
+     - Partition 5 forwards the device's BI tag 0x01A, whose upper bits are
+       000, so the top routes host 7's BIRsp to partition 0. Partition 5's
+       entry never closes and its line stays blocked.
+     - medium
+     - ``port_id`` is tied at the top. The tag sent is ``{port_id, 5'b0,
+       index}`` and the device's tag is restored on the BIRsp.
+     - Top bench, a device tag whose upper bits name another partition.
+     - planned
+   * - R6
+     - Host 5 alone sends two a cycle and runs out of credit. Its next head
+       can be read only after the previous one is popped, so it gets one
+       grant every three cycles, its 32 slots fill in about 20 cycles and
+       both lanes stall.
+     - high
+     - One replay read per bank per cycle, with a read-ahead of the next
+       record that is squashed if the head fails (rule 8).
+     - Cycle-level model. Partition bench, one host saturating and
+       recovering, with its grant rate printed.
+     - planned
+   * - R7
+     - Hosts 0 and 2 reject into bank 0 on both lanes while replay reads
+       bank 0. A four-entry buffer fills in two cycles and the requests
+       already in P1 and P2 reject into it. A host at 27 records admits 33.
+       Replay reads host 0's head while it is still buffered.
+     - high
+     - Slots and buffer entries are reserved at P0 (rule 5), with six
+       entries per bank. A host whose head is buffered is not replayed
+       (rule 8). The first fix stalled P2 and was replaced after C1.
+     - Cycle-level model with the write buffers. Partition bench,
+       same-bank rejects under replay.
+     - planned
+   * - R8
+     - During a reset in mid-traffic the BIST and configuration units are
+       idle, so their gates stay shut and keep old status. At power-up a
+       unit whose enable flop starts at 0 is never reset, and credit
+       counters can start at any count.
+     - high
+     - Every clock gate is forced open while reset is asserted. The reset
+       pulse lasts the reset path's depth plus two cycles.
+     - Reset in mid-traffic at both levels. Gate-level simulation from
+       random starts. Four-state check that no control output is unknown
+       after reset.
+     - planned
+   * - R9
+     - Host 7 sends SPID 0x0A5 to a port that expects SPID[11:4] = 0, and
+       the credit goes back to host 5. At full load both return slots are
+       busy every cycle, so a returned credit has nowhere to go.
+     - medium
+     - A failed SPID check returns no credit and shows in ERR_COUNT. Other
+       failures return the credit through a pending count per host and
+       class that drains into free slots (rule 11).
+     - Partition bench, each kind of header error, with ERR_COUNT and
+       every host's credit balance checked.
+     - planned
+   * - R10
+     - Host 3 has five records in bank 1 when ``bist_start`` rises. March
+       C- leaves every word zero, and replay then grants an all-zero record
+       for host 0.
+     - medium
+     - BIST starts only while the port is idle and is otherwise refused
+       with ``STATUS.bist_refused``. The retry pointers are cleared when it
+       ends.
+     - Partition bench, BIST requested with records stored, and again after
+       quiescing.
+     - planned
+   * - R11
+     - The kit's macro model ORs each write into the old word. March C-
+       cannot clear ones in its third element, and a reused retry slot
+       reads two records ORed together.
+     - high
+     - The project models the macro itself (an overwriting RAM with the
+       LEF's pins) at both levels. Results that rest on it say so.
+     - BIST with a planted stuck-at bit, on RTL and on each partition's
+       final netlist. Partition bench, a host's FIFO wrapped.
+     - planned
+   * - R12
+     - The partition drops its ready at edge *t*, and with two registered
+       spine stages the west edge sees it in cycle *t* + 2. Up to four
+       headers reach a one-entry skid register and three are lost.
+     - high
+     - The partition's registered ``req_ready`` drives ``host_req_ready``
+       unregistered and holds every spine stage of that partition in step.
+     - Top bench, one partition stalled for many cycles at full input rate,
+       every header counted once.
+     - planned
+   * - R13
+     - Each bump was fed at one point, and the bump pitch was taken as each
+       rail's pitch. With VDD and VSS alternating, each rail's bumps are 71
+       to 100 um apart, which roughly doubles the drop and breaks the top's
+       share at about 1.6 W/mm2.
+     - medium
+     - Each rail is taken at 100 um along a row, the grid is fed over each
+       bump's pad footprint, M8 and M9 widths come from a trial IR run, and
+       the split is 2.0% top and 0.4% partition.
+     - Trial IR run on the first floorplan, then the sign-off IR check at
+       both levels.
+     - planned
+   * - R14
+     - At the west ends of partitions 0 and 4 about 2,560 spine signals are
+       in the cross-section. The M6 bands carry about 1,000 and 40 um of M4
+       and M6 about 1,000 more.
+     - medium
+     - The spine region starts at 60 um (die about 372 x 353 um), with the
+       request pins in the middle third of the west edge. The plan's
+       recount with the configuration bus is 2,913 signals against about
+       2,500 usable tracks, so the global route decides.
+     - Top global route on the trial floorplan with no overflow, recorded
+       in the run records.
+     - planned
+   * - C1
+     - Host 0 has 32 records and its head waits for an open BISnp. A new
+       request of host 0 finds no slot in P2 and stalls P2, so the head's
+       replay cannot pass when the BIRsp comes, and the port hangs.
+     - high
+     - Fixed in the plan by rule 5 (admission at P0). P1 and P2 never
+       stall.
+     - Partition bench directed case, host 0's FIFO full with a blocked
+       head and a new request waiting, all granted after the BIRsp.
+     - planned
+   * - C2
+     - Host 3's write finds no credit and becomes a record. Host 3 then
+       reads the same line with a read credit free. A record holds no
+       tracker entry, so the read sees no conflict and is granted first.
+     - high
+     - Fixed in the plan by rule 4 (per-host order).
+     - Partition bench directed case, that sequence, the read granted only
+       after the write.
+     - planned
+   * - C3
+     - A request is rejected on BISnp entry *i* in the cycle in which a
+       BIRsp closes entry *i*. The blocker is stored after the close, so
+       the record waits until entry *i* is reused and closed again.
+     - high
+     - Fixed in the plan by rule 7 (blockers). The blocker is compared with
+       the closes, frees and returns of its own cycle.
+     - Partition bench directed case, that collision, the record replayed
+       within a few cycles.
+     - planned
+   * - C4
+     - P2 stalls holding a request's hit vector. A BISnp on its line is
+       allocated during the stall, the held vector misses it, and the line
+       is granted while the BISnp is open.
+     - high
+     - Fixed in the plan by rule 5 (P2 no longer stalls) and rule 6 (BISnp
+       visibility).
+     - Partition bench directed case, a BISnp allocated while the lanes
+       are held at P0, no grant on its line while it is open.
+     - planned
+   * - C5
+     - A short device pause leaves every host with records waiting for
+       credit. When credits return, buffered writes take the macros ahead
+       of replay reads and new requests keep becoming records, so the
+       partition stays below two grants a cycle.
+     - medium
+     - Fixed in the plan by rule 8 (a replay read goes before a buffered
+       write unless the buffer is full) and rule 9 (P0 held for hosts with
+       an eligible head).
+     - Partition bench directed case, a device pause and recovery, with the
+       grant rate after recovery printed.
+     - planned
