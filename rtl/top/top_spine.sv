@@ -1,0 +1,348 @@
+// Spine registers between the west edge and one partition, both directions.
+module top_spine #(
+  parameter int SNOOP_SLOTS    = 2,   // BISnp queue of this partition in the merge
+  parameter int RESPONSE_SLOTS = 4    // BIRsp queue next to the partition, a power of two, behind the output register
+) (
+  input  logic         clk,
+  input  logic         rst_west_n,
+  input  logic         rst_port_n,
+  input  logic         test_mode,
+
+  // West side
+  input  logic [1:0]   west_req_valid,
+  input  logic [223:0] west_req_hdr,
+  output logic [1:0]   west_req_ready,
+  output logic         west_bisnp_valid,
+  output logic [59:0]  west_bisnp_data,
+  input  logic         west_bisnp_pop,
+  output logic [1:0]   west_crd_valid,
+  output logic [7:0]   west_crd_host,
+  output logic [1:0]   west_crd_class,
+  input  logic         west_birsp_valid,
+  input  logic [19:0]  west_birsp_data,
+  output logic         west_birsp_free,
+  input  logic         west_cfg_valid,
+  input  logic         west_cfg_write,
+  input  logic [2:0]   west_cfg_sel,
+  input  logic [7:0]   west_cfg_addr,
+  input  logic [31:0]  west_cfg_wdata,
+  output logic [31:0]  west_cfg_rdata,
+  input  logic         west_bist_start,
+  output logic         west_bist_done,
+  output logic         west_bist_fail,
+
+  // Partition side
+  output logic [1:0]   req_valid,
+  output logic [223:0] req_hdr,
+  input  logic         req_ready,
+  input  logic         bisnp_valid,
+  input  logic [59:0]  bisnp_data,
+  output logic         bisnp_ready,
+  input  logic [1:0]   crd_valid,
+  input  logic [7:0]   crd_host,
+  input  logic [1:0]   crd_class,
+  output logic         birsp_valid,
+  output logic [19:0]  birsp_data,
+  input  logic         birsp_ready,
+  output logic         cfg_valid,
+  output logic         cfg_write,
+  output logic [2:0]   cfg_sel,
+  output logic [7:0]   cfg_addr,
+  output logic [31:0]  cfg_wdata,
+  input  logic         cfg_rvalid,
+  input  logic [31:0]  cfg_rdata,
+  output logic         bist_start,
+  input  logic         bist_done,
+  input  logic         bist_fail
+);
+
+  localparam int SNOOP_COUNT    = $clog2(SNOOP_SLOTS + 1);
+  localparam int RESPONSE_INDEX = $clog2(RESPONSE_SLOTS);
+
+  // REQUEST LANES
+  // Both stages move only while the partition's ready is 1, bubbles
+  // included, so the ready can go back to the hosts unregistered and no
+  // header is lost however long the partition stalls.
+  logic advance;
+
+  assign advance        = req_ready;
+  assign west_req_ready = {2{req_ready}};
+
+  for (genvar lane = 0; lane < 2; lane++) begin : g_lane
+    logic         west_enable;
+    logic         west_clk;
+    logic         west_valid;
+    logic [111:0] west_hdr;
+    logic         port_enable;
+    logic         port_clk;
+    logic         port_valid;
+    logic [111:0] port_hdr;
+
+    // West stage
+    assign west_enable = advance & (west_req_valid[lane] | west_valid);
+
+    fch_clkgate u_west_gate (
+      .clk         (clk),
+      .rst_n       (rst_west_n),
+      .enable      (west_enable),
+      .test_mode   (test_mode),
+      .gated_clk   (west_clk)
+    );
+
+    always_ff @(posedge west_clk) begin
+      if (!rst_west_n) begin
+        west_valid <= 1'b0;
+      end else begin
+        west_valid <= west_req_valid[lane];
+      end
+    end
+
+    always_ff @(posedge west_clk) begin
+      west_hdr <= west_req_hdr[112*lane +: 112];
+    end
+
+    // Partition stage
+    assign port_enable = advance & (west_valid | port_valid);
+
+    fch_clkgate u_port_gate (
+      .clk         (clk),
+      .rst_n       (rst_port_n),
+      .enable      (port_enable),
+      .test_mode   (test_mode),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      if (!rst_port_n) begin
+        port_valid <= 1'b0;
+      end else begin
+        port_valid <= west_valid;
+      end
+    end
+
+    always_ff @(posedge port_clk) begin
+      port_hdr <= west_hdr;
+    end
+
+    assign req_valid[lane]          = port_valid;
+    assign req_hdr[112*lane +: 112] = port_hdr;
+  end
+
+  // CONTROL FLOPS
+  // The small state of the return paths shares one gate next to the partition.
+  logic                      control_enable;
+  logic                      control_clk;
+  logic                      snoop_take;
+  logic                      snoop_pop;
+  logic [SNOOP_COUNT-1:0]    snoop_credit;      // free merge queue slots, those in flight taken off
+  logic [SNOOP_COUNT-1:0]    snoop_credit_next;
+  logic                      snoop_ready;
+  logic                      response_pop;
+  logic                      response_push;
+  logic [RESPONSE_INDEX:0]   response_write;    // slot and wrap bit
+  logic [RESPONSE_INDEX:0]   response_read;
+  logic                      read_loaded;
+
+  assign control_enable = snoop_take
+                        | west_bisnp_valid
+                        | west_bisnp_pop
+                        | snoop_pop
+                        | (snoop_ready ^ (snoop_credit != '0))
+                        | west_birsp_valid
+                        | birsp_valid
+                        | west_birsp_free
+                        | west_cfg_valid
+                        | cfg_valid
+                        | cfg_rvalid
+                        | read_loaded
+                        | west_bist_start
+                        | bist_start
+                        | (bist_done ^ west_bist_done)
+                        | (bist_fail ^ west_bist_fail);
+
+  fch_clkgate u_control_gate (
+    .clk         (clk),
+    .rst_n       (rst_port_n),
+    .enable      (control_enable),
+    .test_mode   (test_mode),
+    .gated_clk   (control_clk)
+  );
+
+  // BISNP TO THE WEST
+  // The ready counts the free slots of this partition's queue in the merge.
+  // A slot comes back two cycles after the merge sends its BISnp on.
+  logic        snoop_data_clk;
+
+  assign snoop_take        = bisnp_valid & snoop_ready;
+  assign snoop_credit_next = snoop_credit - SNOOP_COUNT'(snoop_take) + SNOOP_COUNT'(snoop_pop);
+  assign bisnp_ready       = snoop_ready;
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_port_n) begin
+      snoop_credit     <= SNOOP_COUNT'(SNOOP_SLOTS);
+      snoop_ready      <= 1'b0;
+      snoop_pop        <= 1'b0;
+      west_bisnp_valid <= 1'b0;
+    end else begin
+      snoop_credit     <= snoop_credit_next;
+      snoop_ready      <= snoop_credit_next != '0;
+      snoop_pop        <= west_bisnp_pop;
+      west_bisnp_valid <= snoop_take;
+    end
+  end
+
+  fch_clkgate u_snoop_gate (
+    .clk         (clk),
+    .rst_n       (rst_port_n),
+    .enable      (snoop_take),
+    .test_mode   (test_mode),
+    .gated_clk   (snoop_data_clk)
+  );
+
+  always_ff @(posedge snoop_data_clk) begin
+    west_bisnp_data <= bisnp_data;
+  end
+
+  // CREDIT RETURNS TO THE WEST
+  logic credit_clk;
+
+  fch_clkgate u_credit_gate (
+    .clk         (clk),
+    .rst_n       (rst_port_n),
+    .enable      ((|crd_valid) | (|west_crd_valid)),
+    .test_mode   (test_mode),
+    .gated_clk   (credit_clk)
+  );
+
+  always_ff @(posedge credit_clk) begin
+    if (!rst_port_n) begin
+      west_crd_valid <= '0;
+    end else begin
+      west_crd_valid <= crd_valid;
+    end
+  end
+
+  always_ff @(posedge credit_clk) begin
+    west_crd_host  <= crd_host;
+    west_crd_class <= crd_class;
+  end
+
+  // BIRSP QUEUE
+  // The route sends only against free places here (the output register and
+  // the queue behind it), so the partition's ready needs no path back to the
+  // west. The output register keeps birsp_valid and birsp_data straight
+  // from flops at the partition's pins.
+  logic                            out_free;         // output register empty or taken this cycle
+  logic                            out_load;
+  logic                            out_clk;
+  logic                            response_queued;
+  logic [RESPONSE_SLOTS-1:0][19:0] response_entry;
+
+  assign out_free        = ~birsp_valid | birsp_ready;
+  assign out_load        = out_free & (response_queued | west_birsp_valid);
+  assign response_queued = response_write != response_read;
+  assign response_pop    = out_free & response_queued;
+  assign response_push   = west_birsp_valid & (response_queued | ~out_free);
+
+  for (genvar slot = 0; slot < RESPONSE_SLOTS; slot++) begin : g_response
+    logic        entry_clk;
+    logic [19:0] word;
+
+    fch_clkgate u_entry_gate (
+      .clk         (clk),
+      .rst_n       (rst_port_n),
+      .enable      (response_push & (response_write[RESPONSE_INDEX-1:0] == RESPONSE_INDEX'(slot))),
+      .test_mode   (test_mode),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word <= west_birsp_data;
+    end
+
+    assign response_entry[slot] = word;
+  end
+
+  fch_clkgate u_out_gate (
+    .clk         (clk),
+    .rst_n       (rst_port_n),
+    .enable      (out_load),
+    .test_mode   (test_mode),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    birsp_data <= response_queued ? response_entry[response_read[RESPONSE_INDEX-1:0]] : west_birsp_data;
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_port_n) begin
+      birsp_valid     <= 1'b0;
+      response_write  <= '0;
+      response_read   <= '0;
+      west_birsp_free <= 1'b0;
+    end else begin
+      birsp_valid     <= out_load | ~out_free;
+      response_write  <= response_write + (RESPONSE_INDEX + 1)'(response_push);
+      response_read   <= response_read + (RESPONSE_INDEX + 1)'(response_pop);
+      west_birsp_free <= birsp_valid & birsp_ready;
+    end
+  end
+
+  // CONFIGURATION BUS
+  logic bus_clk;
+  logic read_clk;
+
+  fch_clkgate u_bus_gate (
+    .clk         (clk),
+    .rst_n       (rst_port_n),
+    .enable      (west_cfg_valid),
+    .test_mode   (test_mode),
+    .gated_clk   (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    cfg_write <= west_cfg_write;
+    cfg_sel   <= west_cfg_sel;
+    cfg_addr  <= west_cfg_addr;
+    cfg_wdata <= west_cfg_wdata;
+  end
+
+  // Read data is zero outside cfg_rvalid, so loading once more after it
+  // leaves the register at zero for the OR in the west.
+  fch_clkgate u_read_gate (
+    .clk         (clk),
+    .rst_n       (rst_port_n),
+    .enable      (cfg_rvalid | read_loaded),
+    .test_mode   (test_mode),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    west_cfg_rdata <= cfg_rdata;
+  end
+
+  always_ff @(posedge control_clk) begin
+    if (!rst_port_n) begin
+      cfg_valid   <= 1'b0;
+      read_loaded <= 1'b0;
+    end else begin
+      cfg_valid   <= west_cfg_valid;
+      read_loaded <= cfg_rvalid;
+    end
+  end
+
+  // BIST
+  always_ff @(posedge control_clk) begin
+    if (!rst_port_n) begin
+      bist_start     <= 1'b0;
+      west_bist_done <= 1'b0;
+      west_bist_fail <= 1'b0;
+    end else begin
+      bist_start     <= west_bist_start;
+      west_bist_done <= bist_done;
+      west_bist_fail <= bist_fail;
+    end
+  end
+
+endmodule
