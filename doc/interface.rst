@@ -14,7 +14,7 @@ Conventions
   "seen in cycle *n*" is the value sampled at edge *n*.
 * A valid/ready channel transfers in a cycle in which both are 1. The
   sender holds valid and data until the transfer. Every ready listed here
-  comes straight from a flip-flop.
+  comes from a flip-flop, ANDed with ``rst_n`` at the partition.
 * A valid-only channel (grants, credit returns, forwarded responses) is
   never refused.
 * Lane 0 is bits ``[111:0]`` of a two-lane bus, lane 1 the bits above.
@@ -45,7 +45,8 @@ traffic class   [111:110]    checked against ``ATTR.tc_mask``
 Opcodes and credit class. Class 0 (read) holds MemRd (1), MemRdData (2) and
 MemSpecRd (8). Class 1 (other) holds MemInv (0), MemRdFwd (3), MemWrFwd (4),
 MemInvNT (9) and MemClnEvct (10). Opcodes 5, 6, 7 and 11 to 15 are
-reserved and fail the opcode check.
+reserved and fail the opcode check; the credit of such a header is
+returned as class 1.
 
 ==================  ====  =====================================================
 message             bits  layout
@@ -166,7 +167,7 @@ number  name         type  fields                                     reset
 ======  ===========  ====  =========================================  ==========
 
 ``idle`` is 1 when both trackers, every retry FIFO, both write buffers and
-the pipeline are empty. A mask bit that is 1 accepts that field value. The
+the pipeline are empty; it is registered and lags that state by one cycle. A mask bit that is 1 accepts that field value. The
 credit counters are loaded from CREDIT at reset and when CREDIT is written;
 software writes CREDIT only while the port is idle. Writes to ROUTE, ATTR
 and CKID take effect for headers accepted two or more cycles later.
