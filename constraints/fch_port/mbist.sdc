@@ -1,0 +1,13 @@
+# CLOCK
+# The march runs on the functional clock.
+create_clock -name clk -period 851 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# TEST CONTROLS
+# The memory BIST runs with shift and test mode off, so its clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source constraints/fch_port/environment.sdc
+source constraints/fch_port/ports.sdc

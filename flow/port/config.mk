@@ -1,0 +1,95 @@
+# DESIGN
+PORT_DESIGN      = fch_port
+PORT_JSON        = designs/fch_port.json
+PORT_BUILD       = build/fch_port
+THREADS          = 4
+
+# KIT
+FLOW_HOME       ?= /opt/orfs/flow
+PLATFORM_DIR     = $(FLOW_HOME)/platforms/asap7
+LIB_DIR          = $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF         = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SRAM_MASTER      = fakeram_256x64
+SRAM_LEF         = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
+SRAM_LIB         = $(LIB_DIR)/$(SRAM_MASTER).lib
+CELL_LEFS        = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+SITE             = asap7sc7p5t
+TRACKS_TCL       = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+SETRC_TCL        = $(PLATFORM_DIR)/setRC.tcl
+
+# LVT is the working threshold. The RVT sequential library is read only for the
+# clock gate that fch_clkgate instantiates; every other RVT cell is barred.
+corner_libs      = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_nldm_2*.lib*)) \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_$(1)_nldm_220123.lib \
+                   $(SRAM_LIB)
+LIBS_SLOW        = $(call corner_libs,SS)
+LIBS_TYPICAL     = $(call corner_libs,TT)
+LIBS_FAST        = $(call corner_libs,FF)
+CLOCK_GATE_CELL  = ICGx1_ASAP7_75t_R
+
+# SYNTHESIS
+# Flops without a scan twin (DFFHQx4, the falling-edge and set/reset flops) are
+# barred so that every flop can be swapped for SDFH after the floorplan. Scan
+# flops come in only by that swap, and the x1p and xp cells are barred for pin access.
+SYNTH_SDC        = constraints/fch_port/func.sdc
+DONT_USE         = *_ASAP7_75t_R DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDF* \
+                   *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_EFFORT     = medium
+
+# LAYOUT
+# Repairs may size the scan flops but never bring plain flops back.
+LAYOUT_DONT_USE  = *_ASAP7_75t_R DFF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*
+
+# FLOORPLAN
+# The outline is fixed at RTL freeze from 63% utilization of cells and macros
+# after synthesis and scan.
+DIE_WIDTH        = 75.6
+DIE_HEIGHT       = 140.4
+
+# Two SRAMs side by side on the west edge, centred in the middle third of the
+# height and mirrored (MY) so that their pins face east. The channel between
+# them takes the west macro's 139 pins up to M5 and M6 and about five hold
+# buffers on each input, and is wider than 14 um so that its rows get taps.
+SRAM_ORIENT      = MY
+SRAM_WEST_X      = 0.0
+SRAM_CHANNEL     = 14.04
+SRAM_HALO        = 2.0
+TAP_CELL         = TAPCELL_ASAP7_75t_L
+TAP_DISTANCE     = 25
+
+# The top routes its spine on M6 over the south third of the partition, the
+# third nearest the spine, so no partition signal uses M6 there.
+M6_BAND          = 0 0 $(DIE_WIDTH) 46.8
+
+# PINS
+# Device ports and the scan chain ports on the north edge, so that the chains
+# reach the die's edge without entering the spine, the rest on the south edge.
+# rst_n sits beside req_ready, which it masks on its way out.
+PIN_LAYER        = M5
+PIN_MARGIN       = 1.0
+NORTH_PINS       = dev_* scan_in scan_out
+PIN_BESIDE       = rst_n:req_ready
+
+# POWER GRID
+# M1 and M2 rails under the rows, M5 and M6 straps, supply pins on M6 for the
+# top's M7. Straps are width, spacing, pitch and offset of the first centre
+# line. The M5 offset is on a track and keeps every strap pair clear of the
+# west macro's east edge, so that each strap over a macro lands on its rails.
+RAIL_WIDTH       = 0.018
+M5_STRAP         = 0.12 0.072 5.4 0.204
+M6_STRAP         = 0.288 0.096 5.4 0.513
+
+# PLACEMENT
+PLACE_DENSITY    = 0.70
+SCAN_CHAINS      = 12
+SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_L
+
+# The first register of fch_sync, on which no chain may end.
+SYNC_FIRST_STAGES = *first_stage*
+SCAN_FLOPS       = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L \
+                   DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
+                   DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
+
+# VIEWS
+VIEW_CORNERS     = slow typical fast
