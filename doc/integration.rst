@@ -217,16 +217,16 @@ Scan
 ===================  ==========================================================
 port                 use
 ===================  ==========================================================
-``scan_in[107:0]``   chain 12 *p* + *c* is chain *c* of partition *p*, and 96
-                     to 107 are the top's own
-``scan_out[107:0]``  outputs of the same chains
+``scan_in[113:0]``   chain 12 *p* + *c* is chain *c* of partition *p*, and 96
+                     to 113 are the top's own
+``scan_out[113:0]``  outputs of the same chains
 ``scan_en``          shift enable
 ``test_mode``        1 forces every clock gate open, 0 in functional mode
 ===================  ==========================================================
 
-All 108 chains shift in parallel at up to 100 MHz. Chains hold about 500
-flops in a partition and about 630 at the top (estimated), so one load takes
-about 6.3 us. Chains are stitched by location after placement, so their order
+All 114 chains shift in parallel at up to 100 MHz. Chains hold about 480
+flops in a partition and about 550 at the top, so one load takes about
+6 us. Chains are stitched by location after placement, so their order
 comes from the layout. The pins of a partition's chains are on the die's
 outer edge next to that partition, and the top's own are on the west edge.
 The retry macros are not in the chains and are tested by BIST.

@@ -188,8 +188,10 @@ Partition behaviour at the ports
 * Each host's grants leave in the order in which the host's requests were
   accepted (cycle, then lane 0 before lane 1).
 * A grant seen in cycle *m* is never for a line whose BISnp was accepted in
-  cycle *m* - 1 or earlier and whose BIRsp was accepted in cycle *m* - 1 or
-  later (or not yet).
+  cycle *m* - 2 or earlier and whose BIRsp was accepted in cycle *m* - 1 or
+  later (or not yet). The device's BISnp is registered at the port and
+  allocated one cycle after it is accepted, so a grant seen in cycle *m* can
+  cross a BISnp accepted in cycle *m* - 1.
 * A grant seen in cycle *m* is never for a line of an earlier grant whose
   completion was accepted in cycle *m* - 1 or later (or not yet).
 * At any time a host has at most ``static`` plus ``pool`` grants of one
@@ -221,10 +223,10 @@ meeting                                     outcome
 both lanes on one line, no grant open       lane 0 is granted, lane 1 becomes a
                                             record (conflict with lane 0)
 both lanes of one host, lane 0 rejected     lane 1 becomes a record behind it
-request and BISnp on one line, same cycle   the BISnp is open first; the
-or BISnp one cycle earlier                  request becomes a record
-request granted, BISnp on its line one      the BISnp is accepted and forwarded;
-cycle later                                 ordering is the device's
+BISnp allocated in the cycle in which a     the BISnp is open first; the
+request on its line is in P2, or earlier    request becomes a record
+BISnp accepted while a grant on its line    the BISnp is accepted and forwarded;
+is already decided                          ordering is the device's
 replay and new request for one credit       the replay is older and goes first
 replay and new request of one host          the new request becomes a record
 two rejects into one SRAM bank              both enter the bank's write buffer,
@@ -288,9 +290,9 @@ Test:
 =============  ===  =====  =====================================================
 port           dir  width  description
 =============  ===  =====  =====================================================
-scan_in        in   108    chain 12 *p* + *c* is chain *c* of partition *p*;
-                           96 to 107 are the top's own
-scan_out       out  108
+scan_in        in   114    chain 12 *p* + *c* is chain *c* of partition *p*;
+                           96 to 113 are the top's own
+scan_out       out  114
 scan_en        in   1
 test_mode      in   1
 bist_start     in   1      level; a rising edge starts BIST in every partition

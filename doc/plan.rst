@@ -144,8 +144,10 @@ requests meet on one resource).
    or write buffer therefore holds only P0. P1 and P2 never stall, so
    replays keep moving and free slots.
 
-6. **BISnp visibility.** A BISnp accepted in cycle *n* is written into its
-   tracker at edge *n* and is open from then. P1 compares with every open
+6. **BISnp visibility.** A BISnp accepted in cycle *n* is held in an input
+   register and written into its tracker at edge *n* + 1, and is open from
+   then. The register keeps the device port out of the P2 compare, which
+   missed setup by 21 ps at placement when it started at the port. P1 compares with every open
    entry and with the entry being allocated in its own cycle. P2 compares
    again with the entry allocated in its cycle. Because P2 never stalls, no
    hit vector is ever held across cycles.
@@ -503,10 +505,11 @@ clock arrival at each level's registers, and what is left inside is
        30 ps margin
      - 626 ps
    * - ``dev_*``
-     - 350 ps
-     - the top's 340 ps, plus 10 ps for the 6 um channel and the top's pin
-       buffer
-     - 476 ps
+     - 370 ps
+     - the top's 340 ps, plus about 30 ps for the top's pin buffer and the
+       6 um channel (the top's placement put the buffered input at the
+       partition pin 365 ps after the clock)
+     - 456 ps
    * - ``req_ready``
      - 600 ps
      - the top's 425 ps at the west edge, plus about 175 ps for up to
@@ -599,11 +602,10 @@ Test
 BISnp tracker and its queue about 1,100, the write buffers about 880, the
 pipeline about 1,300, and counters, pointers and registers the rest). Twelve
 chains of at most about 600 flops hold them with room for a depth of 28. The
-top has about 7,500 flops (estimated, 5,700 of them in the spine), so its
-own 12 chains are about 630 flops each. Shift at 10 ns then takes about
-6.3 us per load. Chains are stitched by location after global placement.
-Each partition chain has its own top-level port pair, so 108 chains shift in
-parallel. ``test_mode`` forces every clock gate open, and ``scan_en`` gets a
+top has 9,959 flops after synthesis, so it has 18 chains of its own, about
+550 flops each. Shift at 10 ns then takes about 6 us per load. Chains are
+stitched by location after global placement. Each partition chain has its
+own top-level port pair, so 114 chains shift in parallel. ``test_mode`` forces every clock gate open, and ``scan_en`` gets a
 buffer tree at both levels. No chain ends on the first flop of a
 synchronizer.
 

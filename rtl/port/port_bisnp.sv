@@ -34,6 +34,27 @@ module port_bisnp
   output logic                              clock_enable
 );
 
+  // INPUT REGISTER
+  // The device's BISnp is registered before it is allocated, so the compare
+  // bypasses in P1 and P2 start at a flop and not at the device port.
+  logic        input_valid;
+  logic [59:0] input_data;
+  logic        device_accept;
+
+  assign device_accept = dev_bisnp_valid & dev_bisnp_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      input_valid <= 1'b0;
+    end else begin
+      input_valid <= device_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (device_accept) input_data <= dev_bisnp_data;
+  end
+
   // ALLOCATION
   logic [BISNP_DEPTH-1:0][11:0] device_tag;
   logic [BISNP_DEPTH-1:0]       open_next;
@@ -45,8 +66,9 @@ module port_bisnp
     end
   end
 
-  assign bisnp_accept      = dev_bisnp_valid & dev_bisnp_ready;
-  assign bisnp_accept_line = dev_bisnp_data[59:20];
+  // A registered BISnp always has an entry and a queue slot, which the ready reserved.
+  assign bisnp_accept      = input_valid;
+  assign bisnp_accept_line = input_data[59:20];
 
   // A BIRsp closes the entry named by its tag at the edge that accepts it.
   logic birsp_accept;
@@ -70,8 +92,8 @@ module port_bisnp
 
     always_ff @(posedge clk) begin
       if (allocate) begin
-        bisnp_line[entry] <= dev_bisnp_data[59:20];
-        device_tag[entry] <= dev_bisnp_data[19:8];
+        bisnp_line[entry] <= input_data[59:20];
+        device_tag[entry] <= input_data[19:8];
       end
     end
   end
@@ -87,7 +109,7 @@ module port_bisnp
   logic        spare_valid_next;
   logic        ready_next;
 
-  assign rewritten  = {dev_bisnp_data[59:20], bisnp_alloc_index, dev_bisnp_data[7:0]};
+  assign rewritten  = {input_data[59:20], bisnp_alloc_index, input_data[7:0]};
   assign bisnp_data = {output_data[51:12], port_id, 5'b0, output_data[11:0]};
   assign send      = bisnp_valid & bisnp_ready;
 
@@ -101,7 +123,22 @@ module port_bisnp
     end
   end
 
-  assign ready_next = ~&open_next & !(output_valid_next & spare_valid_next);
+  // A BISnp taken now is allocated one cycle after the one in the input
+  // register, so the ready keeps an entry and a queue slot for each.
+  logic [BISNP_DEPTH-1:0] open_after;
+  logic                   queue_room;
+
+  always_comb begin
+    open_after = open_next;
+    if (device_accept) begin
+      for (int entry = BISNP_DEPTH - 1; entry >= 0; entry--) begin
+        if (!open_next[entry]) open_after = open_next | (BISNP_DEPTH'(1) << entry);
+      end
+    end
+  end
+
+  assign queue_room = device_accept ? !(output_valid_next | spare_valid_next) : !(output_valid_next & spare_valid_next);
+  assign ready_next = ~&open_after & queue_room;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -141,8 +178,8 @@ module port_bisnp
   assign unused_tag = ^birsp_data[19:12];
 
   // ACTIVITY
-  assign empty        = ~|bisnp_open & !bisnp_valid & !spare_valid;
-  assign clock_enable = dev_bisnp_valid | birsp_valid | bisnp_valid | spare_valid | dev_birsp_valid
+  assign empty        = ~|bisnp_open & !bisnp_valid & !spare_valid & !input_valid;
+  assign clock_enable = dev_bisnp_valid | input_valid | birsp_valid | bisnp_valid | spare_valid | dev_birsp_valid
                       | !dev_bisnp_ready;
 
 endmodule

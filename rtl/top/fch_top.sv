@@ -119,9 +119,9 @@ module fch_top (
 
   // Test
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [107:0]    scan_in,          // 96 to 107 are stitched after placement
+  input  logic [113:0]    scan_in,          // 96 to 113 are stitched after placement
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [107:0]    scan_out,
+  output logic [113:0]    scan_out,
   input  logic            scan_en,
   input  logic            test_mode,
   input  logic            bist_start,
@@ -202,6 +202,7 @@ module fch_top (
       .clk              (clk),
       .rst_west_n       (rst_west_n),
       .rst_port_n       (rst_port_n[port]),
+      .port_id          (3'(port)),
       .test_mode        (test_mode),
       .west_req_valid   (host_req_valid[2*port +: 2]),
       .west_req_hdr     (host_req_hdr[224*port +: 224]),
@@ -667,6 +668,6 @@ module fch_top (
 
   // SCAN
   // The top's own chains are stitched after placement.
-  assign scan_out[107:96] = '0;
+  assign scan_out[113:96] = '0;
 
 endmodule

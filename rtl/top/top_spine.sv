@@ -7,6 +7,7 @@ module top_spine #(
   input  logic         rst_west_n,
   input  logic         rst_port_n,
   input  logic         test_mode,
+  input  logic [2:0]   port_id,
 
   // West side
   input  logic [1:0]   west_req_valid,
@@ -199,9 +200,18 @@ module top_spine #(
     .gated_clk   (snoop_data_clk)
   );
 
+  // The BI tag's upper bits are the partition number, which the partition
+  // ties and does not register, so they are put back here as constants.
+  logic [51:0] snoop_data;
+
   always_ff @(posedge snoop_data_clk) begin
-    west_bisnp_data <= bisnp_data;
+    snoop_data <= {bisnp_data[59:20], bisnp_data[11:0]};
   end
+
+  assign west_bisnp_data = {snoop_data[51:12], port_id, 5'b0, snoop_data[11:0]};
+
+  logic unused_tag;
+  assign unused_tag = ^bisnp_data[19:12];
 
   // CREDIT RETURNS TO THE WEST
   logic credit_clk;
