@@ -41,8 +41,8 @@ load_ff = 5.0
 [[timing.port]]
 name = ["dev_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.350]
-output_ns = [0.0, 0.350]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

@@ -37,6 +37,23 @@ output_ns = [0.0, 0.425]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# Scan shift runs at 10 ns, so its ports get a fifth of the period each way.
+[[timing.port]]
+name = ["dev*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

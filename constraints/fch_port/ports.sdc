@@ -31,7 +31,7 @@ set_output_delay {*}$outside -min 0 $control_outputs
 # DEVICE SIDE
 set device_inputs [get_ports dev_* -filter "direction == input"]
 set device_outputs [get_ports dev_* -filter "direction == output"]
-set_input_delay {*}$outside -max 350 $device_inputs
+set_input_delay {*}$outside -max 370 $device_inputs
 set_input_delay {*}$outside -min 0 $device_inputs
-set_output_delay {*}$outside -max 350 $device_outputs
+set_output_delay {*}$outside -max 370 $device_outputs
 set_output_delay {*}$outside -min 0 $device_outputs

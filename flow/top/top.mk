@@ -1,0 +1,219 @@
+# DESIGN
+TOP_DESIGN        = fch_top
+TOP_JSON          = designs/fch_top.json
+TOP_BUILD         = build/fch_top
+TOP_SDC           = constraints/fch_top/func.sdc
+TOP_SDC_FILES     = $(wildcard constraints/fch_top/*.sdc)
+
+# Each run of the top takes four threads on cores of its own, so that its
+# run times hold beside the partition's runs.
+TOP_CPUS          = 8-11
+TOP_RUN           = taskset -c $(TOP_CPUS)
+
+# The partition is a black box: its RTL stays out of the top's synthesis,
+# and its abstract and timing views stand in for it.
+top_json_list     = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(1) $(2))
+ifndef TOP_RTL
+TOP_RTL          := $(filter-out rtl/port/%,$(if $(wildcard $(TOP_JSON)),$(call top_json_list,$(TOP_JSON),files)))
+endif
+ifndef TOP_INC
+TOP_INC          := $(if $(wildcard $(TOP_JSON)),$(call top_json_list,$(TOP_JSON),inc))
+endif
+PARTITION_VIEWS   = build/fch_port/views
+PARTITION_LEF     = $(PARTITION_VIEWS)/fch_port.lef
+PARTITION_LIB_SLOW    = $(PARTITION_VIEWS)/fch_port_slow.lib
+PARTITION_LIB_TYPICAL = $(PARTITION_VIEWS)/fch_port_typical.lib
+
+# SYNTHESIS
+# Macros' Liberty last, since the first library sets the units.
+TOP_SYNTH_LIBS    = $(LIBS_SLOW) $(PARTITION_LIB_SLOW)
+TOP_SYNTH_LEFS    = $(CELL_LEFS) $(PARTITION_LEF)
+TOP_SYNTH_VARS    = SYNTH_VERSION THREADS TECH_LEF DONT_USE CLOCK_GATE_CELL SYNTH_EFFORT \
+                    TOP_SYNTH_LIBS TOP_SYNTH_LEFS TOP_RTL TOP_INC TOP_SDC
+
+# FLOORPLAN
+# The die follows from the partition outline in the abstract: a 40 um west
+# column for the host-facing logic, the spine region between the rows, 8 um
+# channels between partitions and 6 um to the die edge. The spine is 90 um,
+# not the first cut's 60. At 60 the global route overflowed by about 1,000
+# tracks where the buses enter the spine, at 70 and 80 still by 800 to 900
+# once setup repair had buffered the long nets, at 90 by about 400 at the
+# entrances of the M6 bands over partitions 0 and 4, which 100 did not lower.
+TOP_WEST_COLUMN   = 40
+TOP_SPINE         = 90
+TOP_CHANNEL       = 8
+TOP_EDGE          = 6
+TOP_CORE_MARGIN   = 0.8
+TOP_ROW_HALO      = 1.0
+
+# POWER GRID
+# Width, spacing, pitch and offset of each strap pair. M5 and M6 feed the
+# rows, M7 lands on the partitions' M6 supply pins.
+TOP_M5_STRAPS     = 0.12 0.072 5.4 0.300
+TOP_M6_STRAPS     = 0.288 0.096 5.4 0.513
+TOP_M7_STRAPS     = 0.544 4.856 10.8 2.0
+
+# Bumps at a 50 um pitch, VDD and VSS alternating, each with a 16 um pad.
+# Every rail has an M8 and an M9 strap each 10 um, so that each pad covers
+# straps of its own rail. The trial IR run set the width: at full load 1.0 um
+# dropped 2.5%, 1.6 um 2.0% and 2.0 um 1.8%, and 1.6 um at a 25 um pitch 4.8%.
+TOP_BUMP_PITCH    = 50
+TOP_BUMP_PAD      = 16
+TOP_MESH_PITCH    = 10
+TOP_MESH_WIDTH    = 2.0
+TOP_FEED_STEP     = 2
+
+# PLACEMENT
+# During global placement the west stage of every request lane is held in the
+# middle third of the west column, and the rest of each partition's spine in
+# an 8 um band next to that partition.
+TOP_STAGE_DEPTH   = 8
+TOP_PLACE_DENSITY = 0.60
+TOP_SCAN_CHAINS   = 18
+TOP_FIRST_CHAIN   = 96
+TOP_SYNC_FIRST_STAGES = *first_stage*
+
+# GLOBAL ROUTE
+TOP_SIGNAL_LAYERS = M2-M7
+TOP_CLOCK_LAYERS  = M4-M7
+TOP_GRT_ADJUSTMENT = 0.25
+
+# IR TRIAL
+# Full load at the typical corner: each partition at its estimate plus its
+# two SRAMs, the top's own cells with every input toggling in half the
+# cycles, as random headers at two grants a cycle do.
+TOP_SUPPLY_VOLTS  = 0.70
+TOP_PARTITION_MW  = 25
+TOP_SRAM_MW       = 3
+TOP_INPUT_ACTIVITY = 0.5
+
+# STAGES
+TOP_SYNTH_DIR     = $(TOP_BUILD)/synth
+TOP_FLOORPLAN_DIR = $(TOP_BUILD)/floorplan
+TOP_GPLACE_DIR    = $(TOP_BUILD)/gplace
+TOP_SCAN_DIR      = $(TOP_BUILD)/scan
+TOP_PLACE_DIR     = $(TOP_BUILD)/place
+TOP_GROUTE_DIR    = $(TOP_BUILD)/groute
+TOP_IR_DIR        = $(TOP_BUILD)/ir
+TOP_NETLIST       = $(TOP_SYNTH_DIR)/$(TOP_DESIGN).v
+
+TOP_LAYOUT_LIBS   = $(LIBS_SLOW) $(PARTITION_LIB_SLOW)
+TOP_TYPICAL_LIBS  = $(LIBS_TYPICAL) $(PARTITION_LIB_TYPICAL)
+# The tool's own settings for the top, where the tools' folder has them.
+TOP_PNR_HOOK      = $(wildcard tools/top_hook.tcl)
+TOP_LAYOUT_SCRIPTS = $(wildcard flow/top/*.tcl flow/common/*.tcl) $(TOP_PNR_HOOK)
+TOP_LAYOUT_VARS   = PNR_VERSION THREADS TECH_LEF CELL_LEFS TRACKS_TCL SETRC_TCL SITE LAYOUT_DONT_USE \
+                    TOP_LAYOUT_LIBS PARTITION_LEF TOP_SDC TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENT
+top_layout_env    = $(call stage_env,THREADS TECH_LEF CELL_LEFS TRACKS_TCL SETRC_TCL SITE LAYOUT_DONT_USE PARTITION_LEF \
+                    TOP_SDC TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENT TOP_PNR_HOOK) LAYOUT_LIBS='$(TOP_LAYOUT_LIBS)' \
+                    STAGE_DIR=$(@D)
+top_layout_run    = @env $(top_layout_env) $(call stage_env,$(2)) $(3) \
+                    $(TOP_RUN) $(RUN_STAGE) --stage top_$(1) --log $(@D)/$(1).log --summary $(@D)/stage.txt -- \
+                    $(PNR) flow/top/$(1).tcl
+
+.PHONY: synth-top floorplan-top place-top groute-top ir-top ci-top stages-top clean-top
+
+# SYNTHESIS
+$(TOP_SYNTH_DIR)/inputs.sha: FORCE
+	$(call stamp,$(TOP_RTL) $(SYNTH_SCRIPT) $(TOP_SDC_FILES) $(TOP_SYNTH_LIBS) $(TECH_LEF) $(TOP_SYNTH_LEFS),$(TOP_SYNTH_VARS))
+
+$(TOP_NETLIST): $(TOP_SYNTH_DIR)/inputs.sha
+	rm -rf $(TOP_SYNTH_DIR)/stages
+	@env $(call stage_env,SYNTH_VERSION THREADS TECH_LEF DONT_USE CLOCK_GATE_CELL SYNTH_EFFORT) \
+	  SYNTH_LIBS='$(TOP_SYNTH_LIBS)' SYNTH_LEFS='$(TOP_SYNTH_LEFS)' RTL_FILES='$(TOP_RTL)' RTL_INCLUDES='$(TOP_INC)' \
+	  SYNTH_SDC=$(TOP_SDC) DESIGN=$(TOP_DESIGN) SYNTH_OUT=$(TOP_SYNTH_DIR) \
+	  $(TOP_RUN) $(RUN_STAGE) --stage top_synth --log $(TOP_SYNTH_DIR)/synth.log --summary $(TOP_SYNTH_DIR)/stage.txt -- $(SYNTH)
+
+synth-top: $(TOP_NETLIST)
+
+# FLOORPLAN AND POWER GRID
+TOP_FLOORPLAN_VARS = TOP_WEST_COLUMN TOP_SPINE TOP_CHANNEL TOP_EDGE TOP_CORE_MARGIN TOP_ROW_HALO TOP_STAGE_DEPTH TAP_CELL TAP_DISTANCE \
+                     TOP_M5_STRAPS TOP_M6_STRAPS TOP_M7_STRAPS TOP_BUMP_PITCH TOP_BUMP_PAD TOP_MESH_PITCH TOP_MESH_WIDTH \
+                     TOP_FEED_STEP TOP_SUPPLY_VOLTS SCAN_FLOPS RAIL_WIDTH
+
+$(TOP_FLOORPLAN_DIR)/inputs.sha: FORCE | $(TOP_NETLIST)
+	$(call stamp,$(TOP_NETLIST) $(TOP_LAYOUT_SCRIPTS) flow/top/floorplan.py flow/top/bumps.py $(TOP_SDC_FILES) \
+	  $(TOP_LAYOUT_LIBS) $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF),$(TOP_LAYOUT_VARS) $(TOP_FLOORPLAN_VARS))
+
+$(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb: $(TOP_FLOORPLAN_DIR)/inputs.sha
+	python3 flow/top/floorplan.py --lef $(PARTITION_LEF) --netlist $(TOP_NETLIST) --top $(TOP_DESIGN) \
+	  --west-column $(TOP_WEST_COLUMN) --spine $(TOP_SPINE) --channel $(TOP_CHANNEL) --edge $(TOP_EDGE) \
+	  --core-margin $(TOP_CORE_MARGIN) --region-gap $(TOP_ROW_HALO) --stage-depth $(TOP_STAGE_DEPTH) \
+	  --m5-straps $(TOP_M5_STRAPS) --m6-straps $(TOP_M6_STRAPS) --out $(@D)
+	python3 flow/top/bumps.py --plan $(@D)/plan.json --pitch $(TOP_BUMP_PITCH) --pad $(TOP_BUMP_PAD) \
+	  --mesh-pitch $(TOP_MESH_PITCH) --mesh-width $(TOP_MESH_WIDTH) --feed-step $(TOP_FEED_STEP) \
+	  --voltage $(TOP_SUPPLY_VOLTS) --out $(@D)
+	$(call top_layout_run,floorplan,$(TOP_FLOORPLAN_VARS),NETLIST=$(TOP_NETLIST))
+
+floorplan-top: $(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb
+
+# GLOBAL PLACEMENT
+TOP_GPLACE_VARS = TOP_PLACE_DENSITY TOP_SYNC_FIRST_STAGES TOP_FIRST_CHAIN
+
+$(TOP_GPLACE_DIR)/inputs.sha: FORCE | $(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb
+	$(call stamp,$(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb $(TOP_FLOORPLAN_DIR)/plan.tcl $(TOP_LAYOUT_SCRIPTS) $(TOP_SDC_FILES),$(TOP_LAYOUT_VARS) $(TOP_GPLACE_VARS))
+
+$(TOP_GPLACE_DIR)/$(TOP_DESIGN).odb: $(TOP_GPLACE_DIR)/inputs.sha
+	$(call top_layout_run,gplace,$(TOP_GPLACE_VARS),STAGE_INPUT=$(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb \
+	  PLAN=$(TOP_FLOORPLAN_DIR)/plan.tcl)
+
+# SCAN CHAINS
+TOP_SCAN_VARS = TOP_SCAN_CHAINS TOP_FIRST_CHAIN
+
+$(TOP_SCAN_DIR)/inputs.sha: FORCE | $(TOP_GPLACE_DIR)/$(TOP_DESIGN).odb
+	$(call stamp,$(TOP_GPLACE_DIR)/flops.tsv flow/top/scan_chains.py,$(TOP_SCAN_VARS))
+
+$(TOP_SCAN_DIR)/chains.tsv: $(TOP_SCAN_DIR)/inputs.sha
+	python3 flow/top/scan_chains.py --flops $(TOP_GPLACE_DIR)/flops.tsv --chains $(TOP_SCAN_CHAINS) \
+	  --first $(TOP_FIRST_CHAIN) --out $@ --report $(@D)/chains.rpt
+
+# PLACEMENT
+TOP_PLACE_VARS = SCAN_OUT_BUFFER
+
+$(TOP_PLACE_DIR)/inputs.sha: FORCE | $(TOP_SCAN_DIR)/chains.tsv
+	$(call stamp,$(TOP_GPLACE_DIR)/$(TOP_DESIGN).odb $(TOP_SCAN_DIR)/chains.tsv $(TOP_LAYOUT_SCRIPTS) $(TOP_SDC_FILES),$(TOP_LAYOUT_VARS) $(TOP_PLACE_VARS))
+
+$(TOP_PLACE_DIR)/$(TOP_DESIGN).odb: $(TOP_PLACE_DIR)/inputs.sha
+	$(call top_layout_run,place,$(TOP_PLACE_VARS),STAGE_INPUT=$(TOP_GPLACE_DIR)/$(TOP_DESIGN).odb SCAN_CHAINS_TSV=$(TOP_SCAN_DIR)/chains.tsv)
+
+place-top: $(TOP_PLACE_DIR)/$(TOP_DESIGN).odb
+
+# GLOBAL ROUTE
+$(TOP_GROUTE_DIR)/inputs.sha: FORCE | $(TOP_PLACE_DIR)/$(TOP_DESIGN).odb
+	$(call stamp,$(TOP_PLACE_DIR)/$(TOP_DESIGN).odb $(TOP_LAYOUT_SCRIPTS) $(TOP_SDC_FILES),$(TOP_LAYOUT_VARS))
+
+$(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb: $(TOP_GROUTE_DIR)/inputs.sha
+	$(call top_layout_run,groute,,STAGE_INPUT=$(TOP_PLACE_DIR)/$(TOP_DESIGN).odb)
+
+groute-top: $(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb
+
+# IR TRIAL
+TOP_IR_VARS = TOP_TYPICAL_LIBS TOP_SUPPLY_VOLTS TOP_PARTITION_MW TOP_SRAM_MW TOP_INPUT_ACTIVITY
+
+$(TOP_IR_DIR)/inputs.sha: FORCE | $(TOP_PLACE_DIR)/$(TOP_DESIGN).odb
+	$(call stamp,$(TOP_PLACE_DIR)/$(TOP_DESIGN).odb $(TOP_FLOORPLAN_DIR)/VDD.vsrc $(TOP_FLOORPLAN_DIR)/VSS.vsrc \
+	  $(TOP_LAYOUT_SCRIPTS) $(TOP_TYPICAL_LIBS),$(TOP_LAYOUT_VARS) $(TOP_IR_VARS))
+
+$(TOP_IR_DIR)/VDD.voltage.csv: $(TOP_IR_DIR)/inputs.sha
+	$(call top_layout_run,ir,$(TOP_IR_VARS),STAGE_INPUT=$(TOP_PLACE_DIR)/$(TOP_DESIGN).odb \
+	  LAYOUT_LIBS='$(TOP_TYPICAL_LIBS)' BUMP_DIR=$(TOP_FLOORPLAN_DIR))
+
+ir-top: $(TOP_IR_DIR)/VDD.voltage.csv
+
+# CONTINUOUS INTEGRATION
+# The top needs the partition's abstract, which the partition's flow makes.
+ci-top:
+	$(MAKE) views-port
+	$(MAKE) groute-top ir-top
+	@$(MAKE) --no-print-directory stages-top
+
+stages-top:
+	@printf '%-16s %8s %10s %6s\n' stage seconds peak_MiB exit
+	@for dir in $(TOP_SYNTH_DIR) $(TOP_FLOORPLAN_DIR) $(TOP_GPLACE_DIR) $(TOP_PLACE_DIR) $(TOP_GROUTE_DIR) $(TOP_IR_DIR); do \
+	  if [ -f $$dir/stage.txt ]; then \
+	    awk '{value[$$1] = $$2} END {printf "%-16s %8s %10s %6s\n", value["stage"], value["seconds"], value["peak_mib"], value["status"]}' $$dir/stage.txt; \
+	  fi; \
+	done
+
+clean-top:
+	rm -rf $(TOP_SYNTH_DIR) $(TOP_FLOORPLAN_DIR) $(TOP_GPLACE_DIR) $(TOP_SCAN_DIR) $(TOP_PLACE_DIR) $(TOP_GROUTE_DIR) $(TOP_IR_DIR)
