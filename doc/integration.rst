@@ -37,10 +37,10 @@ Reset
 
 ``rst_n`` is asynchronous and active low at the top's pin. It is captured by
 a two-flop synchronizer and reaches every flop of the block through two more
-flops, so the block enters reset about four cycles after ``rst_n`` falls and
-leaves it about four cycles after it rises. The flops of this path have no
-reset of their own, so the pulse must last at least 6 cycles of a running
-clock. We ask the chip to hold ``rst_n`` low for at least 16 cycles with
+flops, and through one more in each partition and spine lane, so the block
+enters reset about five cycles after ``rst_n`` falls and leaves it about five
+cycles after it rises. The flops of this path have no reset of their own, so
+the pulse must last at least 7 cycles of a running clock. We ask the chip to hold ``rst_n`` low for at least 16 cycles with
 ``clk`` running, also at power-up. Until the clock has run four cycles with
 ``rst_n`` low, the block's outputs are unknown and its neighbours must
 ignore them.
@@ -260,8 +260,8 @@ assumes:
 * ``req_ready`` drives ``host_req_ready`` of its two lanes and the enables
   of every spine stage of that partition, within 600 ps of wire outside the
   partition.
-* ``rst_n`` comes from a reset flop within about 10 um of its pin, so it
-  arrives within 130 ps.
+* ``rst_n`` comes from a reset flop in the spine region next to the
+  partition, so it arrives within 200 ps.
 * ``bisnp_ready`` comes from a flop in the spine stage next to it, which
   holds credits for the partition's places in the BISnp merge.
 * ``port_id`` is tied to its instance number.

@@ -14,7 +14,7 @@ Conventions
   "seen in cycle *n*" is the value sampled at edge *n*.
 * A valid/ready channel transfers in a cycle in which both are 1. The
   sender holds valid and data until the transfer. Every ready listed here
-  comes from a flip-flop, ANDed with ``rst_n`` at the partition.
+  comes straight from a flip-flop.
 * A valid-only channel (grants, credit returns, forwarded responses) is
   never refused.
 * Lane 0 is bits ``[111:0]`` of a two-lane bus, lane 1 the bits above.
@@ -200,13 +200,17 @@ Partition behaviour at the ports
   ``TRACKER_DEPTH``.
 * Each accepted BISnp leaves once on ``bisnp_*`` with the rewritten tag,
   and each BIRsp leaves once on ``dev_birsp_*`` with the device's tag.
-* Every ready is its flip-flop ANDed with ``rst_n``, so it is 0 in every
-  cycle in which ``rst_n`` is 0 and no transfer is taken at an edge at
-  which the logic is reset. Valid outputs come from flip-flops that the
-  reset clears, so they are 0 from the cycle after ``rst_n`` is first seen
-  0 until after the reset ends. The first transfer can be offered in the
-  first cycle after reset and is taken as soon as its ready rises. A reset
-  drops every request, record, open BISnp and count, and reloads the
+* Every ready comes from a flip-flop that ``rst_n`` clears directly. The
+  rest of the partition is reset by ``rst_n`` registered once, a cycle
+  later. So every ready is 0 in each cycle after an edge at which ``rst_n``
+  was seen 0, the logic is reset only at edges at which every ready is
+  already 0, and no transfer is taken at an edge at which the logic is
+  reset. A transfer taken at the first edge that sees ``rst_n`` at 0 is
+  dropped with the rest of the state. Valid outputs are 0 from the second
+  cycle after ``rst_n`` is first seen 0 until after the reset ends. The
+  first transfer can be offered in the first cycle after reset and is taken
+  as soon as its ready rises (the cycle after ``rst_n`` is first seen 1). A
+  reset drops every request, record, open BISnp and count, and reloads the
   registers.
 * A BIRsp whose BISnp entry is not open (after a reset, say) is dropped.
 * ``bist_start`` is accepted only while the port is idle; otherwise

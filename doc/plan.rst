@@ -278,13 +278,18 @@ enable includes the reset), so flops behind a closed gate are reset too.
 
 A reset in mid-traffic drops every request in the pipeline, every record,
 every tracker entry, every open BISnp and every count, and reloads the
-registers. It does not wait for traffic to drain. Each ready and valid output
-is its flop ANDed with ``rst_n``, so it is 0 in the first cycle in which
-``rst_n`` is seen 0, and no port accepts a transfer while the logic behind it
-is in reset. This AND is the only path from an input to an output without a
-register. The ready flops are themselves reset, so after reset each ready
-rises one cycle after ``rst_n`` is seen 1, and a transfer offered in the
-first cycle after reset is taken as soon as the ready rises.
+registers. It does not wait for traffic to drain. The readys come from flops
+that ``rst_n`` clears directly, and the rest of the partition is reset by
+``rst_n`` registered once. So every ready is 0 from the cycle after the
+first edge that sees ``rst_n`` at 0, the logic is reset one edge later, and
+no port accepts a transfer at an edge at which the logic behind it is
+reset. A header taken at that first edge is dropped with everything else in
+flight. After reset each ready rises in the cycle after ``rst_n`` is seen 1,
+which is also the first edge at which the logic runs, so a transfer offered
+in the first cycle after reset is taken as soon as the ready rises. Every
+clock gate is forced open while either reset is low. An earlier version
+ANDed each ready with ``rst_n``, which put the top's reset flop into the
+ready's path across the spine and missed setup at the top by 43 ps.
 
 After a reset, completions for grants made before it find no entry and are
 dropped, and no credit returns for them. BIRsps for BISnps accepted before it
@@ -347,10 +352,11 @@ path loses a message however long it stalls, and the partition's
 with ``fch_sync`` (two flops) in the west column and passes it through a root
 flop to the leaf flops. One leaf serves the top's west-column units, and one
 in the spine region next to each partition drives that partition's
-``rst_n``. Every leaf is loaded from the root, so every part of the block
-enters and leaves reset on the same edge. The path is four flops deep and
-its flops have no reset of their own, so the pulse at the pin must last at
-least the path's depth plus two cycles, 6 cycles with ``clk`` running. We ask
+``rst_n``. Every leaf is loaded from the root. The partitions and the spine
+lanes register their leaf once more, so their readys clear an edge before
+the logic behind them is reset. The path is five flops deep and its flops
+have no reset of their own, so the pulse at the pin must last at least the
+path's depth plus two cycles, 7 cycles with ``clk`` running. We ask
 the chip for 16. The top's own output registers take their reset from the
 root, one cycle ahead of the leaves, so they are 0 in every cycle in which
 the leaves hold reset without a gate behind them.
@@ -516,15 +522,12 @@ clock arrival at each level's registers, and what is left inside is
        370 um of buffered wire into every spine stage's enable
      - 226 ps
    * - ``rst_n``
-     - 130 ps
-     - the top's reset flop within 10 um of the pin, clock-to-output about
-       60 ps, 10 ps of wire, 50 ps of skew, 10 ps margin
-     - 96 ps to ``req_ready``
+     - 200 ps
+     - as the spine side; it clears the ready flops and one register that
+       resets the rest of the partition
+     - 626 ps
 
-``req_ready`` comes straight from a flop next to its pin. ``rst_n`` feeds the
-output masks directly from its pin, ahead of the buffer tree that carries it
-to the flops, and its 130 ps holds only because the top places that
-partition's reset flop beside the pin.
+``req_ready`` comes straight from a flop next to its pin.
 
 Clock tree
 ~~~~~~~~~~

@@ -24,13 +24,6 @@ sdc = ["constraints/fch_port/mbist.sdc"]
 
 # Partition budgets, derived from the top's in the plan (Port budgets)
 [[timing.port]]
-name = ["rst_n"]
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.130]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 5.0
-
-[[timing.port]]
 name = ["*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.200]

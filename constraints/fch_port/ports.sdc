@@ -15,9 +15,7 @@ set_output_delay {*}$outside -max 600 [get_ports req_ready]
 set_output_delay {*}$outside -min 0 [get_ports req_ready]
 
 # RESET
-# The top's reset flop stands beside the pin, and rst_n masks the readys and
-# valids on their way out.
-set_input_delay {*}$outside -max 130 [get_ports rst_n]
+set_input_delay {*}$outside -max 200 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # IDENTITY AND TEST

@@ -179,12 +179,13 @@ def plan_pins(args, plan, size, pins, ports, instances):
     middle += [bit for partition in (7, 6, 5, 4) for bit in request[partition]]
     placed += [("west", name, slot) for name, slot in west.spread(list(reversed(middle)), third, 2 * third)]
     # top's own scan chains next to the middle third, northern chains above it and southern ones below
-    chains = [[bit for name in ("scan_in", "scan_out") for bit in bits_of(ports, name, 96 + chain, 1)] for chain in range(12)]
+    own_chains = len(bus(ports, "scan_in")) - 96
+    chains = [[bit for name in ("scan_in", "scan_out") for bit in bits_of(ports, name, 96 + chain, 1)] for chain in range(own_chains)]
     north = [bit for host in range(8) for bit in returns[host]]
     north += [bit for name in ("test_mode", "scan_en") for bit in bus(ports, name)]
-    north += [bit for chain in chains[:6] for bit in chain]
+    north += [bit for chain in chains[:own_chains // 2] for bit in chain]
     placed += [("west", name, slot) for name, slot in west.spread(list(reversed(north)), 2 * third, die_height)]
-    south = [bit for chain in chains[6:] for bit in chain]
+    south = [bit for chain in chains[own_chains // 2:] for bit in chain]
     south += [bit for name in ("bist_start", "bist_done", "bist_fail") for bit in bus(ports, name)]
     south += [bit for name in ("fm_req_valid", "fm_req_data", "fm_req_ready", "fm_rsp_valid", "fm_rsp_data") for bit in bus(ports, name)]
     south += [bit for host in range(8, 16) for bit in returns[host]]

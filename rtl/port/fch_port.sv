@@ -92,39 +92,57 @@ module fch_port
   // The root gate opens for a valid input at once and stays open one cycle after any unit
   // was clocked, so its enable is only a few gates deep. Unit gates below it keep their
   // exact enables.
+  // RESET
+  // The port's readys are cleared by rst_n itself and the rest of the logic by
+  // rst_n registered once, so the logic is reset only at edges at which every
+  // ready is already 0.
+  logic logic_rst_n;
+  logic gate_rst_n;
+
+  always_ff @(posedge clk) begin
+    logic_rst_n <= rst_n;
+  end
+
+  assign gate_rst_n = rst_n & logic_rst_n;
+
   assign root_enable = busy | !link_ready | |req_valid | birsp_valid | |dev_cpl_valid | dev_bisnp_valid
                      | cfg_valid | bist_start;
 
-  fch_clkgate u_root_gate    (.clk(clk),      .rst_n(rst_n), .enable(root_enable),    .test_mode(test_mode), .gated_clk(root_clk));
-  fch_clkgate u_ingress_gate (.clk(root_clk), .rst_n(rst_n), .enable(ingress_enable), .test_mode(test_mode), .gated_clk(ingress_clk));
-  fch_clkgate u_match_gate   (.clk(root_clk), .rst_n(rst_n), .enable(match_enable),   .test_mode(test_mode), .gated_clk(match_clk));
-  fch_clkgate u_grant_gate   (.clk(root_clk), .rst_n(rst_n), .enable(grant_enable),   .test_mode(test_mode), .gated_clk(grant_clk));
-  fch_clkgate u_tracker_gate (.clk(root_clk), .rst_n(rst_n), .enable(tracker_enable), .test_mode(test_mode), .gated_clk(tracker_clk));
-  fch_clkgate u_bisnp_gate   (.clk(root_clk), .rst_n(rst_n), .enable(bisnp_enable),   .test_mode(test_mode), .gated_clk(bisnp_clk));
-  fch_clkgate u_retry_gate   (.clk(root_clk), .rst_n(rst_n), .enable(retry_enable),   .test_mode(test_mode), .gated_clk(retry_clk));
-  fch_clkgate u_egress_gate  (.clk(root_clk), .rst_n(rst_n), .enable(egress_enable),  .test_mode(test_mode), .gated_clk(egress_clk));
-  fch_clkgate u_cfg_gate     (.clk(root_clk), .rst_n(rst_n), .enable(cfg_enable),     .test_mode(test_mode), .gated_clk(cfg_clk));
-  fch_clkgate u_mbist_gate   (.clk(root_clk), .rst_n(rst_n), .enable(mbist_enable),   .test_mode(test_mode), .gated_clk(mbist_clk));
+  fch_clkgate u_root_gate    (.clk(clk),      .rst_n(gate_rst_n), .enable(root_enable),    .test_mode(test_mode), .gated_clk(root_clk));
+  fch_clkgate u_ingress_gate (.clk(root_clk), .rst_n(gate_rst_n), .enable(ingress_enable), .test_mode(test_mode), .gated_clk(ingress_clk));
+  fch_clkgate u_match_gate   (.clk(root_clk), .rst_n(gate_rst_n), .enable(match_enable),   .test_mode(test_mode), .gated_clk(match_clk));
+  fch_clkgate u_grant_gate   (.clk(root_clk), .rst_n(gate_rst_n), .enable(grant_enable),   .test_mode(test_mode), .gated_clk(grant_clk));
+  fch_clkgate u_tracker_gate (.clk(root_clk), .rst_n(gate_rst_n), .enable(tracker_enable), .test_mode(test_mode), .gated_clk(tracker_clk));
+  fch_clkgate u_bisnp_gate   (.clk(root_clk), .rst_n(gate_rst_n), .enable(bisnp_enable),   .test_mode(test_mode), .gated_clk(bisnp_clk));
+  fch_clkgate u_retry_gate   (.clk(root_clk), .rst_n(gate_rst_n), .enable(retry_enable),   .test_mode(test_mode), .gated_clk(retry_clk));
+  fch_clkgate u_egress_gate  (.clk(root_clk), .rst_n(gate_rst_n), .enable(egress_enable),  .test_mode(test_mode), .gated_clk(egress_clk));
+  fch_clkgate u_cfg_gate     (.clk(root_clk), .rst_n(gate_rst_n), .enable(cfg_enable),     .test_mode(test_mode), .gated_clk(cfg_clk));
+  fch_clkgate u_mbist_gate   (.clk(root_clk), .rst_n(gate_rst_n), .enable(mbist_enable),   .test_mode(test_mode), .gated_clk(mbist_clk));
 
   // Completions and BIRsps are never refused once reset is over.
   always_ff @(posedge root_clk) begin
     if (!rst_n) begin
-      link_ready  <= 1'b0;
+      link_ready <= 1'b0;
+    end else begin
+      link_ready <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge root_clk) begin
+    if (!logic_rst_n) begin
       busy        <= 1'b1;
       idle_status <= 1'b1;
     end else begin
-      link_ready  <= 1'b1;
       busy        <= ingress_enable | match_enable | grant_enable | tracker_enable | bisnp_enable
                    | retry_enable | egress_enable | cfg_enable | mbist_enable | sram_enable;
       idle_status <= idle;
     end
   end
 
-  // Readys fall with rst_n itself, so no transfer is taken at an edge that resets the logic.
-  assign dev_cpl_ready   = link_ready & rst_n;
-  assign birsp_ready     = link_ready & rst_n;
-  assign req_ready       = req_ready_flop & rst_n;
-  assign dev_bisnp_ready = dev_bisnp_ready_flop & rst_n;
+  assign dev_cpl_ready   = link_ready;
+  assign birsp_ready     = link_ready;
+  assign req_ready       = req_ready_flop;
+  assign dev_bisnp_ready = dev_bisnp_ready_flop;
 
   // INTERCONNECT
   // activity
@@ -253,7 +271,8 @@ module fch_port
   // UNITS
   port_ingress u_ingress (
     .clk             (ingress_clk),
-    .rst_n           (rst_n),
+    .rst_n           (logic_rst_n),
+    .ready_rst_n     (rst_n),
     .req_valid       (req_valid),
     .req_hdr         (req_hdr),
     .req_ready       (req_ready_flop),
@@ -289,7 +308,7 @@ module fch_port
 
   port_match #(.DEPTH(TRACKER_DEPTH)) u_match (
     .clk               (match_clk),
-    .rst_n             (rst_n),
+    .rst_n             (logic_rst_n),
     .lane_go           (lane_go),
     .lane_valid        (lane_valid),
     .lane_record       (lane_record),
@@ -328,7 +347,7 @@ module fch_port
 
   port_grant #(.DEPTH(TRACKER_DEPTH)) u_grant (
     .clk               (grant_clk),
-    .rst_n             (rst_n),
+    .rst_n             (logic_rst_n),
     .slot_valid        (slot_valid),
     .slot_replay       (slot_replay),
     .slot_record       (slot_record),
@@ -377,7 +396,7 @@ module fch_port
 
   port_tracker #(.DEPTH(TRACKER_DEPTH)) u_tracker (
     .clk           (tracker_clk),
-    .rst_n         (rst_n),
+    .rst_n         (logic_rst_n),
     .slot_live     (slot_live),
     .slot_record   (slot_record),
     .slot_class    (slot_class),
@@ -403,7 +422,8 @@ module fch_port
 
   port_bisnp u_bisnp (
     .clk               (bisnp_clk),
-    .rst_n             (rst_n),
+    .rst_n             (logic_rst_n),
+    .ready_rst_n       (rst_n),
     .port_id           (port_id),
     .dev_bisnp_valid   (dev_bisnp_valid),
     .dev_bisnp_data    (dev_bisnp_data),
@@ -428,7 +448,7 @@ module fch_port
 
   port_retry #(.DEPTH(TRACKER_DEPTH)) u_retry (
     .clk              (retry_clk),
-    .rst_n            (rst_n),
+    .rst_n            (logic_rst_n),
     .lane_go          (lane_go),
     .lane_valid       (lane_valid),
     .lane_record      (lane_record),
@@ -475,7 +495,7 @@ module fch_port
 
   port_egress u_egress (
     .clk             (egress_clk),
-    .rst_n           (rst_n),
+    .rst_n           (logic_rst_n),
     .grant           (grant),
     .slot_live       (slot_live),
     .slot_record     (slot_record),
@@ -500,7 +520,7 @@ module fch_port
 
   port_cfg u_cfg (
     .clk                 (cfg_clk),
-    .rst_n               (rst_n),
+    .rst_n               (logic_rst_n),
     .port_id             (port_id),
     .cfg_valid           (cfg_valid),
     .cfg_write           (cfg_write),
@@ -538,7 +558,7 @@ module fch_port
 
   port_mbist u_mbist (
     .clk             (mbist_clk),
-    .rst_n           (rst_n),
+    .rst_n           (logic_rst_n),
     .bist_start      (bist_start),
     .idle            (idle_status),
     .read_data       (sram_read_data),
@@ -562,7 +582,7 @@ module fch_port
   // RETRY STORE
   fch_sram u_bank0 (
     .clk             (root_clk),
-    .rst_n           (rst_n),
+    .rst_n           (logic_rst_n),
     .test_mode       (test_mode),
     .access          (sram_access[0]),
     .write           (sram_write[0]),
@@ -578,7 +598,7 @@ module fch_port
 
   fch_sram u_bank1 (
     .clk             (root_clk),
-    .rst_n           (rst_n),
+    .rst_n           (logic_rst_n),
     .test_mode       (test_mode),
     .access          (sram_access[1]),
     .write           (sram_write[1]),

@@ -4,6 +4,7 @@ module port_bisnp
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              ready_rst_n,    // port reset, a cycle ahead of rst_n
   input  logic [2:0]                        port_id,
 
   // from the device
@@ -142,12 +143,18 @@ module port_bisnp
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      bisnp_valid     <= 1'b0;
-      spare_valid     <= 1'b0;
+      bisnp_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      bisnp_valid <= output_valid_next;
+      spare_valid <= spare_valid_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
       dev_bisnp_ready <= 1'b0;
     end else begin
-      bisnp_valid     <= output_valid_next;
-      spare_valid     <= spare_valid_next;
       dev_bisnp_ready <= ready_next;
     end
   end

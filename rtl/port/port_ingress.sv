@@ -4,6 +4,7 @@ module port_ingress
 (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  ready_rst_n,    // port reset, a cycle ahead of rst_n
 
   input  logic [1:0]            req_valid,
   input  logic [2*HDR_W-1:0]    req_hdr,
@@ -120,11 +121,17 @@ module port_ingress
     if (!rst_n) begin
       main_valid <= '0;
       skid_valid <= '0;
-      req_ready  <= 1'b0;
     end else begin
       if (main_load) main_valid <= |skid_valid ? skid_valid : good;
       skid_valid <= skid_valid_next;
-      req_ready  <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!ready_rst_n) begin
+      req_ready <= 1'b0;
+    end else begin
+      req_ready <= ready_next;
     end
   end
 

@@ -12,9 +12,10 @@ module top_reset (
 
   // SYNCHRONIZER
   // Both edges of rst_n are synchronized, because the kit's scan flops have
-  // no asynchronous reset. rst_n must stay low for at least six cycles: two
-  // in the synchronizer, two in the pipeline below and two for the
-  // synchronous resets and the clock gates that it forces open.
+  // no asynchronous reset. rst_n must stay low for at least seven cycles:
+  // two in the synchronizer, two in the pipeline below, one in the spine
+  // lanes and in each partition, and two for the synchronous resets and the
+  // clock gates that it forces open.
   fch_sync u_sync (
     .clk      (clk),
     .rst_n    (1'b1),      // it carries the reset itself

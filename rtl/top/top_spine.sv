@@ -65,9 +65,19 @@ module top_spine #(
   // included, so the ready can go back to the hosts unregistered and no
   // header is lost however long the partition stalls.
   logic advance;
+  logic lane_west_rst_n;
+  logic lane_port_rst_n;
 
   assign advance        = req_ready;
   assign west_req_ready = {2{req_ready}};
+
+  // The lanes are reset a cycle after the partition's ready flop, so a header
+  // that the hosts hand over as reset begins is never taken by a stage that
+  // resets at that edge.
+  always_ff @(posedge clk) begin
+    lane_west_rst_n <= rst_west_n;
+    lane_port_rst_n <= rst_port_n;
+  end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic         west_enable;
@@ -84,14 +94,14 @@ module top_spine #(
 
     fch_clkgate u_west_gate (
       .clk         (clk),
-      .rst_n       (rst_west_n),
+      .rst_n       (lane_west_rst_n),
       .enable      (west_enable),
       .test_mode   (test_mode),
       .gated_clk   (west_clk)
     );
 
     always_ff @(posedge west_clk) begin
-      if (!rst_west_n) begin
+      if (!lane_west_rst_n) begin
         west_valid <= 1'b0;
       end else begin
         west_valid <= west_req_valid[lane];
@@ -107,14 +117,14 @@ module top_spine #(
 
     fch_clkgate u_port_gate (
       .clk         (clk),
-      .rst_n       (rst_port_n),
+      .rst_n       (lane_port_rst_n),
       .enable      (port_enable),
       .test_mode   (test_mode),
       .gated_clk   (port_clk)
     );
 
     always_ff @(posedge port_clk) begin
-      if (!rst_port_n) begin
+      if (!lane_port_rst_n) begin
         port_valid <= 1'b0;
       end else begin
         port_valid <= west_valid;
