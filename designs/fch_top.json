@@ -46,18 +46,30 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=stall",
+      "+test=bitag",
+      "+test=config",
+      "+test=reset",
+      "+test=bist",
+      "+test=bist_fault +sram_fault_inst=u_port5 +sram_fault_addr=77 +sram_fault_bit=9 +sram_fault_value=1",
+      "+test=mixed +seed=1",
+      "+test=mixed +seed=2",
+      "+test=mixed +seed=3"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/fch_ref_pkg.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fch_port"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/top/config.mk",
+    "config": "flow/top/top.mk",
     "sdc": [
       "constraints/fch_top/func.sdc"
     ]

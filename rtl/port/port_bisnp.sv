@@ -168,11 +168,17 @@ module port_bisnp
   end
 
   // RESPONSE TO THE DEVICE
+  // A BIRsp for an entry that is not open, such as one answered across a
+  // reset, is dropped.
+  logic birsp_open;
+
+  assign birsp_open = bisnp_open[birsp_data[11:8]];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dev_birsp_valid <= 1'b0;
     end else begin
-      dev_birsp_valid <= birsp_accept;
+      dev_birsp_valid <= birsp_accept & birsp_open;
     end
   end
 
