@@ -11,7 +11,7 @@ include flow/port/config.mk
 PYTHON ?= python3
 RUN_STAGE = $(PYTHON) flow/common/run_stage.py
 
-.PHONY: all ci ci-port synth-port floorplan-port place-port views-port early-port stages-port clean-port model FORCE
+.PHONY: all ci pictures ci-port synth-port floorplan-port place-port views-port early-port stages-port clean-port model FORCE
 
 all: views-port
 
@@ -162,7 +162,17 @@ stages-port:
 	  fi; \
 	done
 
-ci: ci-port
+ci:
+	bash scripts/ci.sh
+
+# LAYOUT PICTURES
+# Written from the placed DEFs and committed under doc/images.
+PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+pictures: $(PORT_PLACED) $(TOP_PLACE_DIR)/$(TOP_DESIGN).def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$(PLACE_DIR)/$(PORT_DESIGN).def \
+	  PICTURE_PNG=doc/images/fch_port_place.png PICTURE_WIDTH=300 openroad -no_init -exit flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS) $(PARTITION_LEF)' PICTURE_DEF=$(TOP_PLACE_DIR)/$(TOP_DESIGN).def \
+	  PICTURE_PNG=doc/images/fch_top_place.png PICTURE_WIDTH=600 openroad -no_init -exit flow/common/picture.tcl
 
 # PROTOCOL MODELS
 ifeq ($(wildcard model/model.mk),)

@@ -147,17 +147,19 @@ requests meet on one resource).
 6. **BISnp visibility.** A BISnp accepted in cycle *n* is held in an input
    register and written into its tracker at edge *n* + 1, and is open from
    then. The register keeps the device port out of the P2 compare, which
-   missed setup by 21 ps at placement when it started at the port. P1 compares with every open
-   entry and with the entry being allocated in its own cycle. P2 compares
-   again with the entry allocated in its cycle. Because P2 never stalls, no
-   hit vector is ever held across cycles.
+   missed setup by 21 ps at placement when it started at the port. P1
+   compares with every open entry and with the entry being allocated in its
+   own cycle. P2 compares again with the entry allocated in its cycle, and
+   masks the hits that P1 registered with the entries still open in its own
+   cycle, so a hit on an entry closed meanwhile is not taken as a conflict.
+   Because P2 never stalls, no hit vector is ever held across cycles.
 
 7. **Blockers.** The head record of each host carries what blocks it:
 
    * a BISnp entry index, cleared when a BIRsp closes that entry,
    * a tracker entry index, cleared when a completion frees that entry,
    * a credit class, cleared when a credit of that class returns to the
-     host's counter or to the pool,
+     host's own counter, or when any credit returns to the pool,
    * a full tracker, cleared by any completion.
 
    The blocker is stored when a host with no records has a reject, and when
@@ -170,8 +172,9 @@ requests meet on one resource).
 8. **Replay reads.** Eligible hosts are picked round-robin per bank, one
    read per bank per cycle, so up to two replay candidates enter P1
    together. An eligible host also has its next record read one cycle
-   behind the head (read-ahead). If the head fails in P2, the younger read
-   is squashed and the head keeps its place. The head is popped only when it
+   behind the head (read-ahead). If the head fails in P2, every read of its
+   host still in flight is squashed, up to the one issued in the cycle of
+   the failure, and the head keeps its place. The head is popped only when it
    is granted. A host whose head is still in the write buffer is not
    replayed until it is written. At each macro, a replay read goes before a
    buffered write unless that bank's write buffer is full.

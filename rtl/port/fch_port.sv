@@ -179,6 +179,7 @@ module fch_port
   logic [1:0]      error_class;
 
   // admission
+  logic [HOSTS-1:0] recent_fail;
   logic [HOSTS-1:0] host_room_one;
   logic [HOSTS-1:0] host_room_two;
   logic [1:0]       bank_room_one;
@@ -371,6 +372,7 @@ module fch_port
     .free_first        (free_first),
     .free_second       (free_second),
     .has_records       (has_records),
+    .recent_fail       (recent_fail),
     .return_valid      (return_valid),
     .return_host       (return_host),
     .return_class      (return_class),
@@ -477,6 +479,7 @@ module fch_port
     .bist_busy        (bist_busy),
     .bist_clear       (bist_clear),
     .has_records      (has_records),
+    .recent_fail      (recent_fail),
     .host_room_one    (host_room_one),
     .host_room_two    (host_room_two),
     .bank_room_one    (bank_room_one),

@@ -16,6 +16,7 @@ module port_grant
   input  logic [1:0]                      slot_class,
   input  logic [1:0][KEYS-1:0]            slot_key,
   input  logic [1:0][HOSTS-1:0]           slot_host,
+  input  logic [HOSTS-1:0]                recent_fail,
   input  logic [1:0][BISNP_DEPTH-1:0]     slot_bisnp_hit,
   input  logic [1:0][DEPTH-1:0]           slot_tracker_hit,
   input  logic [1:0][1:0]                 slot_prior_hit,
@@ -103,8 +104,10 @@ module port_grant
     // A BISnp accepted this cycle is open from this edge, so it blocks a grant made now.
     assign bypass_hit[slot] = bisnp_accept && bisnp_accept_line == slot_record[slot].line;
 
-    // The record behind a failed replay of the same host is dropped and read again later.
-    assign squash     = slot_replay & out_replay & out_reject[slot] & slot_same_prior[slot];
+    // Reads behind a failed replay of the same host are dropped and read again
+    // later. The one right behind it meets the failure in the outcome register,
+    // the one after it in the retry store's failure flags.
+    assign squash     = slot_replay & ((out_replay & out_reject[slot] & slot_same_prior[slot]) | |(recent_fail & slot_host[slot]));
     assign live[slot] = slot_valid[slot] & !squash;
 
     assign behind[slot]         = !slot_replay & |(has_records & slot_host[slot]);

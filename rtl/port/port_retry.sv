@@ -45,6 +45,7 @@ module port_retry
 
   // to the grant stage
   output logic [HOSTS-1:0]        has_records,
+  output logic [HOSTS-1:0]        recent_fail,
 
   // to the ingress stage
   output logic [HOSTS-1:0]        host_room_one,
@@ -98,6 +99,16 @@ module port_retry
     assign released[host] = 2'(out_granted[0] & out_host[0][host]) + 2'(out_granted[1] & out_host[1][host]);
     assign admitted[host] = {1'b0, lane_go & lane_valid[0] & (lane_record[0].host == host)}
                           + {1'b0, lane_go & lane_valid[1] & (lane_record[1].host == host)};
+  end
+
+  // A read issued in the cycle in which a head failed in P2 is still behind
+  // that head when it reaches P2, so the grant stage drops it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_fail <= '0;
+    end else begin
+      recent_fail <= fail;
+    end
   end
 
   // RECORD FLAGS
@@ -338,7 +349,7 @@ module port_retry
   end
 
   assign empty        = !records_stored & ~|buffer_count & ~|replay_read;
-  assign clock_enable = lane_go | |out_reject | |out_granted | |read | |write | |replay_read
+  assign clock_enable = lane_go | |recent_fail | |out_reject | |out_granted | |read | |write | |replay_read
                       | |bisnp_close | |lookup_valid | any_returning | bist_clear;
 
 endmodule

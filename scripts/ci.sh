@@ -1,0 +1,80 @@
+#!/usr/bin/env bash
+# Runs each CI step, keeps going after a failure, and ends with the count.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+OUT=build/ci
+mkdir -p "$OUT"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@" > "$OUT/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass  $name ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
+        tail -n 25 "$OUT/$name.log"
+    fi
+}
+
+# Placed setup slack must be met, or listed as open in signoff/pending.
+placed_slack() {
+    local level=$1
+    local wns
+    wns=$(awk '/^wns max/ {print $3}' "build/$level/place/wns.rpt") || return 1
+    [ -n "$wns" ] || { echo "no WNS in build/$level/place/wns.rpt"; return 1; }
+    echo "placed setup WNS $wns ps"
+    if awk -v w="$wns" 'BEGIN {exit !(w < 0)}'; then
+        grep -q "^${level}_placed_setup " signoff/pending || { echo "negative slack not listed in signoff/pending"; return 1; }
+        echo "listed in signoff/pending: $(grep "^${level}_placed_setup " signoff/pending)"
+    fi
+}
+
+# The plan check must fail on a placed partition with one macro turned round.
+plan_check_fault() {
+    local bad=$OUT/fault/fch_port.def
+    mkdir -p "$(dirname "$bad")"
+    sed -e 's/\(u_bank1.u_macro fakeram_256x64 + FIXED ( [0-9]* [0-9]* )\) FN/\1 N/' \
+        build/fch_port/place/fch_port.def > "$bad"
+    if python3 scripts/check_plan.py fch_port "$bad" "${PORT_PLAN_ARGS[@]}"; then
+        echo "the plan check passed a macro facing west"
+        return 1
+    fi
+    echo "the plan check caught the macro facing west"
+}
+
+CELLS='$FLOW_HOME/platforms/asap7/lef'
+PORT_PLAN_ARGS=(--settings flow/port/config.mk
+                --lef "$CELLS/asap7sc7p5t_28_L_1x_220121a.lef" --lef "$CELLS/asap7sc7p5t_28_R_1x_220121a.lef"
+                --lef "$CELLS/fakeram_256x64.lef")
+TOP_PLAN_ARGS=(--settings flow/port/config.mk,flow/top/top.mk
+               --lef "$CELLS/asap7sc7p5t_28_L_1x_220121a.lef" --lef "$CELLS/asap7sc7p5t_28_R_1x_220121a.lef"
+               --lef "$CELLS/fakeram_256x64.lef" --lef build/fch_port/views/fch_port.lef)
+
+# PARTITION
+step bench-port signoff run signoff/fch_port.toml --only lock,design,bench,mutants --out $OUT/bench-port
+step flow-port make ci-port
+step early-port signoff run signoff/fch_port.toml --early build/fch_port/place/fch_port.def --out $OUT/early-port
+step slack-port placed_slack fch_port
+step plan-port python3 scripts/check_plan.py fch_port build/fch_port/place/fch_port.def "${PORT_PLAN_ARGS[@]}"
+step plan-fault plan_check_fault
+
+# TOP
+step bench-top signoff run signoff/fch_top.toml --only lock,design,bench --out $OUT/bench-top
+step flow-top make ci-top
+step early-top signoff run signoff/fch_top.toml --early build/fch_top/place/fch_top.def --out $OUT/early-top
+step slack-top placed_slack fch_top
+step plan-top python3 scripts/check_plan.py fch_top build/fch_top/place/fch_top.def "${TOP_PLAN_ARGS[@]}"
+
+echo
+[ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
