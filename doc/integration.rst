@@ -137,8 +137,8 @@ is stated in "Maribor-FCH interfaces" (Partition behaviour at the ports).
   ``devN_cpl_ready``, which covers both slots.
 * A host never has two outstanding requests with one tag, so host and tag
   name one grant.
-* For two grants a cycle, each completion must be offered within 8 cycles of
-  its grant at the planned tracker depth of 24. A slower device lowers the
+* For two grants a cycle, each completion must be offered within 10 cycles
+  of its grant at the tracker depth of 28. A slower device lowers the
   rate, and no request is lost.
 * A completion that matches no grant is dropped, and no credit returns.
 

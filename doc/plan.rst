@@ -222,11 +222,14 @@ Two grants a cycle therefore need 2 x (4 + *L*) entries.
                     a cycle
 ==================  ===========================  ============================
 8                   none (0 would be needed)     0.8
-24 (planned)        8 cycles                     2
-28                  10 cycles                    2
+24 (first plan)     8 cycles                     2
+28 (chosen)         10 cycles                    2
 ==================  ===========================  ============================
 
-The workload's device model uses *L* = 6, which needs 20 of the 24 entries.
+We take a depth of 28, which of the accepted range 8 to 28 comes nearest
+the 37,000 cells planned for a partition (36,437 cells at 28 against 34,437
+at 24, recorded in the runs' "Cell count and tracker depth"). The workload's
+device model uses *L* = 6, which needs 20 of the 28 entries.
 A slower device lowers the rate and fills the retry store, but loses no
 request. The reset value of CREDIT (4 read, 4 other, pool 16) gives 144
 credits per partition, so the tracker is the limit at full load. One host
@@ -603,7 +606,7 @@ widths.
 Test
 ----
 
-**Scan.** A partition has about 6,000 flops at ``TRACKER_DEPTH`` 24
+**Scan.** A partition has about 6,000 flops at ``TRACKER_DEPTH`` 28
 (estimated from the planned registers: the request tracker about 1,500, the
 BISnp tracker and its queue about 1,100, the write buffers about 880, the
 pipeline about 1,300, and counters, pointers and registers the rest). Twelve

@@ -8,7 +8,7 @@ module fch_tb;
   localparam int HOSTS = 16;
   localparam int LANES = 16;
   localparam int SCAN_CHAINS = 114;
-  localparam int TRACKER_DEPTH = 24;
+  localparam int TRACKER_DEPTH = 28;
   localparam int SNOOP_ENTRIES = 16;
   localparam int SNOOP_CREDITS = 4;
   localparam int RESET_CYCLES = 24;

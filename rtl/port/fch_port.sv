@@ -2,7 +2,7 @@
 module fch_port
   import fch_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 24
+  parameter int TRACKER_DEPTH = 28
 ) (
   input  logic         clk,
   input  logic         rst_n,
