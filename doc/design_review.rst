@@ -6,8 +6,10 @@ and had only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. The first review found
 R1 to R14. A second review of the refined pipeline found C1 to C5. Every
 fix below is in "Maribor-FCH plan", and rule numbers refer to its section
-Ordering and replay rules. No test has been run yet, so every status is
-planned.
+Ordering and replay rules. A status names the run that covers the case and
+what it gave, at commit 578c967 (the bench runs are the sign-off
+command's, both benches with twelve runs each). A case with more than one
+covering item stays open until every item has run.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +30,7 @@ planned.
        blocker clears (rules 7 and 8).
      - Cycle-level model. Partition bench, long-open BISnp with the grant
        rate measured.
-     - planned
+     - passed: partition bench ``bisnp`` (long-open BISnp, 2,000 grants per 1,000 cycles around it), ``make model``
    * - R2
      - A request is in P1 in cycle *n* with no BISnp on its line. A BISnp
        on that line is written at edge *n* + 1, and the request, in P2 in
@@ -38,19 +40,19 @@ planned.
        both compare with the entry allocated in their cycle (rule 6).
      - Cycle-level model and its directed case. Partition bench, a BISnp
        and a request on one line one cycle apart.
-     - planned
+     - passed: partition bench ``bisnp`` (offsets -3 to +3), ``make model`` and its fault run ``fault_allocation``
    * - R3
      - 24 tracker entries at two grants a cycle are freed after 12 cycles.
        A device that completes in 50 ns limits the partition to about 0.38
        a cycle, and a depth of 8 never reaches two. 16 BISnp entries at one
        BISnp every fourth cycle need every BIRsp within 64 cycles.
      - high
-     - The plan derives both latencies (device at most 8 cycles at depth
-       24, host BIRsp within about 54 cycles), and the workloads use 6 and
-       40.
+     - The plan derives both latencies (device at most 10 cycles at the
+       chosen depth of 28, host BIRsp within about 54 cycles), and the
+       workloads use 6 and 40.
      - Workload runs at both levels (grants per 1,000 cycles). Partition
        bench, slow device with nothing lost.
-     - planned
+     - passed: workload 2,000 per 1,000 cycles at both levels, partition bench ``slowdev``
    * - R4
      - Lane 0 carries host 3's request to a conflicted line and lane 1 its
        next request to a free line. Both reach P2 and the younger leaves
@@ -62,7 +64,7 @@ planned.
        flag first planned.
      - Message-level model (order). Per-host grant order is checked in
        every bench run.
-     - planned
+     - passed: ``make model`` (message level), order checked in all 24 bench runs
    * - R5
      - Partition 5 forwards the device's BI tag 0x01A, whose upper bits are
        000, so the top routes host 7's BIRsp to partition 0. Partition 5's
@@ -71,7 +73,7 @@ planned.
      - ``port_id`` is tied at the top. The tag sent is ``{port_id, 5'b0,
        index}`` and the device's tag is restored on the BIRsp.
      - Top bench, a device tag whose upper bits name another partition.
-     - planned
+     - passed: top bench ``bitag``
    * - R6
      - Host 5 alone sends two a cycle and runs out of credit. Its next head
        can be read only after the previous one is popped, so it gets one
@@ -82,7 +84,7 @@ planned.
        record that is squashed if the head fails (rule 8).
      - Cycle-level model. Partition bench, one host saturating and
        recovering, with its grant rate printed.
-     - planned
+     - passed: partition bench ``fifo`` (backlog 837, then 2,000 per 1,000 cycles), ``make model``
    * - R7
      - Hosts 0 and 2 reject into bank 0 on both lanes while replay reads
        bank 0. A four-entry buffer fills in two cycles and the requests
@@ -94,7 +96,7 @@ planned.
        (rule 8). The first fix stalled P2 and was replaced after C1.
      - Cycle-level model with the write buffers. Partition bench,
        same-bank rejects under replay.
-     - planned
+     - passed: partition bench ``bank``, ``make model``
    * - R8
      - During a reset in mid-traffic the BIST and configuration units are
        idle, so their gates stay shut and keep old status. At power-up a
@@ -106,7 +108,7 @@ planned.
      - Reset in mid-traffic at both levels. Gate-level simulation from
        random starts. Four-state check that no control output is unknown
        after reset.
-     - planned
+     - open: ``reset`` runs pass at both levels; gate-level simulation and the four-state check not run yet
    * - R9
      - Host 7 sends SPID 0x0A5 to a port that expects SPID[11:4] = 0, and
        the credit goes back to host 5. At full load both return slots are
@@ -117,7 +119,7 @@ planned.
        class that drains into free slots (rule 11).
      - Partition bench, each kind of header error, with ERR_COUNT and
        every host's credit balance checked.
-     - planned
+     - passed: partition bench ``errors``, top bench ``config``
    * - R10
      - Host 3 has five records in bank 1 when ``bist_start`` rises. March
        C- leaves every word zero, and replay then grants an all-zero record
@@ -128,7 +130,7 @@ planned.
        ends.
      - Partition bench, BIST requested with records stored, and again after
        quiescing.
-     - planned
+     - passed: partition bench ``bist``, top bench ``bist``
    * - R11
      - The kit's macro model ORs each write into the old word. March C-
        cannot clear ones in its third element, and a reused retry slot
@@ -138,7 +140,7 @@ planned.
        LEF's pins) at both levels. Results that rest on it say so.
      - BIST with a planted stuck-at bit, on RTL and on each partition's
        final netlist. Partition bench, a host's FIFO wrapped.
-     - planned
+     - open: ``bist_fault`` and ``fifo`` pass on RTL; BIST on the final netlists not run yet
    * - R12
      - The partition drops its ready at edge *t*, and with two registered
        spine stages the west edge sees it in cycle *t* + 2. Up to four
@@ -148,7 +150,7 @@ planned.
        unregistered and holds every spine stage of that partition in step.
      - Top bench, one partition stalled for many cycles at full input rate,
        every header counted once.
-     - planned
+     - passed: top bench ``stall``
    * - R13
      - Each bump was fed at one point, and the bump pitch was taken as each
        rail's pitch. With VDD and VSS alternating, each rail's bumps are 71
@@ -160,7 +162,7 @@ planned.
        the split is 2.0% top and 0.4% partition.
      - Trial IR run on the first floorplan, then the sign-off IR check at
        both levels.
-     - planned
+     - open: trial IR 1.52% VDD, 1.94% VSS against the top's 2.0% (top trial 2); sign-off IR not run
    * - R14
      - At the west ends of partitions 0 and 4 about 2,560 spine signals are
        in the cross-section. The M6 bands carry about 1,000 and 40 um of M4
@@ -172,7 +174,7 @@ planned.
        2,500 usable tracks, so the global route decides.
      - Top global route on the trial floorplan with no overflow, recorded
        in the run records.
-     - planned
+     - open: trial global route overflows (top trial 2: 302 tracks)
    * - C1
      - Host 0 has 32 records and its head waits for an open BISnp. A new
        request of host 0 finds no slot in P2 and stalls P2, so the head's
@@ -182,7 +184,7 @@ planned.
        stall.
      - Partition bench directed case, host 0's FIFO full with a blocked
        head and a new request waiting, all granted after the BIRsp.
-     - planned
+     - passed: partition bench ``review``, case 1 (drained 42 cycles after the BIRsp)
    * - C2
      - Host 3's write finds no credit and becomes a record. Host 3 then
        reads the same line with a read credit free. A record holds no
@@ -191,7 +193,7 @@ planned.
      - Fixed in the plan by rule 4 (per-host order).
      - Partition bench directed case, that sequence, the read granted only
        after the write.
-     - planned
+     - passed: partition bench ``review``, case 2
    * - C3
      - A request is rejected on BISnp entry *i* in the cycle in which a
        BIRsp closes entry *i*. The blocker is stored after the close, so
@@ -201,7 +203,7 @@ planned.
        the closes, frees and returns of its own cycle.
      - Partition bench directed case, that collision, the record replayed
        within a few cycles.
-     - planned
+     - passed: partition bench ``review``, case 3 (replayed within 7 cycles), ``make model`` fault run ``fault_closed_hit``
    * - C4
      - P2 stalls holding a request's hit vector. A BISnp on its line is
        allocated during the stall, the held vector misses it, and the line
@@ -211,7 +213,7 @@ planned.
        visibility).
      - Partition bench directed case, a BISnp allocated while the lanes
        are held at P0, no grant on its line while it is open.
-     - planned
+     - passed: partition bench ``review``, case 4
    * - C5
      - A short device pause leaves every host with records waiting for
        credit. When credits return, buffered writes take the macros ahead
@@ -223,4 +225,4 @@ planned.
        an eligible head).
      - Partition bench directed case, a device pause and recovery, with the
        grant rate after recovery printed.
-     - planned
+     - passed: partition bench ``review``, case 5 (2,000, 1,920 and 2,000 per 1,000 cycles before, just after and after recovery)
