@@ -60,7 +60,7 @@ TOP_PLAN_ARGS=(--settings flow/port/config.mk,flow/top/top.mk
                --lef "$CELLS/fakeram_256x64.lef" --lef build/fch_port/views/fch_port.lef)
 
 # PARTITION
-step bench-port signoff run signoff/fch_port.toml --only lock,design,bench,mutants --out $OUT/bench-port
+step bench-port signoff run signoff/fch_port.toml --only lock,design,bench,mutants -j 6 --out $OUT/bench-port
 step flow-port make ci-port
 step early-port signoff run signoff/fch_port.toml --early build/fch_port/place/fch_port.def --out $OUT/early-port
 step slack-port placed_slack fch_port
@@ -68,7 +68,7 @@ step plan-port python3 scripts/check_plan.py fch_port build/fch_port/place/fch_p
 step plan-fault plan_check_fault
 
 # TOP
-step bench-top signoff run signoff/fch_top.toml --only lock,design,bench --out $OUT/bench-top
+step bench-top signoff run signoff/fch_top.toml --only lock,design,bench,mutants -j 6 --out $OUT/bench-top
 step flow-top make ci-top
 step early-top signoff run signoff/fch_top.toml --early build/fch_top/place/fch_top.def --out $OUT/early-top
 step slack-top placed_slack fch_top
