@@ -8,3 +8,6 @@ SYNTH_VERSION  = $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -n 1)
 PNR_TOOL       = laypnr
 PNR            = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 PNR_VERSION    = $(shell $(PNR_TOOL) --version 2>/dev/null | head -n 1)
+
+# The tree builder spends skew on setup unless a limit bounds it.
+CTS_ARGS       = -max_skew $(CTS_MAX_SKEW)
