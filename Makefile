@@ -11,7 +11,8 @@ include flow/port/config.mk
 PYTHON ?= python3
 RUN_STAGE = $(PYTHON) flow/common/run_stage.py
 
-.PHONY: all ci pictures ci-port synth-port floorplan-port place-port views-port early-port stages-port clean-port model FORCE
+.PHONY: all ci pictures ci-port synth-port floorplan-port place-port cts-port groute-port route-port gds-port final-port \
+        views-port early-port stages-port clean-port model FORCE
 
 all: views-port
 
@@ -42,10 +43,18 @@ FLOORPLAN_DIR = $(PORT_BUILD)/floorplan
 GPLACE_DIR    = $(PORT_BUILD)/gplace
 SCAN_DIR      = $(PORT_BUILD)/scan
 PLACE_DIR     = $(PORT_BUILD)/place
+CTS_DIR       = $(PORT_BUILD)/cts
+GROUTE_DIR    = $(PORT_BUILD)/groute
+ROUTE_DIR     = $(PORT_BUILD)/route
+FINAL_DIR     = $(PORT_BUILD)/final
 VIEWS_DIR     = $(PORT_BUILD)/views
 
 PORT_NETLIST  = $(SYNTH_DIR)/$(PORT_DESIGN).v
 PORT_PLACED   = $(PLACE_DIR)/$(PORT_DESIGN).odb
+PORT_CTS      = $(CTS_DIR)/$(PORT_DESIGN).odb
+PORT_GROUTED  = $(GROUTE_DIR)/$(PORT_DESIGN).odb
+PORT_ROUTED   = $(ROUTE_DIR)/$(PORT_DESIGN).odb
+PORT_FINAL    = $(FINAL_DIR)/$(PORT_DESIGN).odb
 
 # SYNTHESIS
 SYNTH_LEFS = $(CELL_LEFS) $(SRAM_LEF)
@@ -121,27 +130,103 @@ $(PORT_PLACED): $(PLACE_DIR)/inputs.sha
 
 place-port: $(PORT_PLACED)
 
+# CORNERS
+CORNER_LIBS_slow = $(LIBS_SLOW)
+CORNER_LIBS_typical = $(LIBS_TYPICAL)
+CORNER_LIBS_fast = $(LIBS_FAST)
+REPAIR_LIBS = $(foreach corner,$(REPAIR_CORNERS),$(CORNER_LIBS_$(corner)))
+REPAIR_VARS = REPAIR_CORNERS $(foreach corner,$(REPAIR_CORNERS),CORNER_LIBS_$(corner)) SYNTH_SDC \
+              SETUP_MARGIN HOLD_MARGIN
+REPAIR_SCRIPTS = $(LOAD_SCRIPTS) flow/port/summary.tcl flow/common/timing_report.tcl
+
+# CLOCK TREE
+CTS_VARS = $(REPAIR_VARS) ROOT_GATE ROOT_GATE_AT SRAM_BANKS SRAM_CLOCK_BUFFER SRAM_CLOCK_OFFSET CTS_ARGS
+
+$(CTS_DIR)/inputs.sha: FORCE | $(PORT_PLACED)
+	$(call stamp,$(PORT_PLACED) flow/port/cts.tcl $(REPAIR_SCRIPTS) $(PORT_SDC) $(REPAIR_LIBS),$(LAYOUT_VARS) $(CTS_VARS))
+
+$(PORT_CTS): $(CTS_DIR)/inputs.sha
+	$(call layout_run,cts,$(CTS_VARS),STAGE_INPUT=$(PORT_PLACED))
+
+cts-port: $(PORT_CTS)
+
+# GLOBAL ROUTE
+# From here on the SDC is read with the tree built.
+GROUTE_VARS = $(REPAIR_VARS)
+
+$(GROUTE_DIR)/inputs.sha: FORCE | $(PORT_CTS)
+	$(call stamp,$(PORT_CTS) flow/port/groute.tcl $(REPAIR_SCRIPTS) $(PORT_SDC) $(REPAIR_LIBS),$(LAYOUT_VARS) $(GROUTE_VARS))
+
+$(PORT_GROUTED): $(GROUTE_DIR)/inputs.sha
+	$(call layout_run,groute,$(GROUTE_VARS),STAGE_INPUT=$(PORT_CTS) CLOCK_TREE_BUILT=1)
+
+groute-port: $(PORT_GROUTED)
+
+# DETAILED ROUTE
+ROUTE_VARS = $(REPAIR_VARS) RCX_RULES
+
+$(ROUTE_DIR)/inputs.sha: FORCE | $(PORT_GROUTED)
+	$(call stamp,$(PORT_GROUTED) flow/port/route.tcl $(REPAIR_SCRIPTS) $(PORT_SDC) $(REPAIR_LIBS) $(RCX_RULES),$(LAYOUT_VARS) $(ROUTE_VARS))
+
+$(PORT_ROUTED): $(ROUTE_DIR)/inputs.sha
+	$(call layout_run,route,$(ROUTE_VARS),STAGE_INPUT=$(PORT_GROUTED) CLOCK_TREE_BUILT=1)
+
+# The router must leave no marker, and no partition signal may lie on M6 in
+# the band that the top keeps for its spine.
+$(ROUTE_DIR)/checks.rpt: $(PORT_ROUTED) flow/common/route_checks.py
+	$(PYTHON) flow/common/route_checks.py --def $(ROUTE_DIR)/$(PORT_DESIGN).def --lef $(TECH_LEF) \
+	  --drc $(ROUTE_DIR)/drc.rpt --layer M6 --box $(M6_BAND) --out $@
+
+route-port: $(ROUTE_DIR)/checks.rpt
+
+# FILL, PARASITICS AND FINAL DATABASE
+FINAL_VARS = $(REPAIR_VARS) RCX_RULES FILL_CELLS
+
+$(FINAL_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/checks.rpt
+	$(call stamp,$(PORT_ROUTED) flow/port/finish.tcl $(REPAIR_SCRIPTS) $(PORT_SDC) $(REPAIR_LIBS) $(RCX_RULES),$(LAYOUT_VARS) $(FINAL_VARS))
+
+$(PORT_FINAL): $(FINAL_DIR)/inputs.sha
+	$(call layout_run,finish,$(FINAL_VARS),STAGE_INPUT=$(PORT_ROUTED) CLOCK_TREE_BUILT=1)
+
+$(FINAL_DIR)/checks.rpt: $(PORT_FINAL) flow/common/route_checks.py
+	$(PYTHON) flow/common/route_checks.py --def $(FINAL_DIR)/$(PORT_DESIGN).def --lef $(TECH_LEF) \
+	  --drc $(FINAL_DIR)/drc.rpt --layer M6 --box $(M6_BAND) --out $@
+
+# GDS
+# KLayout merges the cells' GDS into the final DEF. Its technology file gets
+# the LEFs by absolute path, since relative ones count from the DEF's folder.
+GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
+
+$(FINAL_DIR)/$(PORT_DESIGN).gds: $(FINAL_DIR)/checks.rpt $(KLAYOUT_TECH) $(CELL_GDS)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(GDS_LEFS),<lef-files>$(lef)</lef-files>)|' $(KLAYOUT_TECH) \
+	  > $(@D)/klayout.lyt
+	@env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(RUN_STAGE) --stage gds --log $(@D)/gds.log --summary $(@D)/stage_gds.txt -- \
+	  klayout -zz -rd design_name=$(PORT_DESIGN) -rd in_def=$(@D)/$(PORT_DESIGN).def -rd in_files='$(CELL_GDS)' \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+
+gds-port: $(FINAL_DIR)/$(PORT_DESIGN).gds
+
 # ABSTRACT VIEWS
 # One session a corner, because a session with several corners loaded gives
-# the fast view the slow clock-to-output.
+# the fast view the slow clock-to-output. The SDC drops its drivers here,
+# which the timing model would otherwise count into every arc.
 VIEW_VARS = VIEW_CORNERS SYNTH_SDC
 
-$(VIEWS_DIR)/inputs.sha: FORCE | $(PORT_PLACED)
-	$(call stamp,$(PORT_PLACED) flow/port/views.tcl $(LOAD_SCRIPTS) $(PORT_SDC) $(LIBS_SLOW) $(LIBS_TYPICAL) \
-	  $(LIBS_FAST),$(LAYOUT_VARS) $(VIEW_VARS))
-
-VIEW_LIBS_slow = $(LIBS_SLOW)
-VIEW_LIBS_typical = $(LIBS_TYPICAL)
-VIEW_LIBS_fast = $(LIBS_FAST)
+$(VIEWS_DIR)/inputs.sha: FORCE | $(PORT_FINAL)
+	$(call stamp,$(PORT_FINAL) $(FINAL_DIR)/$(PORT_DESIGN).spef flow/port/views.tcl flow/port/summary.tcl $(LOAD_SCRIPTS) \
+	  $(PORT_SDC) $(LIBS_SLOW) $(LIBS_TYPICAL) $(LIBS_FAST),$(LAYOUT_VARS) $(VIEW_VARS))
 
 $(VIEWS_DIR)/$(PORT_DESIGN)_%.lib: $(VIEWS_DIR)/inputs.sha
-	@env $(call stage_env,$(LAYOUT_VARS)) LAYOUT_LIBS='$(VIEW_LIBS_$*)' \
-	  VIEW_CORNER=$* STAGE_INPUT=$(PORT_PLACED) ABSTRACT_VIEW=1 SYNTH_SDC=$(SYNTH_SDC) STAGE_DIR=$(@D) \
+	@env $(call stage_env,$(LAYOUT_VARS)) LAYOUT_LIBS='$(CORNER_LIBS_$*)' VIEW_CORNER=$* \
+	  STAGE_INPUT=$(PORT_FINAL) VIEW_SPEF=$(FINAL_DIR)/$(PORT_DESIGN).spef CLOCK_TREE_BUILT=1 ABSTRACT_VIEW=1 \
+	  SYNTH_SDC=$(SYNTH_SDC) STAGE_DIR=$(@D) \
 	  $(RUN_STAGE) --stage views_$* --log $(@D)/views_$*.log --summary $(@D)/stage_$*.txt -- $(PNR) flow/port/views.tcl
 
 $(VIEWS_DIR)/$(PORT_DESIGN).lef: $(VIEWS_DIR)/$(PORT_DESIGN)_slow.lib
 
 views-port: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(PORT_DESIGN)_$(corner).lib) $(VIEWS_DIR)/$(PORT_DESIGN).lef
+
+final-port: gds-port views-port
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed partition, with ideal clocks.
@@ -150,13 +235,14 @@ early-port: $(PORT_PLACED)
 
 # CONTINUOUS INTEGRATION
 ci-port:
-	$(MAKE) views-port
+	$(MAKE) final-port
 	@$(MAKE) --no-print-directory stages-port
 
 stages-port:
 	@printf '%-14s %8s %10s %6s\n' stage seconds peak_MiB exit
 	@for file in $(SYNTH_DIR)/stage.txt $(FLOORPLAN_DIR)/stage.txt $(GPLACE_DIR)/stage.txt \
-	  $(PLACE_DIR)/stage.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/stage_$(corner).txt); do \
+	  $(PLACE_DIR)/stage.txt $(CTS_DIR)/stage.txt $(GROUTE_DIR)/stage.txt $(ROUTE_DIR)/stage.txt \
+	  $(FINAL_DIR)/stage.txt $(FINAL_DIR)/stage_gds.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/stage_$(corner).txt); do \
 	  if [ -f $$file ]; then \
 	    awk '{value[$$1] = $$2} END {printf "%-14s %8s %10s %6s\n", value["stage"], value["seconds"], value["peak_mib"], value["status"]}' $$file; \
 	  fi; \
@@ -183,6 +269,7 @@ model: $(MODEL_TARGETS)
 endif
 
 clean-port:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GPLACE_DIR) $(SCAN_DIR) $(PLACE_DIR) $(VIEWS_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GPLACE_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(GROUTE_DIR) \
+	  $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
 FORCE:

@@ -91,5 +91,46 @@ SCAN_FLOPS       = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L \
                    DFFHQNx2_ASAP7_75t_L:SDFHx2_ASAP7_75t_L \
                    DFFHQNx3_ASAP7_75t_L:SDFHx3_ASAP7_75t_L
 
+# CLOCK TREE
+# Every stage from here on repairs the slow corner for setup and the fast one
+# for hold, in one session.
+REPAIR_CORNERS   = slow fast
+
+# The root gate goes to the middle of the die, between the device valids on
+# the north edge and the spine valids on the south edge that make its enable.
+ROOT_GATE        = u_root_gate.u_icg
+ROOT_GATE_AT     = 37.8 70.2
+
+# Each SRAM's clock pin gets a buffer 0.3 um east of it, behind its bank gate.
+SRAM_BANKS       = u_bank0 u_bank1
+SRAM_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+SRAM_CLOCK_OFFSET = 0.3
+
+# The tree is kept balanced, because registers on port paths must stay within
+# 30 ps of the mean arrival at every corner.
+CTS_MAX_SKEW     = 30
+
+# TIMING REPAIR
+# Hold keeps 10 ps beyond the 8 ps of uncertainty, 4 to 6 ps of it for flat
+# timing at the top and the rest for the step from estimated to extracted
+# wires.
+SETUP_MARGIN     = 0
+HOLD_MARGIN      = 10
+
+# FILL AND PARASITICS
+# Gaps beside the RVT clock gates take RVT fill, the rest LVT.
+fill_cells       = DECAPx10_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) DECAPx4_ASAP7_75t_$(1) DECAPx2_ASAP7_75t_$(1) \
+                   DECAPx1_ASAP7_75t_$(1) FILLER_ASAP7_75t_$(1) FILLERxp5_ASAP7_75t_$(1)
+FILL_CELLS       = $(call fill_cells,L) $(call fill_cells,R)
+RCX_RULES        = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# GDS
+# The RVT library is streamed for the clock gates.
+KLAYOUT_TECH     = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS         = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+GDS_ALLOW_EMPTY  = fakeram.*
+
 # VIEWS
+# Written from the filled and extracted partition, one corner a session.
 VIEW_CORNERS     = slow typical fast

@@ -1,11 +1,23 @@
 # DESIGN
 source flow/port/load.tcl
-estimate_parasitics -placement
+if {[info exists ::env(VIEW_SPEF)]} {
+    read_spef $::env(VIEW_SPEF)
+} else {
+    estimate_parasitics -placement
+}
 
 # TIMING MODEL
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name $::env(PORT_DESIGN)_$corner -cell_name $::env(PORT_DESIGN) \
     $::env(STAGE_DIR)/$::env(PORT_DESIGN)_$corner.lib
+
+# CLOCK AT THIS CORNER
+# With one corner loaded the summary gives that corner's own clock figures,
+# the slew among them, which is limited at typical.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set summary_file $::env(STAGE_DIR)/summary_$corner.rpt
+    source flow/port/summary.tcl
+}
 
 # ABSTRACT
 # Written once, from the slow session; the layout is the same in every corner.

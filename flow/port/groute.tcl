@@ -1,0 +1,25 @@
+# DESIGN
+source flow/port/load.tcl
+
+# GLOBAL ROUTE
+# Overflow stops the stage, so that no detailed route starts from it.
+global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repaired.rpt
+
+# REPORTS
+estimate_parasitics -global_routing
+source flow/common/timing_report.tcl
+source flow/port/summary.tcl
+
+# RESULTS
+write_db $::env(STAGE_DIR)/$::env(PORT_DESIGN).odb
+write_guides $::env(STAGE_DIR)/$::env(PORT_DESIGN).guide
