@@ -25,17 +25,29 @@ step() {
     fi
 }
 
-# Placed setup slack must be met, or listed as open in signoff/pending.
-placed_slack() {
-    local level=$1
-    local wns
-    wns=$(awk '/^wns max/ {print $3}' "build/$level/place/wns.rpt") || return 1
-    [ -n "$wns" ] || { echo "no WNS in build/$level/place/wns.rpt"; return 1; }
-    echo "placed setup WNS $wns ps"
-    if awk -v w="$wns" 'BEGIN {exit !(w < 0)}'; then
-        grep -q "^${level}_placed_setup " signoff/pending || { echo "negative slack not listed in signoff/pending"; return 1; }
-        echo "listed in signoff/pending: $(grep "^${level}_placed_setup " signoff/pending)"
-    fi
+# Setup and hold slack of a stage must be met, or listed as open in
+# signoff/pending under LEVEL_STAGE_setup or LEVEL_STAGE_hold.
+stage_slack() {
+    local level=$1 stage=$2
+    local report=build/$level/$stage/wns.rpt
+    local setup hold status=0
+    setup=$(awk '/^wns max/ {print $3}' "$report") || return 1
+    hold=$(awk '/^worst slack min/ {print $4}' "$report") || return 1
+    [ -n "$setup" ] && [ -n "$hold" ] || { echo "no slack figures in $report"; return 1; }
+    echo "$level $stage: setup WNS $setup ps, worst hold $hold ps"
+    for kind in setup hold; do
+        local value=$setup
+        [ $kind = hold ] && value=$hold
+        if awk -v w="$value" 'BEGIN {exit !(w < 0)}'; then
+            if grep -q "^${level}_${stage}_${kind} " signoff/pending; then
+                echo "listed in signoff/pending: $(grep "^${level}_${stage}_${kind} " signoff/pending)"
+            else
+                echo "negative $kind slack not listed in signoff/pending"
+                status=1
+            fi
+        fi
+    done
+    return $status
 }
 
 # The plan check must fail on a placed partition with one macro turned round.
@@ -63,7 +75,8 @@ TOP_PLAN_ARGS=(--settings flow/port/config.mk,flow/top/top.mk
 step bench-port signoff run signoff/fch_port.toml --only lock,design,bench,mutants -j 6 --out $OUT/bench-port
 step flow-port make ci-port
 step early-port signoff run signoff/fch_port.toml --early build/fch_port/place/fch_port.def --out $OUT/early-port
-step slack-port placed_slack fch_port
+step slack-port-place stage_slack fch_port place
+step slack-port-final stage_slack fch_port final
 step plan-port python3 scripts/check_plan.py fch_port build/fch_port/place/fch_port.def "${PORT_PLAN_ARGS[@]}"
 step plan-fault plan_check_fault
 
@@ -71,7 +84,8 @@ step plan-fault plan_check_fault
 step bench-top signoff run signoff/fch_top.toml --only lock,design,bench,mutants -j 6 --out $OUT/bench-top
 step flow-top make ci-top
 step early-top signoff run signoff/fch_top.toml --early build/fch_top/place/fch_top.def --out $OUT/early-top
-step slack-top placed_slack fch_top
+step slack-top-place stage_slack fch_top place
+step slack-top-groute stage_slack fch_top groute
 step plan-top python3 scripts/check_plan.py fch_top build/fch_top/place/fch_top.def "${TOP_PLAN_ARGS[@]}"
 
 echo
