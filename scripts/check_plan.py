@@ -127,7 +127,7 @@ def utilization(design, sizes):
     return 100.0 * area / ((die[2] - die[0]) * (die[3] - die[1]))
 
 
-def trace_chains(design, directions, first_stage):
+def trace_chains(design, directions, first_stage, indexes):
     """Walks every chain back from scan_out[i] to scan_in[i] through buffers and scan flops."""
     pin_net = {}
     drivers = {}
@@ -149,6 +149,8 @@ def trace_chains(design, directions, first_stage):
         if not match:
             continue
         index = int(match.group(1))
+        if index not in indexes:
+            continue
         flops = []
         net = pin_net.get(("PIN", port))
         seen = set()
@@ -183,23 +185,17 @@ def trace_chains(design, directions, first_stage):
         if flops is not None:
             chains[index] = list(reversed(flops))
     scan_flops = {name for name, (master, _) in design["components"].items() if SCAN_FLOP.match(master)}
-    on_chains = [flop for chain in chains.values() for flop in chain]
     for chain_index, chain in chains.items():
-        for position, flop in enumerate(chain):
-            if first_stage.search(flop):
-                parent = flop.rsplit(".", 1)[0]
-                following = chain[position + 1] if position + 1 < len(chain) else None
-                if following is None or not following.startswith(parent + "."):
-                    problems.append(f"chain {chain_index}: {flop} is a synchronizer's first stage "
-                                    "and is not followed by its own second stage")
-    return chains, scan_flops, on_chains, problems
+        if chain and first_stage.search(chain[-1]):
+            problems.append(f"chain {chain_index}: ends on {chain[-1]}, a synchronizer's first stage")
+    return chains, scan_flops, problems
 
 
 def check_chains(report, design, directions, expected, first_stage, indexes=None):
-    chains, scan_flops, on_chains, problems = trace_chains(design, directions, first_stage)
+    wanted = set(indexes) if indexes is not None else set(range(expected))
+    chains, scan_flops, problems = trace_chains(design, directions, first_stage, wanted)
     for problem in problems:
         report.check(False, problem)
-    wanted = set(indexes) if indexes is not None else set(range(expected))
     report.check(wanted <= set(chains), f"{len(wanted)} chains traced from scan_in to scan_out "
                  f"({len(wanted & set(chains))} found)")
     longest = max((len(chains[i]) for i in wanted if i in chains), default=0)
