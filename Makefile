@@ -252,11 +252,12 @@ ci:
 	bash scripts/ci.sh
 
 # LAYOUT PICTURES
-# Written from the placed DEFs and committed under doc/images.
+# Written from the routed partition and the placed top, and committed under
+# doc/images; run after ci-port and ci-top.
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
-pictures: $(PORT_PLACED) $(TOP_PLACE_DIR)/$(TOP_DESIGN).def
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$(PLACE_DIR)/$(PORT_DESIGN).def \
-	  PICTURE_PNG=doc/images/fch_port_place.png PICTURE_WIDTH=300 openroad -no_init -exit flow/common/picture.tcl
+pictures:
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$(PORT_BUILD)/final/$(PORT_DESIGN).def \
+	  PICTURE_PNG=doc/images/fch_port_final.png PICTURE_WIDTH=300 openroad -no_init -exit flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS) $(PARTITION_LEF)' PICTURE_DEF=$(TOP_PLACE_DIR)/$(TOP_DESIGN).def \
 	  PICTURE_PNG=doc/images/fch_top_place.png PICTURE_WIDTH=600 openroad -no_init -exit flow/common/picture.tcl
 
