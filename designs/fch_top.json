@@ -54,7 +54,7 @@
       "+test=config",
       "+test=reset",
       "+test=bist",
-      "+test=bist_fault +sram_fault_inst=u_port5 +sram_fault_addr=77 +sram_fault_bit=9 +sram_fault_value=1",
+      "+test=bist_fault +sram_fault_inst=u_bank1 +sram_fault_addr=77 +sram_fault_bit=9 +sram_fault_value=1",
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=mixed +seed=3"

@@ -20,6 +20,7 @@ module fch_tb;
   localparam int ERRORS_SHOWN = 40;
   localparam logic [31:0] TOP_ID = 32'h4643_4801;
   localparam logic [15:0] TAG_LIMIT = 16'hF000;   // tags at or above it are kept for stray completions
+  localparam logic [31:0] HELD = 32'h7FFF_FFFF;  // due cycle of a completion or BIRsp that a test holds
 
   // REGISTERS
   localparam logic [7:0] REG_STATUS = 8'h00;
@@ -85,6 +86,12 @@ module fch_tb;
     logic [31:0] due;
     logic [19:0] data;
   } birsp_t;
+
+  typedef struct packed {
+    logic [111:0] hdr;
+    logic         timed;
+    logic [31:0]  offer_at;                 // first edge that may take it
+  } directed_t;
 
   // CLOCK AND RESET
   real period_ns = 0.851;
@@ -299,6 +306,10 @@ module fch_tb;
   logic [19:0] stale_birsp [HOSTS];
   int          stale_offered = 0;
   int          snoop_pause_until [PARTS];
+  directed_t   directed [LANES][$];        // headers a test places on a lane, ahead of random traffic
+  logic [39:0] directed_snoop [PARTS][$];  // lines of BISnps a test asks a device for
+  bit          rsp_hold = 1'b0;            // hosts keep their BIRsps until released
+  bit          cpl_park [PARTS];           // grants wait for a test to set their completion's due cycle
 
   // Serial numbers
   logic [15:0] tag_next [PARTS][HOSTS];
@@ -708,7 +719,7 @@ module fch_tb;
     entry.tag = rec[23:8];
     entry.cls = opcode_class(rec[7:4]);
     entry.line = rec[63:24];
-    entry.due = 32'(cycle + random_between(cpl_min[p], cpl_max[p]));
+    entry.due = cpl_park[p] ? HELD : 32'(cycle + random_between(cpl_min[p], cpl_max[p]));
     entry.sent = 1'b0;
     entry.closed = '0;
     check_line_rules(p, rec);
@@ -833,7 +844,7 @@ module fch_tb;
     snoops[p][position].index = data[11:8];
     snoops[p][position].rsp_opcode = 4'(random_word());
     snoops_delivered[p]++;
-    response.due = 32'(cycle + random_between(birsp_min, birsp_max));
+    response.due = rsp_hold ? HELD : 32'(cycle + random_between(birsp_min, birsp_max));
     response.data = {data[19:8], snoops[p][position].rsp_opcode, 4'(h)};
     host_rsp_queue[h].push_back(response);
     host_credit_due[h].push_back(cycle + random_between(credit_min, credit_max));
@@ -965,7 +976,12 @@ module fch_tb;
       bist_fail_model[p] = 1'b0;
       bist_refused_model[p] = 1'b0;
       recent_fill[p] = 0;
+      directed_snoop[p].delete();
+      cpl_park[p] = 1'b0;
     end
+    for (int lane = 0; lane < LANES; lane++)
+      directed[lane].delete();
+    rsp_hold = 1'b0;
     for (int h = 0; h < HOSTS; h++) begin
       host_rsp_queue[h].delete();
       host_credit_due[h].delete();
@@ -1073,7 +1089,14 @@ module fch_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       int p;
       p = lane / 2;
-      if (!drive_req_valid[lane] &&
+      if (!drive_req_valid[lane] && directed[lane].size() != 0) begin
+        if (int'(directed[lane][0].offer_at) <= cycle + 1) begin
+          drive_req_valid[lane] = 1'b1;
+          drive_req_hdr[lane] = directed[lane][0].hdr;
+          time_next[lane] = directed[lane][0].timed;
+          void'(directed[lane].pop_front());
+        end
+      end else if (!drive_req_valid[lane] &&
           (single_request[lane] || (requests_on && request_pct[p] > 0 && chance(request_pct[p])))) begin
         drive_req_valid[lane] = 1'b1;
         drive_req_hdr[lane] = new_request(p);
@@ -1121,7 +1144,16 @@ module fch_tb;
         continue;
       if (cycle < snoop_pause_until[p])
         continue;
-      if (snoop_now[p] || (snoops_on && snoop_period[p] > 0 && cycle % snoop_period[p] == p % snoop_period[p])) begin
+      if (directed_snoop[p].size() != 0) begin
+        tag = new_dev_tag(p, found);
+        if (found) begin
+          drive_bisnp_valid[p] = 1'b1;
+          drive_bisnp_data[p][59:20] = directed_snoop[p].pop_front();
+          drive_bisnp_data[p][19:8] = tag;
+          drive_bisnp_data[p][7:4] = 4'(random_word());
+          drive_bisnp_data[p][3:0] = 4'(p);
+        end
+      end else if (snoop_now[p] || (snoops_on && snoop_period[p] > 0 && cycle % snoop_period[p] == p % snoop_period[p])) begin
         tag = new_dev_tag(p, found);
         if (found) begin
           drive_bisnp_valid[p] = 1'b1;
@@ -1359,7 +1391,28 @@ module fch_tb;
     for (int h = 0; h < HOSTS; h++)
       if (host_rsp_queue[h].size() != 0 || host_credit_due[h].size() != 0)
         return 1'b0;
+    for (int lane = 0; lane < LANES; lane++)
+      if (directed[lane].size() != 0)
+        return 1'b0;
+    for (int p = 0; p < PARTS; p++)
+      if (directed_snoop[p].size() != 0)
+        return 1'b0;
     return 1'b1;
+  endfunction
+
+  // The device completes parked grants and the hosts answer held BISnps from the next cycle on.
+  function automatic void release_held();
+    rsp_hold = 1'b0;
+    for (int p = 0; p < PARTS; p++) begin
+      cpl_park[p] = 1'b0;
+      for (int i = 0; i < grants[p].size(); i++)
+        if (grants[p][i].due == HELD)
+          grants[p][i].due = 32'(cycle + 1);
+    end
+    for (int h = 0; h < HOSTS; h++)
+      for (int i = 0; i < host_rsp_queue[h].size(); i++)
+        if (host_rsp_queue[h][i].due == HELD)
+          host_rsp_queue[h][i].due = 32'(cycle + 1);
   endfunction
 
   // Stop new traffic, let every request, completion and snoop finish, then compare the totals.
@@ -1370,6 +1423,7 @@ module fch_tb;
     stray_pct = 0;
     for (int p = 0; p < PARTS; p++)
       cpl_hold[p] = 1'b0;
+    release_held();
     start = cycle;
     while (!all_quiet() && cycle - start < limit)
       @(negedge clk);
@@ -1439,6 +1493,218 @@ module fch_tb;
   function automatic void full_load(int p);
     set_profile(p, 100, 16'hFFFF, 0, 0, 0, 4, 6, 6);
   endfunction
+
+  // DIRECTED TRAFFIC
+  function automatic logic [3:0] class_opcode(int cls);
+    logic [3:0] reads [3] = '{4'd1, 4'd2, 4'd8};
+    logic [3:0] others [5] = '{4'd0, 4'd3, 4'd4, 4'd9, 4'd10};
+    return (cls == 0) ? reads[random_below(3)] : others[random_below(5)];
+  endfunction
+
+  function automatic logic [111:0] directed_header(int p, int host, logic [39:0] line, logic [3:0] opcode);
+    logic [15:0] tag;
+    tag = next_tag(p, 4'(host));
+    return build_header(p, 4'(host), tag, line, opcode);
+  endfunction
+
+  function automatic void offer(int p, int lane, logic [111:0] hdr, bit timed = 1'b0, int offer_at = 0);
+    directed_t entry;
+    entry.hdr = hdr;
+    entry.timed = timed;
+    entry.offer_at = 32'(offer_at);
+    directed[2 * p + lane].push_back(entry);
+  endfunction
+
+  task automatic wait_grants(int target [PARTS], int limit, string what);
+    int start;
+    bit reached;
+    start = cycle;
+    reached = 1'b0;
+    while (!reached && cycle - start < limit) begin
+      @(negedge clk);
+      reached = 1'b1;
+      for (int p = 0; p < PARTS; p++)
+        if (granted_count[p] < target[p])
+          reached = 1'b0;
+    end
+    for (int p = 0; p < PARTS; p++)
+      if (granted_count[p] < target[p])
+        report_error($sformatf("partition %0d granted %0d of %0d within %0d cycles, waiting for %s", p,
+                               granted_count[p], target[p], limit, what));
+  endtask
+
+  // The device completes the parked grants one a cycle, in host order or in reverse.
+  function automatic void complete_in_host_order(bit reverse);
+    int order;
+    for (int p = 0; p < PARTS; p++)
+      for (int i = 0; i < grants[p].size(); i++)
+        if (grants[p][i].closed == 0 && grants[p][i].due == HELD) begin
+          order = reverse ? HOSTS - 1 - int'(grants[p][i].host) : int'(grants[p][i].host);
+          grants[p][i].due = 32'(cycle + 2 + order);
+        end
+  endfunction
+
+  // With no pool, each host's second and third requests of a class wait in turn for the static
+  // credit of the one before. The device completes one a cycle, in host order and then in
+  // reverse, so each host's credit returns right before another host's in one of the two.
+  task automatic static_credit_rounds();
+    int target [PARTS];
+    for (int p = 0; p < PARTS; p++) begin
+      set_profile(p, 0, 16'hFFFF, 0, 0, 0, 0, 6, 6);
+      reg_write(p, REG_CREDIT, 32'h0000_0101);
+    end
+    for (int cls = 0; cls < 2; cls++) begin
+      for (int p = 0; p < PARTS; p++) begin
+        cpl_park[p] = 1'b1;
+        target[p] = granted_count[p];
+        for (int round = 0; round < 3; round++)
+          for (int host = 0; host < HOSTS; host++)
+            offer(p, host % 2, directed_header(p, host, request_line(p), class_opcode(cls)));
+      end
+      for (int step = 0; step < 3; step++) begin
+        for (int p = 0; p < PARTS; p++)
+          target[p] += HOSTS;
+        wait_grants(target, 300, $sformatf("request %0d of each host in class %0d", step + 1, cls));
+        complete_in_host_order(step == 1);
+      end
+      wait_cycles(40);
+    end
+    drain(1000);
+    for (int p = 0; p < PARTS; p++)
+      reg_write(p, REG_CREDIT, 32'h0010_0404);
+  endtask
+
+  // With pool credit alone, a request and then a pair in the next cycle, a pair and then a
+  // request, one request on each lane a cycle apart, and two pairs, all from hosts without
+  // records on lines of their own and within the pool, are uncontended.
+  task automatic pool_credit_pairs();
+    int pool [4] = '{3, 4, 16, 5};
+    int start;
+    int host;
+    for (int p = 0; p < PARTS; p++) begin
+      set_profile(p, 0, 16'hFFFF, 0, 0, 0, 0, 6, 6);
+      reg_write(p, REG_CREDIT, {9'd0, 7'(pool[p % 4]), 16'd0});
+    end
+    for (int pattern = 0; pattern < 8; pattern++) begin
+      start = cycle + 4;
+      for (int p = 0; p < PARTS; p++) begin
+        host = (pattern * 4 + p) % HOSTS;
+        if (pattern % 4 == 3 && pool[p % 4] < 4)
+          continue;
+        case (pattern % 4)
+          0: begin
+            offer(p, pattern / 4, directed_header(p, host, request_line(p), valid_opcode()), 1'b1, start);
+            offer(p, 0, directed_header(p, (host + 1) % HOSTS, request_line(p), valid_opcode()), 1'b1, start + 1);
+            offer(p, 1, directed_header(p, (host + 2) % HOSTS, request_line(p), valid_opcode()), 1'b1, start + 1);
+          end
+          1: begin
+            offer(p, 0, directed_header(p, host, request_line(p), valid_opcode()), 1'b1, start);
+            offer(p, 1, directed_header(p, (host + 1) % HOSTS, request_line(p), valid_opcode()), 1'b1, start);
+            offer(p, pattern / 4, directed_header(p, (host + 2) % HOSTS, request_line(p), valid_opcode()), 1'b1,
+                  start + 1);
+          end
+          2: begin
+            offer(p, pattern / 4, directed_header(p, host, request_line(p), valid_opcode()), 1'b1, start);
+            offer(p, 1 - pattern / 4, directed_header(p, (host + 1) % HOSTS, request_line(p), valid_opcode()), 1'b1,
+                  start + 1);
+          end
+          default: begin
+            for (int index = 0; index < 4; index++)
+              offer(p, index % 2, directed_header(p, (host + index) % HOSTS, request_line(p), valid_opcode()), 1'b1,
+                    start + index / 2);
+          end
+        endcase
+      end
+      wait_cycles(30);
+    end
+    drain(500);
+    for (int p = 0; p < PARTS; p++)
+      reg_write(p, REG_CREDIT, 32'h0010_0404);
+  endtask
+
+  // Each host of each partition in turn fills its retry FIFO behind a head that waits for an
+  // open BISnp. Its 48 requests are more than its 32 slots and the places in P0 and the spine
+  // together, so the lanes stall. Once the host answers, all of them must leave in order at the
+  // rate the partition testbench asks of a saturated host's backlog (750 grants per 1,000
+  // cycles, so 64 cycles), plus 16 cycles for the BIRsp to reach the partition.
+  task automatic fill_every_fifo();
+    localparam int BACKLOG = 48;
+    localparam int BACKLOG_CYCLES = 64 + 16;
+    logic [39:0] blocker [PARTS];
+    int          stalled_before [PARTS];
+    int          target [PARTS];
+    int          drained_at [PARTS];
+    int          host;
+    int          start;
+    int          worst;
+    bit          all_open;
+    bit          all_drained;
+    for (int p = 0; p < PARTS; p++)
+      set_profile(p, 0, 16'hFFFF, 0, 0, 0, 0, 6, 6);
+    worst = 0;
+    for (int round = 0; round < HOSTS; round++) begin
+      rsp_hold = 1'b1;
+      for (int p = 0; p < PARTS; p++) begin
+        blocker[p] = snoop_line(p);
+        directed_snoop[p].push_back(blocker[p]);
+      end
+      start = cycle;
+      all_open = 1'b0;
+      while (!all_open && cycle - start < 100) begin
+        @(negedge clk);
+        all_open = 1'b1;
+        for (int p = 0; p < PARTS; p++) begin
+          bit seen;
+          seen = 1'b0;
+          for (int i = 0; i < snoops[p].size(); i++)
+            if (snoops[p][i].line == blocker[p] && snoops[p][i].delivered)
+              seen = 1'b1;
+          if (!seen)
+            all_open = 1'b0;
+        end
+      end
+      if (!all_open)
+        report_error($sformatf("round %0d: a blocking BISnp never reached its host", round));
+
+      for (int p = 0; p < PARTS; p++) begin
+        host = (round + p) % HOSTS;
+        stalled_before[p] = stall_cycles[p];
+        target[p] = granted_count[p] + BACKLOG;
+        offer(p, 0, directed_header(p, host, blocker[p], valid_opcode()));
+        for (int index = 1; index < BACKLOG; index++)
+          offer(p, index % 2, directed_header(p, host, request_line(p), valid_opcode()));
+      end
+      wait_cycles(100);
+      for (int p = 0; p < PARTS; p++)
+        if (stall_cycles[p] - stalled_before[p] < 20)
+          report_error($sformatf("partition %0d host %0d: lanes held only %0d cycles, so its FIFO never filled", p,
+                                 (round + p) % HOSTS, stall_cycles[p] - stalled_before[p]));
+
+      release_held();
+      start = cycle;
+      drained_at = '{default: -1};
+      all_drained = 1'b0;
+      while (!all_drained && cycle - start < 1000) begin
+        @(negedge clk);
+        all_drained = 1'b1;
+        for (int p = 0; p < PARTS; p++) begin
+          if (drained_at[p] < 0 && granted_count[p] >= target[p])
+            drained_at[p] = cycle - start;
+          if (drained_at[p] < 0)
+            all_drained = 1'b0;
+        end
+      end
+      for (int p = 0; p < PARTS; p++) begin
+        if (drained_at[p] < 0 || drained_at[p] > BACKLOG_CYCLES)
+          report_error($sformatf("partition %0d host %0d: %0d requests behind a full FIFO took %0d cycles after the BIRsp",
+                                 p, (round + p) % HOSTS, BACKLOG, drained_at[p] < 0 ? 1000 : drained_at[p]));
+        if (drained_at[p] > worst)
+          worst = drained_at[p];
+      end
+      drain(1000);
+    end
+    $display("full FIFOs of every host drained within %0d cycles of the BIRsp", worst);
+  endtask
 
   // TESTS
   task automatic test_workload();
@@ -1531,6 +1797,9 @@ module fch_tb;
       if (granted_count[p] != accepted_count[p])
         report_error($sformatf("partition %0d took %0d headers and granted %0d", p, accepted_count[p],
                                granted_count[p]));
+
+    fill_every_fifo();
+    check_counters();
   endtask
 
   // Device BI tags that name other partitions, bursts that fill the BISnp trackers and requests on snooped lines
@@ -1644,6 +1913,15 @@ module fch_tb;
     $display("uncontended grant latency at most %0d cycles", max_latency);
     if (max_latency == 0)
       report_error("no uncontended grant was timed");
+
+    // Credit settings at their edges
+    static_credit_rounds();
+    max_latency = 0;
+    pool_credit_pairs();
+    $display("uncontended grant latency at most %0d cycles with pool credit alone", max_latency);
+    if (max_latency == 0)
+      report_error("no grant with pool credit alone was timed");
+    check_counters();
   endtask
 
   // Even partitions get answers to BISnps that the reset drops, and no new BISnp until those answers are gone.
@@ -1827,10 +2105,13 @@ module fch_tb;
       reg_check_model(p, REG_STATUS);
   endtask
 
+  // The fault text names one partition (u_port5) or, without a partition, every partition's
+  // macro of that name (u_bank1). Each faulty partition must report the planted address.
   task automatic test_bist_fault();
     string instance_text;
     int fault_address;
-    int faulty;
+    logic [7:0] faulty;
+    int bank;
     int start;
     int finish;
     logic [31:0] result;
@@ -1838,13 +2119,20 @@ module fch_tb;
       instance_text = "";
     if (!$value$plusargs("sram_fault_addr=%d", fault_address))
       fault_address = 0;
-    faulty = -1;
-    for (int p = 0; p < PARTS; p++)
-      for (int i = 0; i + 6 <= instance_text.len(); i++)
+    faulty = '0;
+    bank = -1;
+    for (int i = 0; i + 6 <= instance_text.len(); i++) begin
+      for (int p = 0; p < PARTS; p++)
         if (instance_text.substr(i, i + 6) == $sformatf("u_port%0d", p))
-          faulty = p;
-    if (faulty < 0)
-      report_error($sformatf("+sram_fault_inst=%s names no partition", instance_text));
+          faulty[p] = 1'b1;
+      for (int b = 0; b < 2; b++)
+        if (instance_text.substr(i, i + 6) == $sformatf("u_bank%0d", b))
+          bank = b;
+    end
+    if (faulty == '0 && bank >= 0)
+      faulty = '1;
+    if (faulty == '0)
+      report_error($sformatf("+sram_fault_inst=%s names no partition or bank", instance_text));
 
     wait_cycles(10);
     bist_pulse();
@@ -1859,18 +2147,19 @@ module fch_tb;
       report_error("bist_fail is 0 with a stuck bit planted");
     for (int p = 0; p < PARTS; p++) begin
       bist_done_model[p] = 1'b1;
-      bist_fail_model[p] = p == faulty;
+      bist_fail_model[p] = faulty[p];
     end
-    check_top_bist(8'hFF, 8'(1 << faulty));
+    check_top_bist(8'hFF, faulty);
     for (int p = 0; p < PARTS; p++) begin
       reg_check_model(p, REG_STATUS);
-      if (p == faulty) begin
-        // The bank tested first reports the fault, and the order of the banks is not specified.
+      if (faulty[p]) begin
+        // With both banks faulty the bank tested first reports, and the order of the banks is not specified.
         fm_access(FM_READ, 1'b0, p, REG_BIST_RESULT, 32'h0, result);
         $display("partition %0d BIST_RESULT %h", p, result);
-        if (result[31:17] != 0 || result[16] != 1'b1 || result[15:9] != 0 || result[7:0] != 8'(fault_address))
-          report_error($sformatf("partition %0d BIST_RESULT %h, expected a failure at address %0d", p, result,
-                                 fault_address));
+        if (result[31:17] != 0 || result[16] != 1'b1 || result[15:9] != 0 || result[7:0] != 8'(fault_address) ||
+            (bank >= 0 && result[8] != 1'(bank)))
+          report_error($sformatf("partition %0d BIST_RESULT %h, expected a failure at address %0d%s", p, result,
+                                 fault_address, bank >= 0 ? $sformatf(" of bank %0d", bank) : ""));
       end else
         reg_check(p, REG_BIST_RESULT, 32'h0);
     end

@@ -232,8 +232,10 @@ module port_tb;
       period_ns = 0.851;
     half_ps = int'(period_ns * 500.0);
     forever begin
+      /* verilator lint_off ZERODLY */
       #(real'(half_ps) / 1000.0) clk = 1'b1;
       #(period_ns - real'(half_ps) / 1000.0) clk = 1'b0;
+      /* verilator lint_on ZERODLY */
     end
   end
 
@@ -245,9 +247,11 @@ module port_tb;
     forever begin
       @(posedge clk);
       cycle = cycle + 1;
+      /* verilator lint_off ZERODLY */
       #(period_ns * 0.25);
       drive_inputs();
       #(period_ns * 0.5);
+      /* verilator lint_on ZERODLY */
       sample_outputs();
       ->sampled;
     end
@@ -1674,9 +1678,53 @@ module port_tb;
     after_reset_offers(2, 13, 16'h7FF1);
     drain();
 
+    static_first_after_reset();
+
     phase = "traffic after resets";
     saturate_host('{7}, 60, 100, backlog, sustained);
     drain();
+  endtask
+
+  // The first pair after a reset, two requests of one host and class, takes two of that host's
+  // static credits and none of the pool. With the device paused, another host then holds exactly
+  // its static credits and the whole pool (4 + 16 of that class), and the last two of its 22
+  // requests wait. This is repeated for every host and class.
+  task automatic static_first_after_reset();
+    header_t requests[$];
+    int      id;
+    int      host;
+    int      other;
+    int      credit_class;
+    int      granted;
+    phase = "static credit first after a reset";
+    for (int key = 0; key < 2 * HOSTS; key++) begin
+      host = key / 2;
+      credit_class = key % 2;
+      other = (host + 5) % HOSTS;
+      dev_pause = 1'b1;
+      apply_reset(8);
+      quiet_sources();
+      id = offer_pair(new_request(host, fresh_line(), random_opcode(credit_class)), 1'b1,
+                      new_request(host, fresh_line(), random_opcode(credit_class)), 1'b1);
+      for (int index = 0; index < 2; index++)
+        id = offer_one(new_request(host, fresh_line(), random_opcode(credit_class)), index);
+      requests.delete();
+      for (int index = 0; index < 22; index++) begin
+        requests.push_back(new_request(other, fresh_line(), random_opcode(credit_class)));
+        id = offer_one(requests[index], index % 2);
+      end
+      wait_accepted(id, 100);
+      tick(30);
+      granted = 0;
+      foreach (requests[index])
+        if (grant_cycle(requests[index]) != NEVER)
+          granted++;
+      if (granted != 20)
+        model.fail($sformatf("host %0d holds %0d class %0d requests after host %0d took the first pair, %s", other,
+                             granted, credit_class, host, "expected 4 static and 16 from the pool"));
+      dev_pause = 1'b0;
+      drain();
+    end
   endtask
 
   // BIST
@@ -1997,10 +2045,12 @@ module port_tb;
 
   // Every host on every lane is rejected once on each kind of blocker (an open BISnp, the
   // tracker entry of its line, and a credit) with nothing else in flight, and must be granted
-  // within 16 cycles of the event that clears the blocker.
+  // within 16 cycles of the event that clears the blocker. A younger request of the same host
+  // on the other lane waits behind it and follows it.
   task automatic wake_every_host();
     header_t holder;
     header_t request;
+    header_t younger;
     key_t    key;
     line_t   line;
     longint  closed;
@@ -2032,13 +2082,18 @@ module port_tb;
           id = offer_one(request, lane);
           wait_accepted(id, 20);
           tick(12);
-          if (grant_cycle(request) != NEVER)
+          younger = new_request(host, fresh_line(), random_opcode(1 - lane));
+          id = offer_one(younger, 1 - lane);
+          wait_accepted(id, 20);
+          tick(8);
+          if (grant_cycle(request) != NEVER || grant_cycle(younger) != NEVER)
             model.fail($sformatf("host %0d lane %0d granted while blocked", host, lane));
           if (kind == 0)
             release_birsp(line, cycle + 1);
           else
             release_completion(key, cycle + 1);
           wait_granted(request, 100);
+          wait_granted(younger, 100);
           if (kind == 0)
             closed = model.line_snoop_closed.exists(line) ? model.line_snoop_closed[line] : NEVER;
           else
