@@ -40,6 +40,7 @@ a3bfc87 for the top.
 | SLVT share of cells | at most 28% | 0% (LVT only) | synthesis at both levels |
 | flops behind clock gates | at least 95% | 100% partition, 99.86% top, counted on the synthesized netlists (no project script yet) | synthesis |
 | idle and partial power against full load | at most 15% and 38% | not measured | needs routed netlists |
+| mutants caught (sign-off's draw) | 85% of 30, 70% of 20 in control | partition 28 of 30 and 14 of 20, top 27 of 30 and 16 of 20 | runs' "Mutants" record |
 | sign-off | SIGNOFF PASS at both levels | not run | |
 
 ## What is open
@@ -50,8 +51,6 @@ Each miss stands in `signoff/pending` with its figure. In short:
   across the spine is the worst setup path after global route (-32.4 ps).
 - The top's clock tree, routing and GDS, and a whole sign-off run at either
   level (DRC, LVS, IR, power and equivalence have not run).
-- Mutant bars: the partition's control group catches 13 of 20 (bar 14) and
-  the top's all-modules group 23 of 30 (bar 26).
 - Power of the three workloads, the four-state reset check, scan shift
   simulation, flat timing across the hierarchy and equivalence in CI.
 
