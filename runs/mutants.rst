@@ -29,10 +29,11 @@ runs after it are ``build/mutants_port/signoff`` and
 ``build/mutants_top/signoff``, both from ``signoff run ... --only
 bench,coverage,mutants -j 6``::
 
-    fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)   fch_port before
-    control pass 70 % (at least 70), 14 of 20 caught (1 others proved equivalent)     fch_port after
-    fail all: 76.667 % (at least 85), 23 of 30 caught                                 fch_top before
-    all pass 90 % (at least 85), 27 of 30 caught                                       fch_top after
+    fch_port before   fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+    fch_port after    control pass 70 % (at least 70), 14 of 20 caught (1 others proved equivalent)
+    fch_top before    fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent, 1 set aside)
+    fch_top after     all pass 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+    fch_top after     control pass 80 % (at least 70), 16 of 20 caught (3 others proved equivalent)
 
 The benches still pass on Verilator and on the simulator, and coverage
 still passes at both levels. The extra work costs little time.
@@ -47,7 +48,8 @@ fch_top   stall          2,200               5,592
 ========  =============  ==================  ==================
 
 All twelve runs of the partition took 0.69 s before and 0.90 s after, and
-those of the top 3.0 s before and 2.7 s after (``rtl_simulation_s``).
+those of the top 3.0 s before and 2.7 s after (``rtl_simulation_s``, which
+varies with the load on the machine).
 
 New checks
 ----------
