@@ -6,6 +6,11 @@ synth = "build/fch_port/synth/fch_port.v"
 def = "build/fch_port/final/fch_port.def"
 gds = "build/fch_port/final/fch_port.gds"
 
+# Each SRAM is taken at 3 mW when accessed every cycle, an estimate because
+# the macro's model is abstract.
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]

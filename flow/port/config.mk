@@ -76,8 +76,11 @@ PIN_BESIDE       = rst_n:req_ready
 # top's M7. Straps are width, spacing, pitch and offset of the first centre
 # line. The M5 offset is on a track and keeps every strap pair clear of the
 # west macro's east edge, so that each strap over a macro lands on its rails.
+# M5 straps at 5.4 um left 0.46% drop on VDD and 0.53% on VSS against the
+# partition's 0.4% share, most of it in the rails and the M2 to M5 via stacks
+# between straps. At 2.7 um the drop is 0.25%, and routing stays clean.
 RAIL_WIDTH       = 0.018
-M5_STRAP         = 0.12 0.072 5.4 0.204
+M5_STRAP         = 0.12 0.072 2.7 0.204
 M6_STRAP         = 0.288 0.096 5.4 0.513
 
 # PLACEMENT
