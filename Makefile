@@ -274,3 +274,4 @@ clean-port:
 	  $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
 FORCE:
+include tools/equivalence.mk
