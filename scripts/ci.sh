@@ -72,8 +72,10 @@ TOP_PLAN_ARGS=(--settings flow/port/config.mk,flow/top/top.mk
                --lef "$CELLS/fakeram_256x64.lef" --lef build/fch_port/views/fch_port.lef)
 
 # PARTITION
-step bench-port signoff run signoff/fch_port.toml --only lock,design,bench,mutants -j 6 --out $OUT/bench-port
+step bench-port signoff run signoff/fch_port.toml --only lock,design,bench,coverage,mutants -j 6 --out $OUT/bench-port
 step flow-port make ci-port
+step eq-port make eq-port
+step eq-port-fault make eq-port-fault
 step early-port signoff run signoff/fch_port.toml --early build/fch_port/place/fch_port.def --out $OUT/early-port
 step slack-port-place stage_slack fch_port place
 step slack-port-final stage_slack fch_port final
@@ -81,8 +83,10 @@ step plan-port python3 scripts/check_plan.py fch_port build/fch_port/place/fch_p
 step plan-fault plan_check_fault
 
 # TOP
-step bench-top signoff run signoff/fch_top.toml --only lock,design,bench,mutants -j 6 --out $OUT/bench-top
+step bench-top signoff run signoff/fch_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $OUT/bench-top
 step flow-top make ci-top
+step eq-top make eq-top
+step eq-top-fault make eq-top-fault
 step early-top signoff run signoff/fch_top.toml --early build/fch_top/place/fch_top.def --out $OUT/early-top
 step slack-top-place stage_slack fch_top place
 step slack-top-groute stage_slack fch_top groute
