@@ -65,3 +65,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["bisnp_data[12]", "bisnp_data[13]", "bisnp_data[14]", "bisnp_data[15]", "bisnp_data[16]"]
+reason = "the BI tag sent to the top is {port_id, 5'b0, entry}, so its five middle bits are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["birsp_data[12]", "birsp_data[13]", "birsp_data[14]", "birsp_data[15]", "birsp_data[16]", "birsp_data[17]", "birsp_data[18]", "birsp_data[19]"]
+reason = "the BIRsp's tag bits above the entry number carry the partition number, which the top has already routed by, and five zero bits"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no partition register implements write-data bits 31 to 26, which are reserved"
