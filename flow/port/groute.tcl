@@ -8,7 +8,11 @@ global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
+# The test-mode net is constant in the functional constraints, which hides its
+# slew from the repair, so it is repaired with the case lifted.
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
