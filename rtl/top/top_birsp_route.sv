@@ -81,6 +81,55 @@ module top_birsp_route #(
                                                                       : entry[buffer_read_next[host][0]][19:17];
 
     assign head_port_next[host] = next_busy ? (8'd1 << next_port) : 8'd0;
+
+    // HOST CONTROL
+    // Each host's pointers and ready sit behind a gate of their own, which
+    // can be placed at the host's pins. The host valids arrive late, and a
+    // single gate enabled by all sixteen is too far from most of them.
+    logic       host_clk;
+    logic       ready_stale;
+    logic [1:0] write_pointer;
+    logic [1:0] read_pointer;
+    logic [7:0] oldest_port;
+    logic       ready;
+
+    // The ready rises after reset with no other event to open the gate, so a
+    // ready that differs from its next value opens it too.
+    assign ready_stale = ready ^ ((write_pointer ^ read_pointer) != 2'b10);
+
+    fch_clkgate u_host_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (~rst_early_n | host_birsp_valid[host] | buffer_busy[host] | ready_stale),
+      .test_mode   (test_mode),
+      .gated_clk   (host_clk)
+    );
+
+    always_ff @(posedge host_clk) begin
+      if (!rst_n) begin
+        write_pointer <= '0;
+        read_pointer  <= '0;
+        oldest_port   <= '0;
+      end else begin
+        write_pointer <= buffer_write_next[host];
+        read_pointer  <= buffer_read_next[host];
+        oldest_port   <= head_port_next[host];
+      end
+    end
+
+    // Ready is 1 unless both entries will be full
+    always_ff @(posedge host_clk) begin
+      if (!rst_early_n) begin
+        ready <= 1'b0;
+      end else begin
+        ready <= (buffer_write_next[host] ^ buffer_read_next[host]) != 2'b10;
+      end
+    end
+
+    assign buffer_write[host]     = write_pointer;
+    assign buffer_read[host]      = read_pointer;
+    assign head_port[host]        = oldest_port;
+    assign host_birsp_ready[host] = ready;
   end
 
   // ARBITRATION
@@ -138,23 +187,11 @@ module top_birsp_route #(
   end
 
   // CONTROL
-  // The readys rise after reset with no other event to open the gate, so a
-  // ready that differs from its next value opens it too.
   logic control_clk;
   logic control_enable;
-  logic ready_stale;
-
-  always_comb begin
-    ready_stale = 1'b0;
-    for (int host = 0; host < 16; host++) begin
-      ready_stale = ready_stale | (host_birsp_ready[host] ^ ((buffer_write[host] ^ buffer_read[host]) != 2'b10));
-    end
-  end
 
   assign control_enable = ~rst_early_n
-                        | (|host_birsp_valid)
                         | (|buffer_busy)
-                        | ready_stale
                         | (|response_valid)
                         | (|response_free)
                         | (|credit_return);
@@ -166,29 +203,6 @@ module top_birsp_route #(
     .test_mode   (test_mode),
     .gated_clk   (control_clk)
   );
-
-  always_ff @(posedge control_clk) begin
-    if (!rst_n) begin
-      buffer_write <= '0;
-      buffer_read  <= '0;
-      head_port    <= '0;
-    end else begin
-      buffer_write <= buffer_write_next;
-      buffer_read  <= buffer_read_next;
-      head_port    <= head_port_next;
-    end
-  end
-
-  // Ready is 1 unless both entries will be full
-  always_ff @(posedge control_clk) begin
-    if (!rst_early_n) begin
-      host_birsp_ready <= '0;
-    end else begin
-      for (int host = 0; host < 16; host++) begin
-        host_birsp_ready[host] <= (buffer_write_next[host] ^ buffer_read_next[host]) != 2'b10;
-      end
-    end
-  end
 
   // CREDITS
   // The flag is formed without the sum, because send comes late.

@@ -144,7 +144,6 @@ module top_bisnp_merge #(
                         | (|queue_busy)
                         | (|snoop_pop)
                         | (|host_bisnp_valid)
-                        | (|host_bisnp_credit)
                         | (|credit_return);
 
   fch_clkgate u_control_gate (
@@ -161,7 +160,6 @@ module top_bisnp_merge #(
       queue_read    <= '0;
       head_target   <= '0;
       snoop_pop     <= '0;
-      credit_return <= '0;
     end else begin
       for (int port = 0; port < 8; port++) begin
         queue_write[port] <= queue_write[port] + (SLOT_INDEX + 1)'(snoop_valid[port]);
@@ -169,6 +167,16 @@ module top_bisnp_merge #(
       queue_read    <= queue_read_next;
       head_target   <= head_target_next;
       snoop_pop     <= pop;
+    end
+  end
+
+  // The credit returns come late from pins along the west edge, so their
+  // register runs on the free clock rather than behind the control gate,
+  // whose enable would have to gather all sixteen.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= '0;
+    end else begin
       credit_return <= host_bisnp_credit;
     end
   end
