@@ -275,3 +275,4 @@ clean-port:
 
 FORCE:
 include tools/equivalence.mk
+include power/power.mk
