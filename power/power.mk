@@ -97,7 +97,7 @@ POWER_RESULTS      = $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/power.jso
 # TABLE AND RATIO CHECK
 $(POWER_BUILD)/summary.json: $(POWER_RESULTS) power/table.py
 	$(PYTHON) power/table.py --results $(POWER_RESULTS) --partitions $(POWER_PARTITIONS) \
-	  --sram-mw $(POWER_SRAM_MW) --commit $$(git rev-parse --short HEAD) --out $@ --table $(POWER_BUILD)/table.rst
+	  --sram-mw $(POWER_SRAM_MW) --commit $$(git describe --always --dirty) --out $@ --table $(POWER_BUILD)/table.rst
 
 .PHONY: power power-port power-top power-check power-check-fault power-sram-fault
 
