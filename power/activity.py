@@ -97,10 +97,12 @@ def annotate_cells(scope, netlist, cells):
     body = text[text.index(");", text.index("module")) + 2:]
     pins = 0
     missing = []
+    listed = {child.name: child for child in scope.children}
     for master, name, connections in CELL.findall(body):
         if not cells.match(master):
             continue
-        cell = Scope(plain(name))
+        # A cell that the project models itself is listed already
+        cell = listed.get(plain(name)) or Scope(plain(name))
         for pin, net in PIN.findall(connections):
             if not net or re.match(r"\d+'", net):
                 continue
@@ -110,7 +112,7 @@ def annotate_cells(scope, netlist, cells):
                 continue
             cell.nets[pin] = record
             pins += 1
-        if cell.nets:
+        if cell.nets and cell.name not in listed:
             scope.children.append(cell)
     return pins, missing
 
