@@ -64,7 +64,7 @@ PARTITION_RTL      = $(filter rtl/common/% rtl/port/%,$(call top_json_list,$(TOP
 
 # WORKLOAD RUNS
 # power_run: name, level, workload, bench top, bench files, plusargs, scope,
-# netlist, parasitics, SRAMs, extra options, environment
+# netlist, parasitics, SRAMs, extra options, environment, other inputs
 define power_run
 $(POWER_BUILD)/$(1)/files.f: FORCE
 	@mkdir -p $$(@D)
@@ -72,7 +72,7 @@ $(POWER_BUILD)/$(1)/files.f: FORCE
 	@if cmp -s $$@.next $$@; then rm -f $$@.next; else mv $$@.next $$@; fi
 
 $(POWER_BUILD)/$(1)/inputs.sha: FORCE | $(POWER_BUILD)/$(1)/files.f $(POWER_CELLS) $(8)
-	$$(call stamp,$(5) $(MACRO_MODELS) $(POWER_CELLS) $(8) $(9) $(POWER_SCRIPTS) $(POWER_LIBS) $(POWER_BUILD)/$(1)/files.f,$(POWER_VARS))
+	$$(call stamp,$(5) $(MACRO_MODELS) $(POWER_CELLS) $(8) $(9) $(13) $(POWER_SCRIPTS) $(POWER_LIBS) $(POWER_BUILD)/$(1)/files.f,$(POWER_VARS))
 
 $(POWER_BUILD)/$(1)/power.json: $(POWER_BUILD)/$(1)/inputs.sha
 	env POWER_LIBS='$(POWER_LIBS)' $(12) $(PYTHON) power/run.py --name $(1) --level $(2) --workload $(3) \
@@ -85,11 +85,11 @@ PORT_BENCH_FILES   = tb/fch_ref_pkg.sv tb/port_tb.sv tb/port_power_tb.sv
 TOP_BENCH_FILES    = tb/fch_tb.sv tb/fch_power_tb.sv $(PARTITION_RTL)
 TOP_STAGE_OPTION   = --stage $(POWER_TOP_STAGE) --rtl-blocks 'u_port0 to u_port7'
 
-$(eval $(call power_run,port_full,partition,full,port_power_tb,$(PORT_BENCH_FILES),+test=workload,port_power_tb/bench/dut,$(PORT_POWER_NETLIST),$(PORT_POWER_SPEF),2,--stage final,$(PORT_POWER_ENV)))
-$(eval $(call power_run,port_idle,partition,idle,port_idle_tb,tb/port_idle_tb.sv,,port_idle_tb/dut,$(PORT_POWER_NETLIST),$(PORT_POWER_SPEF),2,--stage final --sram-idle,$(PORT_POWER_ENV)))
-$(eval $(call power_run,top_full,top,full,fch_power_tb,$(TOP_BENCH_FILES),+test=workload,fch_power_tb/bench/dut,$(TOP_POWER_NETLIST),$(TOP_POWER_SPEF),16,$(TOP_STAGE_OPTION),$(TOP_POWER_ENV)))
-$(eval $(call power_run,top_partial,top,partial,fch_power_tb,$(TOP_BENCH_FILES),+test=partial,fch_power_tb/bench/dut,$(TOP_POWER_NETLIST),$(TOP_POWER_SPEF),16,$(TOP_STAGE_OPTION),$(TOP_POWER_ENV)))
-$(eval $(call power_run,top_idle,top,idle,fch_power_tb,$(TOP_BENCH_FILES),+test=idle,fch_power_tb/bench/dut,$(TOP_POWER_NETLIST),$(TOP_POWER_SPEF),16,$(TOP_STAGE_OPTION) --sram-idle,$(TOP_POWER_ENV)))
+$(eval $(call power_run,port_full,partition,full,port_power_tb,$(PORT_BENCH_FILES),+test=workload,port_power_tb/bench/dut,$(PORT_POWER_NETLIST),$(PORT_POWER_SPEF),2,--stage final,$(PORT_POWER_ENV),$(PORT_SDC)))
+$(eval $(call power_run,port_idle,partition,idle,port_idle_tb,tb/port_idle_tb.sv,,port_idle_tb/dut,$(PORT_POWER_NETLIST),$(PORT_POWER_SPEF),2,--stage final --sram-idle,$(PORT_POWER_ENV),$(PORT_SDC)))
+$(eval $(call power_run,top_full,top,full,fch_power_tb,$(TOP_BENCH_FILES),+test=workload,fch_power_tb/bench/dut,$(TOP_POWER_NETLIST),$(TOP_POWER_SPEF),16,$(TOP_STAGE_OPTION),$(TOP_POWER_ENV),$(TOP_SDC_FILES) $(PARTITION_LIB_TYPICAL)))
+$(eval $(call power_run,top_partial,top,partial,fch_power_tb,$(TOP_BENCH_FILES),+test=partial,fch_power_tb/bench/dut,$(TOP_POWER_NETLIST),$(TOP_POWER_SPEF),16,$(TOP_STAGE_OPTION),$(TOP_POWER_ENV),$(TOP_SDC_FILES) $(PARTITION_LIB_TYPICAL)))
+$(eval $(call power_run,top_idle,top,idle,fch_power_tb,$(TOP_BENCH_FILES),+test=idle,fch_power_tb/bench/dut,$(TOP_POWER_NETLIST),$(TOP_POWER_SPEF),16,$(TOP_STAGE_OPTION) --sram-idle,$(TOP_POWER_ENV),$(TOP_SDC_FILES) $(PARTITION_LIB_TYPICAL)))
 
 POWER_RUNS         = port_full port_idle top_full top_partial top_idle
 POWER_RESULTS      = $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/power.json)
