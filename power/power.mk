@@ -33,6 +33,9 @@ PORT_POWER_NETLIST = $(FINAL_DIR)/$(PORT_DESIGN).v
 PORT_POWER_SPEF    = $(FINAL_DIR)/$(PORT_DESIGN).spef
 PORT_POWER_ENV     = POWER_DESIGN=$(PORT_DESIGN) POWER_SDC=$(SYNTH_SDC) POWER_DB=
 
+# The finishing stage writes both beside the final database.
+$(PORT_POWER_NETLIST) $(PORT_POWER_SPEF): $(PORT_FINAL)
+
 # TOP NETLIST
 # The top is measured on its final netlist and SPEF. An earlier stage can be
 # named for a trial (POWER_TOP_STAGE=groute); its netlist is written from
@@ -71,7 +74,7 @@ $(POWER_BUILD)/$(1)/files.f: FORCE
 	@printf '%s\n' $(5) $(MACRO_MODELS) $(POWER_CELLS) $(8) > $$@.next
 	@if cmp -s $$@.next $$@; then rm -f $$@.next; else mv $$@.next $$@; fi
 
-$(POWER_BUILD)/$(1)/inputs.sha: FORCE | $(POWER_BUILD)/$(1)/files.f $(POWER_CELLS) $(8)
+$(POWER_BUILD)/$(1)/inputs.sha: FORCE | $(POWER_BUILD)/$(1)/files.f $(POWER_CELLS) $(8) $(9) $(13)
 	$$(call stamp,$(5) $(MACRO_MODELS) $(POWER_CELLS) $(8) $(9) $(13) $(POWER_SCRIPTS) $(POWER_LIBS) $(POWER_BUILD)/$(1)/files.f,$(POWER_VARS))
 
 $(POWER_BUILD)/$(1)/power.json: $(POWER_BUILD)/$(1)/inputs.sha
