@@ -62,20 +62,25 @@ endif
 TOP_POWER_ENV      = POWER_DESIGN=$(TOP_DESIGN) POWER_SDC=$(TOP_SDC) POWER_DB=$(TOP_POWER_DB) \
                      POWER_LIBS='$(POWER_LIBS) $(PARTITION_LIB_TYPICAL)' SETRC_TCL=$(SETRC_TCL)
 
-# The partitions run as their RTL inside the top's netlist.
-PARTITION_RTL      = $(filter rtl/common/% rtl/port/%,$(call top_json_list,$(TOP_JSON),files))
+# The top's runs simulate the whole design at gate level: the top's netlist
+# with the final partition netlist in all eight places. Each partition is
+# measured with its own parasitics, the top's own cells with the top's.
+POWER_BLOCKS       = u_port0 u_port1 u_port2 u_port3 u_port4 u_port5 u_port6 u_port7
+BLOCK_OPTIONS      = --blocks '$(POWER_BLOCKS)' --block-netlist $(PORT_POWER_NETLIST) --block-spef $(PORT_POWER_SPEF) \
+                     --block-env "$(PORT_POWER_ENV) POWER_LIBS='$(POWER_LIBS)'"
 
 # WORKLOAD RUNS
 # power_run: name, level, workload, bench top, bench files, plusargs, scope,
-# netlist, parasitics, SRAMs, extra options, environment, other inputs
+# netlist, parasitics, SRAMs, extra options, environment, other inputs,
+# block netlists
 define power_run
 $(POWER_BUILD)/$(1)/files.f: FORCE
 	@mkdir -p $$(@D)
-	@printf '%s\n' $(5) $(MACRO_MODELS) $(POWER_CELLS) $(8) > $$@.next
+	@printf '%s\n' $(5) $(MACRO_MODELS) $(POWER_CELLS) $(14) $(8) > $$@.next
 	@if cmp -s $$@.next $$@; then rm -f $$@.next; else mv $$@.next $$@; fi
 
-$(POWER_BUILD)/$(1)/inputs.sha: FORCE | $(POWER_BUILD)/$(1)/files.f $(POWER_CELLS) $(8) $(9) $(13)
-	$$(call stamp,$(5) $(MACRO_MODELS) $(POWER_CELLS) $(8) $(9) $(13) $(POWER_SCRIPTS) $(POWER_LIBS) $(POWER_BUILD)/$(1)/files.f,$(POWER_VARS))
+$(POWER_BUILD)/$(1)/inputs.sha: FORCE | $(POWER_BUILD)/$(1)/files.f $(POWER_CELLS) $(8) $(9) $(13) $(14)
+	$$(call stamp,$(5) $(MACRO_MODELS) $(POWER_CELLS) $(8) $(9) $(13) $(14) $(POWER_SCRIPTS) $(POWER_LIBS) $(POWER_BUILD)/$(1)/files.f,$(POWER_VARS))
 
 $(POWER_BUILD)/$(1)/power.json: $(POWER_BUILD)/$(1)/inputs.sha
 	env POWER_LIBS='$(POWER_LIBS)' $(12) $(PYTHON) power/run.py --name $(1) --level $(2) --workload $(3) \
@@ -85,14 +90,15 @@ $(POWER_BUILD)/$(1)/power.json: $(POWER_BUILD)/$(1)/inputs.sha
 endef
 
 PORT_BENCH_FILES   = tb/fch_ref_pkg.sv tb/port_tb.sv tb/port_power_tb.sv
-TOP_BENCH_FILES    = tb/fch_tb.sv tb/fch_power_tb.sv $(PARTITION_RTL)
-TOP_STAGE_OPTION   = --stage $(POWER_TOP_STAGE) --rtl-blocks 'u_port0 to u_port7'
+TOP_BENCH_FILES    = tb/fch_tb.sv tb/fch_power_tb.sv
+TOP_OPTIONS        = --stage $(POWER_TOP_STAGE) $(BLOCK_OPTIONS)
+TOP_INPUTS         = $(TOP_SDC_FILES) $(PARTITION_LIB_TYPICAL) $(PORT_POWER_SPEF) $(PORT_SDC)
 
 $(eval $(call power_run,port_full,partition,full,port_power_tb,$(PORT_BENCH_FILES),+test=workload,port_power_tb/bench/dut,$(PORT_POWER_NETLIST),$(PORT_POWER_SPEF),2,--stage final,$(PORT_POWER_ENV),$(PORT_SDC)))
 $(eval $(call power_run,port_idle,partition,idle,port_idle_tb,tb/port_idle_tb.sv,,port_idle_tb/dut,$(PORT_POWER_NETLIST),$(PORT_POWER_SPEF),2,--stage final --sram-idle,$(PORT_POWER_ENV),$(PORT_SDC)))
-$(eval $(call power_run,top_full,top,full,fch_power_tb,$(TOP_BENCH_FILES),+test=workload,fch_power_tb/bench/dut,$(TOP_POWER_NETLIST),$(TOP_POWER_SPEF),16,$(TOP_STAGE_OPTION),$(TOP_POWER_ENV),$(TOP_SDC_FILES) $(PARTITION_LIB_TYPICAL)))
-$(eval $(call power_run,top_partial,top,partial,fch_power_tb,$(TOP_BENCH_FILES),+test=partial,fch_power_tb/bench/dut,$(TOP_POWER_NETLIST),$(TOP_POWER_SPEF),16,$(TOP_STAGE_OPTION),$(TOP_POWER_ENV),$(TOP_SDC_FILES) $(PARTITION_LIB_TYPICAL)))
-$(eval $(call power_run,top_idle,top,idle,fch_power_tb,$(TOP_BENCH_FILES),+test=idle,fch_power_tb/bench/dut,$(TOP_POWER_NETLIST),$(TOP_POWER_SPEF),16,$(TOP_STAGE_OPTION) --sram-idle,$(TOP_POWER_ENV),$(TOP_SDC_FILES) $(PARTITION_LIB_TYPICAL)))
+$(eval $(call power_run,top_full,top,full,fch_power_tb,$(TOP_BENCH_FILES),+test=workload,fch_power_tb/bench/dut,$(TOP_POWER_NETLIST),$(TOP_POWER_SPEF),16,$(TOP_OPTIONS),$(TOP_POWER_ENV),$(TOP_INPUTS),$(PORT_POWER_NETLIST)))
+$(eval $(call power_run,top_partial,top,partial,fch_power_tb,$(TOP_BENCH_FILES),+test=partial,fch_power_tb/bench/dut,$(TOP_POWER_NETLIST),$(TOP_POWER_SPEF),16,$(TOP_OPTIONS),$(TOP_POWER_ENV),$(TOP_INPUTS),$(PORT_POWER_NETLIST)))
+$(eval $(call power_run,top_idle,top,idle,fch_power_tb,$(TOP_BENCH_FILES),+test=idle,fch_power_tb/bench/dut,$(TOP_POWER_NETLIST),$(TOP_POWER_SPEF),16,$(TOP_OPTIONS) --sram-idle,$(TOP_POWER_ENV),$(TOP_INPUTS),$(PORT_POWER_NETLIST)))
 
 POWER_RUNS         = port_full port_idle top_full top_partial top_idle
 POWER_RESULTS      = $(foreach run,$(POWER_RUNS),$(POWER_BUILD)/$(run)/power.json)
@@ -114,16 +120,16 @@ power: power-check
 	@cat $(POWER_BUILD)/table.rst
 
 # FAULT RUNS
-# The ratio check is given the full-load partition run in place of the idle
-# one, and must fail on the idle ratio.
+# The ratio check is given the top's full-load run in place of its idle run,
+# and must fail on the idle ratio.
 power-check-fault: $(POWER_RESULTS) power/table.py power/check.py
 	@mkdir -p $(POWER_BUILD)/fault
-	$(PYTHON) power/table.py --results $(filter-out %/port_idle/power.json,$(POWER_RESULTS)) \
-	  --as-idle-partition $(POWER_BUILD)/port_full/power.json --partitions $(POWER_PARTITIONS) \
+	$(PYTHON) power/table.py --results $(filter-out %/top_idle/power.json,$(POWER_RESULTS)) \
+	  --substitute top_idle=$(POWER_BUILD)/top_full/power.json --partitions $(POWER_PARTITIONS) \
 	  --sram-mw $(POWER_SRAM_MW) --commit fault --out $(POWER_BUILD)/fault/summary.json --table $(POWER_BUILD)/fault/table.rst
 	@if $(PYTHON) power/check.py --summary $(POWER_BUILD)/fault/summary.json --idle-limit $(POWER_IDLE_LIMIT_PCT) \
 	  --partial-limit $(POWER_PARTIAL_LIMIT_PCT) > $(POWER_BUILD)/fault/check.log 2>&1; then \
-	  cat $(POWER_BUILD)/fault/check.log; echo "the ratio check passed a partition that is never idle"; exit 1; fi
+	  cat $(POWER_BUILD)/fault/check.log; echo "the ratio check passed an idle run with full traffic"; exit 1; fi
 	@grep -q '^FAIL idle' $(POWER_BUILD)/fault/check.log
 	@cat $(POWER_BUILD)/fault/check.log; echo "power-check-fault: the check failed as it must"
 

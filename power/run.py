@@ -41,6 +41,62 @@ def sha256(path):
     return hashlib.sha256(Path(path).read_bytes()).hexdigest()
 
 
+def analyse(args, netlist, spef, scope, extra, log_path):
+    env = dict(os.environ, POWER_NETLIST=netlist, POWER_SPEF=spef, POWER_SAIF=str(Path(args.out) / "pins.saif"),
+               POWER_SCOPE=scope, **extra)
+    start = time.time()
+    with open(log_path, "w") as log:
+        result = subprocess.run(shlex.split(args.pnr) + ["power/power.tcl"], stdout=log, stderr=subprocess.STDOUT,
+                                env=env)
+    seconds = time.time() - start
+    text = Path(log_path).read_text()
+    if result.returncode != 0:
+        fail(f"the power analysis ended with exit {result.returncode}, see {log_path}")
+    sections = {}
+    for section in ("ACTIVITY", "POWER"):
+        match = re.search(rf"^{section} BEGIN\n(.*?)^{section} END$", text, re.M | re.S)
+        if not match:
+            fail(f"no {section.lower()} report in {log_path}")
+        sections[section] = match.group(1).splitlines()
+
+    annotation = {}
+    for line in sections["ACTIVITY"]:
+        match = re.match(r"^(?:Annotated \d+ pin activities\.|(\w[\w ]*?)\s+(\d+))$", line.strip())
+        if not match:
+            fail(f"unparsed activity annotation line in {log_path}: {line}")
+        if match.group(1):
+            annotation[match.group(1)] = int(match.group(2))
+    if "unannotated" not in annotation:
+        fail(f"the annotation report in {log_path} has no unannotated count")
+    total_pins = sum(annotation.values())
+    annotated_pct = 100.0 * (total_pins - annotation["unannotated"]) / total_pins
+    if annotated_pct < args.min_annotated:
+        fail(f"only {annotated_pct:.1f}% of pins have simulated activity in {scope}")
+
+    groups = {}
+    warnings = []
+    for line in sections["POWER"]:
+        words = line.split()
+        if re.match(r"^\[(WARNING|INFO) [A-Z]+-\d+\]", line):
+            warnings.append(line.strip())
+            continue
+        if not words or set(line.strip()) <= {"-"} or words[0] in ("Group", "Power"):
+            continue
+        if words[0] in GROUPS and len(words) == 6:
+            groups[words[0]] = {key: float(value) * 1e3 for key, value in
+                                zip(("internal", "switching", "leakage", "total"), words[1:5])}
+        elif re.match(r"^[\d.]+%(\s+[\d.]+%)*$", line.strip()):
+            continue
+        else:
+            fail(f"unparsed power line in {log_path}: {line}")
+    if set(groups) != set(GROUPS):
+        fail(f"the power report in {log_path} lacks {', '.join(sorted(set(GROUPS) - set(groups)))}")
+    cells_mw = groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]
+    return {"cells_mw": round(cells_mw, 4), "macro_mw": round(groups["Macro"]["total"], 4), "groups_mw": groups,
+            "annotated_pct": round(annotated_pct, 2), "warnings": warnings, "seconds": round(seconds, 1),
+            "netlist": netlist, "parasitics": spef or "estimated from placement"}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--name", required=True)
@@ -56,6 +112,10 @@ def main():
     parser.add_argument("--srams", type=int, required=True, help="SRAMs that the activity file must show")
     parser.add_argument("--sram-idle", action="store_true", help="no SRAM may be selected in the window")
     parser.add_argument("--rtl-blocks", default="", help="instances simulated as RTL, for the record")
+    parser.add_argument("--blocks", default="", help="instances simulated as their own netlist, measured each")
+    parser.add_argument("--block-netlist", default="")
+    parser.add_argument("--block-spef", default="")
+    parser.add_argument("--block-env", default="", help="KEY=VALUE settings of the blocks' power analysis")
     parser.add_argument("--sim", required=True, help="simulator command")
     parser.add_argument("--activity", required=True, help="its activity options, with {saif} and {from_ps}")
     parser.add_argument("--pnr", required=True, help="command that runs power/power.tcl")
@@ -118,77 +178,34 @@ def main():
 
     # PIN ACTIVITY
     # The simulator lists the nets of a flat netlist but not the pins of its kit cells.
-    pins, missing = activity.annotate_cells(scope, args.netlist, re.compile(r".*_ASAP7_75t_[LR]$"))
+    kit_cells = re.compile(r".*_ASAP7_75t_[LR]$")
+    pins, missing = activity.annotate_cells(scope, args.netlist, kit_cells)
+    for block in args.blocks.split():
+        block_pins, block_missing = activity.annotate_cells(activity.find(scope, [block]), args.block_netlist, kit_cells)
+        pins += block_pins
+        missing += [f"{block}/{pin}" for pin in block_missing]
     if missing:
         fail(f"{len(missing)} cell pins are on nets that the activity file lacks, first {missing[0]}")
     activity.write(out / "pins.saif", header, root)
 
     # POWER
-    env = dict(os.environ, POWER_NETLIST=args.netlist, POWER_SPEF=args.spef, POWER_SAIF=str(out / "pins.saif"),
-               POWER_SCOPE=args.scope)
-    start = time.time()
-    with open(out / "power.log", "w") as log:
-        result = subprocess.run(shlex.split(args.pnr) + ["power/power.tcl"], stdout=log, stderr=subprocess.STDOUT,
-                                env=env)
-    power_seconds = time.time() - start
-    text = (out / "power.log").read_text()
-    if result.returncode != 0:
-        fail(f"the power analysis ended with exit {result.returncode}, see {out / 'power.log'}")
-    sections = {}
-    for section in ("ACTIVITY", "POWER"):
-        match = re.search(rf"^{section} BEGIN\n(.*?)^{section} END$", text, re.M | re.S)
-        if not match:
-            fail(f"no {section.lower()} report in {out / 'power.log'}")
-        sections[section] = match.group(1).splitlines()
+    # The netlist's own cells, and each block instance with its own netlist and parasitics.
+    own = analyse(args, args.netlist, args.spef, args.scope, {}, out / "power.log")
+    blocks = {}
+    for block in args.blocks.split():
+        env = dict(pair.split("=", 1) for pair in shlex.split(args.block_env))
+        blocks[block] = analyse(args, args.block_netlist, args.block_spef, f"{args.scope}/{block}", env,
+                                out / f"power_{block}.log")
 
-    annotation = {}
-    for line in sections["ACTIVITY"]:
-        match = re.match(r"^(?:Annotated \d+ pin activities\.|(\w[\w ]*?)\s+(\d+))$", line.strip())
-        if not match:
-            fail(f"unparsed activity annotation line: {line}")
-        if match.group(1):
-            annotation[match.group(1)] = int(match.group(2))
-    if "unannotated" not in annotation:
-        fail("the annotation report has no unannotated count")
-    total_pins = sum(annotation.values())
-    annotated_pct = 100.0 * (total_pins - annotation["unannotated"]) / total_pins
-    if annotated_pct < args.min_annotated:
-        fail(f"only {annotated_pct:.1f}% of pins have simulated activity")
-
-    groups = {}
-    warnings = []
-    for line in sections["POWER"]:
-        words = line.split()
-        if re.match(r"^\[(WARNING|INFO) [A-Z]+-\d+\]", line):
-            warnings.append(line.strip())
-            continue
-        if not words or set(line.strip()) <= {"-"} or words[0] in ("Group", "Power"):
-            continue
-        if words[0] in GROUPS and len(words) == 6:
-            groups[words[0]] = {key: float(value) * 1e3 for key, value in
-                                zip(("internal", "switching", "leakage", "total"), words[1:5])}
-        elif re.match(r"^[\d.]+%(\s+[\d.]+%)*$", line.strip()):
-            continue
-        else:
-            fail(f"unparsed power line: {line}")
-    if set(groups) != set(GROUPS):
-        fail(f"the power report lacks {', '.join(sorted(set(GROUPS) - set(groups)))}")
-    cells_mw = groups["Total"]["total"] - groups["Macro"]["total"] - groups["Pad"]["total"]
-
-    record = {
-        "name": args.name, "level": args.level, "workload": args.workload, "stage": args.stage,
-        "netlist": args.netlist, "netlist_sha256": sha256(args.netlist),
-        "parasitics": args.spef or "estimated from placement",
-        "rtl_blocks": args.rtl_blocks, "window_ns": [from_ns, to_ns],
-        "window_cycles": round(window_ps / (args.period_ns * 1000)),
-        "annotated_pct": round(annotated_pct, 2), "cell_pins_from_nets": pins,
-        "cells_mw": round(cells_mw, 4), "macro_mw": round(groups["Macro"]["total"], 4),
-        "groups_mw": groups, "srams": srams, "warnings": warnings,
-        "seconds": {"bench": round(bench_seconds, 1), "window": round(window_seconds, 1), "power": round(power_seconds, 1)},
-    }
+    record = dict(own, name=args.name, level=args.level, workload=args.workload, stage=args.stage,
+                  netlist_sha256=sha256(args.netlist), rtl_blocks=args.rtl_blocks, window_ns=[from_ns, to_ns],
+                  window_cycles=round(window_ps / (args.period_ns * 1000)), cell_pins_from_nets=pins, srams=srams,
+                  blocks=blocks, seconds={"bench": round(bench_seconds, 1), "window": round(window_seconds, 1),
+                                          "power": round(own["seconds"] + sum(block["seconds"] for block in blocks.values()), 1)})
     (out / "power.json").write_text(json.dumps(record, indent=1) + "\n")
-    print(f"{args.name}: {cells_mw:.3f} mW in standard cells over {from_ns} to {to_ns} ns, "
-          f"{annotated_pct:.1f}% of pins annotated, {len(srams)} SRAMs, {len(selected)} selected")
+    print(f"{args.name}: {own['cells_mw']:.3f} mW in the netlist's own cells and "
+          f"{sum(block['cells_mw'] for block in blocks.values()):.3f} mW in {len(blocks)} blocks over {from_ns} to {to_ns} ns, "
+          f"{len(srams)} SRAMs, {len(selected)} selected")
 
 
 if __name__ == "__main__":
