@@ -8,9 +8,10 @@ workloads, and hold idle and partial load to 15% and 38% of full load. The
 SRAMs are not part of that figure: each counts at 3 mW at full load, an
 estimate, in the power for the IR analysis only.
 
-The run below is power trial 1, made by ``make power POWER_TOP_STAGE=groute``
-at commit 4e26a5a. It takes the final partition and the global-routed top
-as ``make ci-port`` and ``make ci-top`` build them at commit 0d41b50.
+The figures below are from power trial 2, made by
+``make power POWER_TOP_STAGE=groute`` at commit 02f3863. It takes the final
+partition and the global-routed top as ``make ci-port`` and ``make ci-top``
+build them at commit 0d41b50.
 
 Workloads
 ---------
@@ -47,82 +48,104 @@ window.
 What each figure rests on
 -------------------------
 
-* One partition, full and idle: the final partition netlist (42,021 cells
-  besides fill and taps) with the SPEF of its final database, under the
-  partition testbench and the idle harness. The simulator lists the nets of
-  the flat netlist but not the pins of the kit cells, so every cell pin takes
-  its net's record. All 181,732 pins are annotated.
-* The top's own cells: the top's netlist under the top testbench with the
-  eight partitions simulated as their RTL. The top's cells are at gate level,
-  and the partitions' outputs into them come from RTL, which is equal at
-  every cycle. In this trial the netlist is the global-routed one (53,629
+* The whole design, by level: the top's netlist with the final partition
+  netlist in all eight places, under the top's testbench, all at gate
+  level. One activity file covers the window, and each level is measured on
+  its own netlist from it. Each partition takes the SPEF of its final
+  database. The top is in this trial the global-routed netlist (53,629
   cells), written from that stage's database. It has no clock tree yet and
-  its wires are estimated from placement, so these figures are estimates.
-  All 190,803 pins are annotated.
-* The whole design: the top's own cells plus the partitions, where busy
-  partitions count with the partition's full-load run and the others with
-  its idle run (8 busy for full, 2 for partial, none for idle). The
-  partitions' share rests on the partition testbench, not on the partitions
-  inside the top's runs.
-* The partitions' abstract views carry no power, so the top's runs count
-  nothing for them (8 instances reported without power).
+  its wires are estimated from placement, so every figure that includes the
+  top's own cells is an estimate.
+* One partition, on its own: the same final netlist (42,021 cells besides
+  fill and taps) and SPEF, under the partition testbench and the idle
+  harness.
+* The simulator lists the nets of a flat netlist but not the pins of the
+  kit cells, so every cell pin takes its net's record. Every pin of every
+  level is annotated (1,625,637 pins in the top's runs).
+* The partitions' abstract views carry no power, so the top's own analysis
+  counts nothing for them.
 
 Results
 -------
 
-Standard-cell power in mW, power trial 1 (commit 4e26a5a):
+Standard-cell power in mW, power trial 2 (commit 02f3863):
 
-===============================  ======  =======  =====
-level                            full    partial  idle
-===============================  ======  =======  =====
-one partition                    21.14            0.09
-eight partitions                 169.14  42.81    0.70
-top's own cells (estimate)       51.63   25.84    2.35
-whole design (estimate)          220.76  68.65    3.05
-against full load                100%    31.1%    1.4%
-===============================  ======  =======  =====
+===================================  ======  =======  =====
+level                                full    partial  idle
+===================================  ======  =======  =====
+one partition, its own testbench     21.14            0.09
+eight partitions in the top's runs   138.34  35.11    0.70
+top's own cells (estimate)           51.72   25.84    2.35
+whole design (estimate)              190.06  60.95    3.05
+against full load                    100%    32.1%    1.6%
+===================================  ======  =======  =====
 
 The check prints::
 
-    PASS idle 3.05 mW is 1.4% of full load 220.76 mW (limit 15%)
-    PASS partial 68.65 mW is 31.1% of full load 220.76 mW (limit 38%)
+    PASS idle 3.05 mW is 1.6% of full load 190.06 mW (limit 15%)
+    PASS partial 60.95 mW is 32.1% of full load 190.06 mW (limit 38%)
     note: the top's figures rest on its groute netlist with estimated wires
 
 An idle partition takes 88 uW, 0.4% of its full load, because the root gate
 stops every register's clock. Of that, 55 uW is leakage and the rest is the
-clock up to the root gate. The top keeps 4.6% of its full load when idle.
+clock up to the root gate. The top keeps 4.5% of its full load when idle.
 All of it is internal power of cells on the clock (its 194 clock gates,
 whose clocks all run, and 30 registers that no gate holds), with no
-switching anywhere. At partial load the top takes half of its full load. At full load a partition
-spends 9.1 mW in registers, 7.4 mW in logic and 4.6 mW in its clock tree.
+switching anywhere. At partial load the top takes half of its full load.
+
+A busy partition takes 17.2 to 17.3 mW in the top's full load and 21.1 mW
+under its own testbench. The difference is in the logic (4.3 against
+7.4 mW), because the partition testbench's headers toggle more: 0.36
+transitions per bit and cycle on ``req_hdr`` against 0.25 from the top's
+testbench, and 0.46 against 0.26 on ``dev_grant_rec``. The idle partitions
+agree (88 uW in both).
 
 No SRAM is selected in any window, full load included: every request gets a
 line of its own and credit never runs out, so no retry record is written.
 Both idle windows were checked for this on all SRAM selects (2 in the
 partition, 16 at the top).
 
+Power trial 1 (commit 4e26a5a) simulated the partitions in the top's runs
+as their RTL and composed the whole design from the partition's own runs
+(eight full, two full and six idle, eight idle). It gave the same top
+figures within 0.1 mW but a higher full load, from the testbench
+difference above, so the ratios moved:
+
+===================  ==============  ==============
+figure               trial 1         trial 2
+===================  ==============  ==============
+partitions, full     169.14 mW       138.34 mW
+whole design, full   220.76 mW       190.06 mW
+partial              31.1%           32.1%
+idle                 1.4%            1.6%
+===================  ==============  ==============
+
+Trial 2 rests on one workload for every level, so it is the one we hold to
+the limits.
+
 Power for the IR analysis
 -------------------------
 
-Full load with each SRAM at 3 mW (an estimate) is 220.76 + 16 x 3 =
-268.8 mW, of which each partition carries 21.14 + 2 x 3 = 27.1 mW and the
-top's own cells 51.6 mW (estimate). At 1.25 times full load this is
-336.0 mW. The IR limits of the sign-off configurations (2.0% at the top and
-0.4% in the partition) already stand for the workload's power, since the
-plan shares the 3% at 1.25 times as 2.4% at 1.0 times, so the IR check runs
-at 268.8 mW and not at 1.25 times that. The top's trial IR run assumed 31 mW
-a partition and 73.6 mW in the top's cells, both above these figures.
+We take each partition at its own testbench's full load, the higher of the
+two above, plus its two SRAMs at 3 mW each (an estimate): 21.14 + 2 x 3 =
+27.1 mW. With the top's own 51.7 mW (estimate) full load is 268.9 mW, and
+336.1 mW at 1.25 times. The top's testbench alone gives 238.1 mW. The IR
+limits of the sign-off configurations (2.0% at the top and 0.4% in the
+partition) already stand for the workload's power, since the plan shares the
+3% at 1.25 times as 2.4% at 1.0 times, so the IR check runs at 268.9 mW and
+not at 1.25 times that. The top's trial IR run assumed 31 mW a partition and
+73.6 mW in the top's cells, both above these figures.
 
 Checks and fault runs
 ---------------------
 
 ``make power`` ends with the ratio check, which fails above either limit,
 with an SRAM selected in an idle window, or without a usable figure.
-``make power-check-fault`` gives it the partition's full-load run in place
-of its idle one, and it fails as it must::
+``make power-check-fault`` gives it the top's full-load run in place of its
+idle run, and it fails as it must::
 
-    FAIL idle 171.49 mW is 77.7% of full load 220.76 mW (limit 15%)
-    FAIL partial 194.97 mW is 88.3% of full load 220.76 mW (limit 38%)
+    FAIL idle 190.06 mW is 100.0% of full load 190.06 mW (limit 15%)
+    PASS partial 60.95 mW is 32.1% of full load 190.06 mW (limit 38%)
 
 ``make power-sram-fault`` starts the memory BIST in the idle harness's
 window, and the run fails on the select check::
@@ -132,21 +155,23 @@ window, and the run fails on the select check::
 Run times
 ---------
 
-At 4 threads the five runs and the table take 2 min 36 s from a clean
-``build/power`` (1 min 45 s with the cell models kept):
+At 4 threads the five runs and the table take 8 min 21 s, in 1.4 GB at
+most. The whole design's simulation is cheap. Most of the time goes into
+the nine power sessions of each top run and the conversion of its 100 MB
+activity file.
 
 ===========  ========  ========  ========
 run          bench     window    power
 ===========  ========  ========  ========
-port_full    3.2 s     29.5 s    4.8 s
-port_idle    0.6 s     1.3 s     4.7 s
-top_full     18.1 s    15.2 s    7.8 s
-top_partial  10.9 s    11.7 s    7.0 s
-top_idle     1.4 s     4.0 s     6.5 s
+port_full    3.3 s     23.6 s    4.6 s
+port_idle    0.6 s     1.0 s     6.7 s
+top_full     24.2 s    58.9 s    60.2 s
+top_partial  46.5 s    41.9 s    67.4 s
+top_idle     5.2 s     8.8 s     50.2 s
 ===========  ========  ========  ========
 
-The rest is the conversion of the activity files. ``power-check-fault``
-takes a few seconds on existing results and ``power-sram-fault`` 8 s.
+``power-check-fault`` takes a few seconds on existing results and
+``power-sram-fault`` 8 s.
 
 Not measured
 ------------
