@@ -46,8 +46,11 @@ def analyse(args, netlist, spef, scope, extra, log_path):
                POWER_SCOPE=scope, **extra)
     start = time.time()
     with open(log_path, "w") as log:
-        result = subprocess.run(shlex.split(args.pnr) + ["power/power.tcl"], stdout=log, stderr=subprocess.STDOUT,
-                                env=env)
+        try:
+            result = subprocess.run(shlex.split(args.pnr) + ["power/power.tcl"], stdout=log, stderr=subprocess.STDOUT,
+                                    env=env, timeout=args.timeout)
+        except subprocess.TimeoutExpired:
+            fail(f"the power analysis ran past {args.timeout} s, see {log_path}")
     seconds = time.time() - start
     text = Path(log_path).read_text()
     if result.returncode != 0:
