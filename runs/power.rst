@@ -9,7 +9,7 @@ SRAMs are not part of that figure: each counts at 3 mW at full load, an
 estimate, in the power for the IR analysis only.
 
 The figures below are from power trial 2, made by
-``make power POWER_TOP_STAGE=groute`` at commit 02f3863. It takes the final
+``make power POWER_TOP_STAGE=groute`` at commit c4a033e. It takes the final
 partition and the global-routed top as ``make ci-port`` and ``make ci-top``
 build them at commit 0d41b50.
 
@@ -68,7 +68,7 @@ What each figure rests on
 Results
 -------
 
-Standard-cell power in mW, power trial 2 (commit 02f3863):
+Standard-cell power in mW, power trial 2 (commit c4a033e):
 
 ===================================  ======  =======  =====
 level                                full    partial  idle
@@ -155,23 +155,23 @@ window, and the run fails on the select check::
 Run times
 ---------
 
-At 4 threads the five runs and the table take 8 min 21 s, in 1.4 GB at
-most. The whole design's simulation is cheap. Most of the time goes into
-the nine power sessions of each top run and the conversion of its 100 MB
-activity file.
+At 4 threads the five runs and the table take 7 min 20 s from an empty
+``build/power``, in 1.4 GB at most. The whole design's simulation is cheap.
+Most of the time goes into the nine power sessions of each top run and the
+conversion of its 100 MB activity file.
 
 ===========  ========  ========  ========
 run          bench     window    power
 ===========  ========  ========  ========
-port_full    3.3 s     23.6 s    4.6 s
-port_idle    0.6 s     1.0 s     6.7 s
-top_full     24.2 s    58.9 s    60.2 s
-top_partial  46.5 s    41.9 s    67.4 s
-top_idle     5.2 s     8.8 s     50.2 s
+port_full    2.7 s     20.9 s    4.1 s
+port_idle    0.4 s     0.8 s     4.1 s
+top_full     20.4 s    43.5 s    54.9 s
+top_partial  32.8 s    38.3 s    55.9 s
+top_idle     4.5 s     8.6 s     53.1 s
 ===========  ========  ========  ========
 
-``power-check-fault`` takes a few seconds on existing results and
-``power-sram-fault`` 8 s.
+``power-check-fault`` takes 8 s on existing results and
+``power-sram-fault`` 6 s.
 
 Not measured
 ------------
