@@ -91,7 +91,12 @@ stops every register's clock. Of that, 55 uW is leakage and the rest is the
 clock up to the root gate. The top keeps 4.5% of its full load when idle.
 All of it is internal power of cells on the clock (its 194 clock gates,
 whose clocks all run, and 30 registers that no gate holds), with no
-switching anywhere. At partial load the top takes half of its full load.
+switching anywhere. This is the least certain figure in the table. Before
+its clock tree the top's clock is one unbuffered net across the die, and the
+internal power of its sinks follows that net's slow edge: the same idle run
+gave 0.58 mW instead of 2.35 mW when the netlist was read with a SPEF of the
+same estimate, which leaves the clock net out. At partial load the top takes
+half of its full load.
 
 A busy partition takes 17.2 to 17.3 mW in the top's full load and 21.1 mW
 under its own testbench. The difference is in the logic (4.3 against
