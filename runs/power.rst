@@ -161,7 +161,7 @@ Run times
 ---------
 
 At 4 threads the five runs and the table take 7 min 20 s from an empty
-``build/power``, in 1.4 GB at most. The whole design's simulation is cheap.
+``build/power``, in 3.0 GB at most. The whole design's simulation is cheap.
 Most of the time goes into the nine power sessions of each top run and the
 conversion of its 100 MB activity file.
 
