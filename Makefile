@@ -276,3 +276,4 @@ clean-port:
 FORCE:
 include tools/equivalence.mk
 include power/power.mk
+include scripts/checks/checks.mk
