@@ -175,14 +175,14 @@ check-flat-top: $(foreach session,$(filter-out %:none,$(FLAT_SESSIONS)),$(CHECK_
 	  --hold $(CHECK_TOP_DIR)/flat_fast_min.rpt $(CHECK_TOP_DIR)/views_fast_min.rpt --partitions $(PARTITIONS) \
 	  | tee $(CHECK_TOP_DIR)/flat_timing.rpt
 
-# The partition's ready nets lose their parasitics in a copy of its SPEF.
+# The partition's clock tree nets are taken out of a copy of its SPEF.
 check-flat-fault:
 	@mkdir -p $(CHECK_FAULT_DIR)
-	$(PYTHON) $(CHECKS)/faults.py spef --nets '*req_ready*' --drop $(PORT_CHECK_SPEF) $(CHECK_FAULT_DIR)/no_ready.spef
-	$(call flat_session,flat,slow,max,$(CHECK_FAULT_DIR)/no_ready.spef) > $(CHECK_FAULT_DIR)/flat_slow_max.rpt 2>&1
+	$(PYTHON) $(CHECKS)/faults.py spef --nets 'clknet_*' --drop $(PORT_CHECK_SPEF) $(CHECK_FAULT_DIR)/no_clock_nets.spef
+	$(call flat_session,flat,slow,max,$(CHECK_FAULT_DIR)/no_clock_nets.spef) > $(CHECK_FAULT_DIR)/flat_slow_max.rpt 2>&1
 	$(call flat_session,views,slow,max,$(PORT_CHECK_SPEF)) > $(CHECK_FAULT_DIR)/views_slow_max.rpt 2>&1
 	$(call check_fault,$(PYTHON) $(CHECKS)/flat_timing.py --setup $(CHECK_FAULT_DIR)/flat_slow_max.rpt \
-	  $(CHECK_FAULT_DIR)/views_slow_max.rpt --partitions $(PARTITIONS),flat_timing,with a partition SPEF that lacks its ready nets,loaded drivers without parasitics)
+	  $(CHECK_FAULT_DIR)/views_slow_max.rpt --partitions $(PARTITIONS),flat_timing,with a partition SPEF that lacks its clock nets,loaded drivers without parasitics)
 
 # GLOBAL-ROUTED TOP
 # Wires estimated from the global routes stand in for the top's extraction

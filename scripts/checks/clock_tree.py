@@ -10,7 +10,7 @@ def read_report(path):
     text = Path(path).read_text() if Path(path).is_file() else None
     if text is None:
         return None, {}, {}, [f"missing report {path}"]
-    corner = re.search(r"^corner (\S+)", text, re.M)
+    corner = re.search(r"^(?:session \S+ )?corner (\S+)", text, re.M)
     groups = {match.group(1): tuple(float(v) for v in match.groups()[1:])
               for match in re.finditer(r"^clock (\S+) pins (\d+) min (\S+) mean (\S+) max (\S+)", text, re.M)}
     macros = dict((m.group(1), float(m.group(2))) for m in re.finditer(r"^macro (\S+) (\S+)", text, re.M))
