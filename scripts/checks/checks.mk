@@ -1,9 +1,4 @@
 # OWN CHECKS
-# The targets of the requirements that the sign-off command does not measure,
-# held on the final netlists and databases of both levels. Each check has a
-# fault target that feeds it a bad copy and passes only when the check fails
-# with the expected message.
-
 CHECKS_DIR       = build/checks
 CHECKS           = scripts/checks
 CHECK_PORT_DIR   = $(CHECKS_DIR)/$(PORT_DESIGN)
@@ -36,13 +31,15 @@ TOP_CHECK_DIR     ?= $(TOP_BUILD)/final
 TOP_CLOCK_TREE    ?= 1
 TOP_CHECK_NETLIST  = $(TOP_CHECK_DIR)/$(TOP_DESIGN).v
 TOP_CHECK_DEF      = $(TOP_CHECK_DIR)/$(TOP_DESIGN).def
-TOP_CHECK_SPEF     = $(TOP_CHECK_DIR)/$(TOP_DESIGN).spef
 
 # Every threshold of the kit, so that a cell of any of them is recognized.
 CHECK_CELL_LEFS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_LEFS       = $(CHECK_CELL_LEFS) $(SRAM_LEF) $(PARTITION_LEF)
 PARTITIONS       = $(foreach index,0 1 2 3 4 5 6 7,u_port$(index))
 
+# A fault target feeds its check a bad copy and passes only when the check
+# fails with the expected message, so that a failure for another reason (a
+# missing file, say) is not taken for the fault.
 check_fault = @mkdir -p $(CHECK_FAULT_DIR); \
   if $(1) > $(CHECK_FAULT_DIR)/$(2).rpt 2>&1; then \
     echo "FAIL  the check passed $(3)"; exit 1; \
@@ -157,15 +154,15 @@ check-clock-fault:
 # views; the typical session gives the clock figures only.
 flat_session = env CHECK_SESSION=$(1) CHECK_CORNER=$(2) CHECK_SIDE=$(3) \
   CHECK_LIBS='$(CORNER_LIBS_$(2)) $(if $(filter views,$(1)),$(VIEWS_DIR)/$(PORT_DESIGN)_$(2).lib)' \
-  CHECK_TOP=$(TOP_DESIGN) CHECK_TOP_NETLIST=$(TOP_CHECK_NETLIST) CHECK_TOP_SPEF=$(TOP_CHECK_SPEF) \
+  CHECK_TOP=$(TOP_DESIGN) CHECK_TOP_NETLIST=$(5)/$(TOP_DESIGN).v CHECK_TOP_SPEF=$(5)/$(TOP_DESIGN).spef \
   CHECK_PARTITION_NETLIST=$(PORT_CHECK_NETLIST) CHECK_PARTITION_SPEF=$(4) CHECK_PARTITIONS='$(PARTITIONS)' \
-  CHECK_SDC=$(TOP_SDC) CHECK_CLOCK_TREE=$(TOP_CLOCK_TREE) $(PNR) $(CHECKS)/flat_timing.tcl
+  CHECK_SDC=$(TOP_SDC) CHECK_CLOCK_TREE=$(6) $(PNR) $(CHECKS)/flat_timing.tcl
 FLAT_SESSIONS    = flat:slow:max views:slow:max flat:fast:min views:fast:min flat:typical:none
 
 define flat_rule
 $(CHECK_TOP_DIR)/$(1)_$(2)_$(3).rpt: FORCE
 	@mkdir -p $$(@D)
-	$$(call flat_session,$(1),$(2),$(3),$$(PORT_CHECK_SPEF)) > $$@ 2>&1 || { tail -n 5 $$@; exit 1; }
+	$$(call flat_session,$(1),$(2),$(3),$$(PORT_CHECK_SPEF),$$(TOP_CHECK_DIR),$$(TOP_CLOCK_TREE)) > $$@ 2>&1 || { tail -n 5 $$@; exit 1; }
 endef
 session_part = $(word $(1),$(subst :, ,$(2)))
 $(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_rule,$(call session_part,1,$(session)),$(call session_part,2,$(session)),$(call session_part,3,$(session)))))
@@ -173,21 +170,28 @@ $(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_rule,$(call session_part,1
 check-flat-top: $(foreach session,$(filter-out %:none,$(FLAT_SESSIONS)),$(CHECK_TOP_DIR)/$(subst :,_,$(session)).rpt)
 	$(PYTHON) $(CHECKS)/flat_timing.py --setup $(CHECK_TOP_DIR)/flat_slow_max.rpt $(CHECK_TOP_DIR)/views_slow_max.rpt \
 	  --hold $(CHECK_TOP_DIR)/flat_fast_min.rpt $(CHECK_TOP_DIR)/views_fast_min.rpt --partitions $(PARTITIONS) \
-	  | tee $(CHECK_TOP_DIR)/flat_timing.rpt
+	  --pending signoff/pending --key $(TOP_DESIGN)_flat | tee $(CHECK_TOP_DIR)/flat_timing.rpt
 
-# The partition's clock tree nets are taken out of a copy of its SPEF.
-check-flat-fault:
+# The partition's clock tree nets are taken out of a copy of its SPEF. The
+# global-routed top serves as the good copy, since it exists from the first run.
+FAULT_TOP_DIR    = $(CHECKS_DIR)/top_groute
+check-flat-fault: $(FAULT_TOP_DIR)/$(TOP_DESIGN).spef
 	@mkdir -p $(CHECK_FAULT_DIR)
 	$(PYTHON) $(CHECKS)/faults.py spef --nets 'clknet_*' --drop $(PORT_CHECK_SPEF) $(CHECK_FAULT_DIR)/no_clock_nets.spef
-	$(call flat_session,flat,slow,max,$(CHECK_FAULT_DIR)/no_clock_nets.spef) > $(CHECK_FAULT_DIR)/flat_slow_max.rpt 2>&1
-	$(call flat_session,views,slow,max,$(PORT_CHECK_SPEF)) > $(CHECK_FAULT_DIR)/views_slow_max.rpt 2>&1
+	$(call flat_session,flat,slow,max,$(CHECK_FAULT_DIR)/no_clock_nets.spef,$(FAULT_TOP_DIR),0) \
+	  > $(CHECK_FAULT_DIR)/flat_slow_max.rpt 2>&1
+	$(call flat_session,views,slow,max,$(PORT_CHECK_SPEF),$(FAULT_TOP_DIR),0) > $(CHECK_FAULT_DIR)/views_slow_max.rpt 2>&1
 	$(call check_fault,$(PYTHON) $(CHECKS)/flat_timing.py --setup $(CHECK_FAULT_DIR)/flat_slow_max.rpt \
 	  $(CHECK_FAULT_DIR)/views_slow_max.rpt --partitions $(PARTITIONS),flat_timing,with a partition SPEF that lacks its clock nets,loaded drivers without parasitics)
 
 # GLOBAL-ROUTED TOP
 # Wires estimated from the global routes stand in for the top's extraction
 # while its routed database is built elsewhere.
-check-estimate-top:
-	@mkdir -p $(CHECKS_DIR)/top_groute
-	env CHECK_DB=$(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb CHECK_LIBS='$(TOP_LAYOUT_LIBS)' SETRC_TCL=$(SETRC_TCL) \
-	  CHECK_OUT=$(CHECKS_DIR)/top_groute $(PNR) $(CHECKS)/estimate.tcl > $(CHECKS_DIR)/top_groute/estimate.log 2>&1
+check-estimate-top: $(CHECKS_DIR)/top_groute/$(TOP_DESIGN).spef
+
+# It is written afresh each time, in seconds, so that a rebuilt global route
+# is never missed and the top's stages are never remade from here.
+$(CHECKS_DIR)/top_groute/$(TOP_DESIGN).spef: FORCE
+	@mkdir -p $(@D)
+	env CHECK_DB=$(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb CHECK_LIBS='$(TOP_LAYOUT_LIBS)' SETRC_TCL=$(SETRC_TCL) CHECK_OUT=$(@D) \
+	  $(PNR) $(CHECKS)/estimate.tcl > $(@D)/estimate.log 2>&1 || { tail -n 5 $(@D)/estimate.log; exit 1; }

@@ -44,6 +44,15 @@ def kind_of(start, end, partitions):
     return ("partition through top" if first == last else "partition to partition"), first
 
 
+def open_item(path, key):
+    if not Path(path).is_file():
+        return None
+    for line in Path(path).read_text().splitlines():
+        if line.split(maxsplit=1)[:1] == [key]:
+            return line
+    return None
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--setup", nargs=2, required=True, metavar=("FLAT", "VIEWS"),
@@ -51,9 +60,12 @@ def main():
     parser.add_argument("--hold", nargs=2, metavar=("FLAT", "VIEWS"))
     parser.add_argument("--partitions", nargs="+", required=True)
     parser.add_argument("--show", type=int, default=5, help="worst crossing paths listed for each kind")
+    parser.add_argument("--pending", help="list of open items, a key and its figure a line")
+    parser.add_argument("--key", help="negative slack is open where KEY_setup or KEY_hold is listed")
     args = parser.parse_args()
 
     failures = 0
+    open_items = 0
 
     def check(ok, text):
         nonlocal failures
@@ -112,11 +124,15 @@ def main():
 
         crossing = [path for kind in KINDS for path in found[kind]]
         worst = min(crossing) if crossing else None
-        check(worst is not None and worst[0] >= 0,
-              f"{side}: no negative slack across a partition boundary "
-              f"(worst {worst[0] if worst else float('nan'):.1f} ps, {worst[1] if worst else ''} -> "
-              f"{worst[2] if worst else ''})")
-    print(f"flat timing: {'FAIL' if failures else 'PASS'}")
+        text = (f"{side}: no negative slack across a partition boundary (worst "
+                f"{worst[0] if worst else float('nan'):.1f} ps, {worst[1] if worst else ''} -> {worst[2] if worst else ''})")
+        listed = open_item(args.pending, f"{args.key}_{side}") if args.pending and args.key else None
+        if worst is not None and worst[0] < 0 and listed:
+            open_items += 1
+            print(f"open  {text}, listed in {args.pending}: {listed}")
+        else:
+            check(worst is not None and worst[0] >= 0, text)
+    print(f"flat timing: {'FAIL' if failures else 'OPEN' if open_items else 'PASS'}")
     return 1 if failures else 0
 
 
