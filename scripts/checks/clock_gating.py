@@ -76,6 +76,8 @@ class ClockTrace:
         """Yields (instance, clock net) of every flop and latch."""
         for instance, (cell_name, pins) in self.module.instances.items():
             cell = self.cells.get(cell_name)
+            if cell is None and any(pins.values()):
+                raise CheckError(f"cell {cell_name} of {instance} is in no Liberty file")
             if cell is None or not cell.sequential or cell.clock_gate:
                 continue
             clocks = [p for p in cell.clock_pins if cell.directions.get(p) == "input"]
