@@ -5,7 +5,6 @@
 set groups {}
 foreach pin [all_registers -clock_pins] {
     set instance [$pin instance]
-    set cell [get_property $instance ref_name]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
     if {$early eq "" || $late eq ""} {

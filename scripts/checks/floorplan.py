@@ -58,7 +58,7 @@ def partition(args, macros, report):
     # FINAL
     unplaced = [name for name, item in components.items() if item[1] is None]
     report.check(not unplaced, f"every instance of the final database placed ({len(unplaced)} not)")
-    logic, block, physical = area_of(Counter(item[0] for item in components.values()), macros)
+    logic, block, _ = area_of(Counter(item[0] for item in components.values()), macros)
     taps = sum(macros[item[0]]["size"][0] * macros[item[0]]["size"][1] for item in components.values()
                if macros[item[0]]["class"].startswith("CORE WELLTAP"))
     report.line(f"final utilization {100.0 * (logic + block) / outline:.1f}% of cells and macros "
@@ -74,7 +74,7 @@ def top(args, macros, report):
         return
     width, height = macros[args.partition_cell]["size"]
     boxes = {}
-    for name, (_, x, y, orient, status) in blocks.items():
+    for name, (_, x, y, orient, _) in blocks.items():
         if x is None:
             raise CheckError(f"{name} is not placed")
         turned = orient in ("W", "E", "FW", "FE")
@@ -93,19 +93,18 @@ def top(args, macros, report):
             channels.append((f"{name} to {name_east}", neighbour[0] - x1))
         above = [other for other in boxes.values() if other[1] >= y1 - 0.001 and other[0] < x1 and other[2] > x0]
         below = [other for other in boxes.values() if other[3] <= y0 + 0.001 and other[0] < x1 and other[2] > x0]
-        right = [other for other in boxes.values() if other[0] >= x1 - 0.001 and other[1] < y1 and other[3] > y0]
         if "north" in args.edges and not above:
             channels.append((f"{name} to the north edge", die[3] - y1))
         if "south" in args.edges and not below:
             channels.append((f"{name} to the south edge", y0 - die[1]))
-        if "east" in args.edges and not right:
+        if "east" in args.edges and not east:
             channels.append((f"{name} to the east edge", die[2] - x1))
     report.check(bool(channels), f"{len(channels)} channels found")
     for label, gap in channels:
         report.check(0.0 <= gap < args.max_channel, f"channel {label} {gap:.2f} um (under {args.max_channel})")
 
     # UTILIZATION
-    logic, block, physical = area_of(Counter(item[0] for item in components.values()), macros)
+    logic, block, _ = area_of(Counter(item[0] for item in components.values()), macros)
     core = (die[2] - die[0]) * (die[3] - die[1])
     report.line(f"top utilization {100.0 * (logic + block) / core:.1f}% of the die: {logic:.0f} um2 of cells, "
                 f"{block:.0f} um2 of partitions and macros, die {die[2] - die[0]:.1f} x {die[3] - die[1]:.1f} um")

@@ -13,29 +13,23 @@ PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP", "CORE ANTENNACELL")
 
 
 def classify(module, macros, classes):
+    instances = Counter(cell for cell, _ in module.instances.values())
     counts = Counter()
     left_out = Counter()
-    instances = Counter()
-    for name, (cell, pins) in module.instances.items():
-        instances[cell] += 1
-    for cell, number in instances.items():
+    unknown = []
+    for cell, number in sorted(instances.items()):
         lef = macros.get(cell)
         if lef is None:
-            continue
-        if lef["class"].startswith(PHYSICAL_CLASSES) or not lef["signal_pins"]:
+            unknown.append(cell)
+        elif lef["class"].startswith(PHYSICAL_CLASSES) or not lef["signal_pins"]:
             left_out["physical"] += number
         elif lef["class"].startswith("BLOCK"):
             left_out["macro"] += number
-    unknown = sorted(cell for cell in instances if cell not in macros)
-    for cell, number in instances.items():
-        lef = macros.get(cell)
-        if lef is None or lef["class"].startswith(PHYSICAL_CLASSES) or not lef["signal_pins"] \
-                or lef["class"].startswith("BLOCK"):
-            continue
-        matches = [label for label, pattern in classes if fnmatch.fnmatchcase(cell, pattern)]
-        if len(matches) != 1:
-            raise CheckError(f"cell {cell} matches {len(matches)} Vt classes")
-        counts[matches[0]] += number
+        else:
+            matches = [label for label, pattern in classes if fnmatch.fnmatchcase(cell, pattern)]
+            if len(matches) != 1:
+                raise CheckError(f"cell {cell} matches {len(matches)} Vt classes")
+            counts[matches[0]] += number
     return counts, left_out, unknown
 
 
