@@ -2,7 +2,6 @@
 CHECKS_DIR       = build/checks
 CHECKS           = scripts/checks
 CHECK_PORT_DIR   = $(CHECKS_DIR)/$(PORT_DESIGN)
-CHECK_TOP_DIR    = $(CHECKS_DIR)/$(TOP_DESIGN)
 CHECK_FAULT_DIR  = $(CHECKS_DIR)/faults
 
 .PHONY: checks checks-port checks-top checks-faults check-estimate-top \
@@ -31,11 +30,17 @@ TOP_CHECK_DIR     ?= $(TOP_BUILD)/final
 TOP_CLOCK_TREE    ?= 1
 TOP_CHECK_NETLIST  = $(TOP_CHECK_DIR)/$(TOP_DESIGN).v
 TOP_CHECK_DEF      = $(TOP_CHECK_DIR)/$(TOP_DESIGN).def
+CHECK_TOP_DIR      = $(CHECKS_DIR)/$(TOP_DESIGN)_$(notdir $(TOP_CHECK_DIR))
 
 # Every threshold of the kit, so that a cell of any of them is recognized.
 CHECK_CELL_LEFS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 CHECK_LEFS       = $(CHECK_CELL_LEFS) $(SRAM_LEF) $(PARTITION_LEF)
 PARTITIONS       = $(foreach index,0 1 2 3 4 5 6 7,u_port$(index))
+
+# A timing session of the whole top takes about half a minute; one that runs
+# past this many seconds is stopped and fails.
+SESSION_LIMIT    = 900
+session_tool     = timeout $(SESSION_LIMIT) $(PNR)
 
 # A fault target feeds its check a bad copy and passes only when the check
 # fails with the expected message, so that a failure for another reason (a
@@ -126,7 +131,7 @@ CLOCK_CORNERS    = slow typical
 PORT_SKEW_MAX    = $(CTS_MAX_SKEW)
 LEVEL_SKEW_MAX   = 50
 clock_session = env CHECK_DB=$(1) CHECK_SPEF=$(2) CHECK_LIBS='$(CORNER_LIBS_$(3))' CHECK_SDC=$(SYNTH_SDC) \
-  CHECK_CORNER=$(3) CHECK_PARTITIONS= $(PNR) $(CHECKS)/clock_tree.tcl
+  CHECK_CORNER=$(3) CHECK_PARTITIONS= $(session_tool) $(CHECKS)/clock_tree.tcl
 
 check-clock-port:
 	@mkdir -p $(CHECK_PORT_DIR)
@@ -156,7 +161,7 @@ flat_session = env CHECK_SESSION=$(1) CHECK_CORNER=$(2) CHECK_SIDE=$(3) \
   CHECK_LIBS='$(CORNER_LIBS_$(2)) $(if $(filter views,$(1)),$(VIEWS_DIR)/$(PORT_DESIGN)_$(2).lib)' \
   CHECK_TOP=$(TOP_DESIGN) CHECK_TOP_NETLIST=$(5)/$(TOP_DESIGN).v CHECK_TOP_SPEF=$(5)/$(TOP_DESIGN).spef \
   CHECK_PARTITION_NETLIST=$(PORT_CHECK_NETLIST) CHECK_PARTITION_SPEF=$(4) CHECK_PARTITIONS='$(PARTITIONS)' \
-  CHECK_SDC=$(TOP_SDC) CHECK_CLOCK_TREE=$(6) $(PNR) $(CHECKS)/flat_timing.tcl
+  CHECK_SDC=$(TOP_SDC) CHECK_CLOCK_TREE=$(6) $(session_tool) $(CHECKS)/flat_timing.tcl
 FLAT_SESSIONS    = flat:slow:max views:slow:max flat:fast:min views:fast:min flat:typical:none
 
 define flat_rule
@@ -194,4 +199,4 @@ check-estimate-top: $(CHECKS_DIR)/top_groute/$(TOP_DESIGN).spef
 $(CHECKS_DIR)/top_groute/$(TOP_DESIGN).spef: FORCE
 	@mkdir -p $(@D)
 	env CHECK_DB=$(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb CHECK_LIBS='$(TOP_LAYOUT_LIBS)' SETRC_TCL=$(SETRC_TCL) CHECK_OUT=$(@D) \
-	  $(PNR) $(CHECKS)/estimate.tcl > $(@D)/estimate.log 2>&1 || { tail -n 5 $(@D)/estimate.log; exit 1; }
+	  $(session_tool) $(CHECKS)/estimate.tcl > $(@D)/estimate.log 2>&1 || { tail -n 5 $(@D)/estimate.log; exit 1; }
