@@ -19,7 +19,24 @@ hold them with short scripts of our own in ``scripts/checks`` (make include
   netlist and parasitics under the top.
 
 Each check has a fault target that feeds it a bad copy of its input and
-passes only when the check fails with the expected message.
+passes only when the check fails with the expected message. A check that
+cannot read its input, or a timing session that stops or runs past 15
+minutes, fails.
+
+=====================  =========================  =========================  ===================================
+check                  targets                    fault target               bad copy
+=====================  =========================  =========================  ===================================
+SLVT share             ``check-vt-port``,         ``check-vt-fault``         every second logic cell of the
+                       ``check-vt-top``                                      partition renamed to its SLVT twin
+clock gating           ``check-gating-port``,     ``check-gating-fault``     the partition's root gate enabled
+                       ``check-gating-top``                                  by a constant 1
+utilization, channels  ``check-floorplan-port``,  ``check-floorplan-fault``  ``u_port1`` moved 5 um east in the
+                       ``check-floorplan-top``                               placed top
+clock tree             ``check-clock-port``,      ``check-clock-fault``      leaf 1 of every gate's tree with a
+                       ``check-clock-top``                                   hundred times its wire resistance
+flat timing            ``check-flat-top``         ``check-flat-fault``       the partition's SPEF without its
+                                                                             clock tree nets
+=====================  =========================  =========================  ===================================
 
 Runs
 ----
@@ -168,7 +185,8 @@ The same sessions with the partitions as their timing views give the top's
 own timing for comparison. A driver without parasitics fails the check
 where anything loads it. The check reports the worst path to each endpoint
 among all paths through a partition's pins, and fails on negative slack
-there.
+there unless ``signoff/pending`` lists it under ``fch_top_flat_setup`` or
+``fch_top_flat_hold``, as CI treats the stages' own slack.
 
 ================================  ===========  ===========  =====================
 paths                             flat         views        endpoints
