@@ -199,8 +199,10 @@ hold, partition to top            +33.4 ps     +32.5 ps     2,328
 
 The three negative paths are the unregistered ready across the spine,
 ``u_port7`` to ``host_req_ready[14]`` at -35.3 ps and ``u_port3`` to
-``host_req_ready[7]`` and ``[6]`` at -31.4 and -6.1 ps. This is the path
-that the top's own global-route run already lists at -32.4 ps. No path runs
+``host_req_ready[7]`` and ``[6]`` at -31.4 and -6.1 ps. The top's own
+global-route stage of the same build reports this path at -51.05 ps on the
+views, the figure of our views session, where ``signoff/pending`` still
+gives -32.4 ps from an earlier trial. No path runs
 from one partition to another without a top register between them.
 
 At the 2,328 top endpoints of the partition-to-top paths the flat slack is
