@@ -42,7 +42,7 @@ Runs
 ----
 
 All figures below come from one run, **checks run 1**: the scripts at commit
-5fbc7cb, on the layouts that the flow built from commit 0d41b50 (the
+bff3a40, on the layouts that the flow built from commit 0d41b50 (the
 partition through fill, extraction and views, the top through global
 route). The top's routed database does not exist yet, so the top's checks
 ran on the global-routed top, whose wires were estimated from the global
@@ -54,11 +54,11 @@ partitions' own.
 =======================  ===========  ===========================================
 target                   run time     what it reads
 =======================  ===========  ===========================================
-``checks-port``          40 s         final netlist, DEF, database and SPEF of
+``checks-port``          31 s         final netlist, DEF, database and SPEF of
                                       the partition, its synthesized netlist
-``checks-top``           about 90 s   final netlist, DEF and SPEF of the top,
+``checks-top``           61 s         final netlist, DEF and SPEF of the top,
                                       and the partition's
-``checks-faults``        50 s         bad copies of the same inputs
+``checks-faults``        52 s         bad copies of the same inputs
 =======================  ===========  ===========================================
 
 SLVT share
