@@ -277,3 +277,5 @@ FORCE:
 include tools/equivalence.mk
 include power/power.mk
 include scripts/checks/checks.mk
+
+include tb/netlist.mk
