@@ -1,6 +1,7 @@
 include tools/sim.mk
 
-.PHONY: netlist-sim netlist-sim-fault scan-port scan-top scan-port-fault scan-top-fault
+.PHONY: netlist-sim netlist-sim-fault scan-port scan-top scan-port-fault scan-top-fault reset-x-port reset-x-top \
+        reset-x-port-fault reset-x-top-fault bist-port bist-port-fault start-port start-port-fault
 
 # NETLISTS
 # The partition's final netlist, and the top's netlist of TOP_SIM_STAGE with
@@ -70,7 +71,71 @@ scan-top-fault: $(SIM_MODELS) $(TOP_SIM_NETLISTS)
 	  --rewire-scan 100 --out $(SIM_DIR)/faults/$(TOP_DESIGN)_scan.v
 	$(call scan_check,scan_top_fault,$(SIM_DIR)/faults/$(TOP_DESIGN)_scan.v $(PORT_SIM_NETLIST),$(TOP_DESIGN),$(SIM_DEFINE) TOP_LEVEL,fail)
 
-# ALL
-netlist-sim: scan-port scan-top
+# RESET FROM X
+# The fault cuts one flop off from reset in a copy of the netlist. The
+# partition's bist_done and the top's write pointer of host 0's BIRsp buffer
+# both hold their value while idle, so each stays unknown after the reset.
+PORT_RESET_FLOP  = u_mbist.bist_done$$_SDFFE_PP0P_
+TOP_RESET_FLOP   = u_birsp_route.buffer_write[0]$$_SDFF_PP0_
+reset_x_run      = $(call sim_run,$(1),RESET,$(4)) $(NETLIST_SIM) $(SIM_FILES) $(SIM_MODELS) $(2) tb/reset_x_tb.sv \
+                   $(3) $(SIM_TOP) reset_x_tb
 
-netlist-sim-fault: scan-port-fault scan-top-fault
+$(SIM_DIR)/faults/$(PORT_DESIGN)_reset.v: $(PORT_SIM_NETLIST) scripts/netlist_fault.py
+	$(PYTHON) scripts/netlist_fault.py --netlist $< $(SIM_LEFS) --top $(PORT_DESIGN) --cut-reset '$(PORT_RESET_FLOP)' --out $@
+
+$(SIM_DIR)/faults/$(TOP_DESIGN)_reset.v: $(TOP_SIM_NETLIST) scripts/netlist_fault.py
+	$(PYTHON) scripts/netlist_fault.py --netlist $< $(SIM_LEFS) --top $(TOP_DESIGN) --cut-reset '$(TOP_RESET_FLOP)' --out $@
+
+reset-x-port: $(SIM_MODELS) $(PORT_SIM_NETLIST)
+	@$(call reset_x_run,reset_x_port,$(PORT_SIM_NETLIST),,pass)
+
+reset-x-top: $(SIM_MODELS) $(TOP_SIM_NETLISTS)
+	@$(call reset_x_run,reset_x_top,$(TOP_SIM_NETLISTS),$(SIM_DEFINE) TOP_LEVEL,pass)
+
+reset-x-port-fault: $(SIM_MODELS) $(SIM_DIR)/faults/$(PORT_DESIGN)_reset.v
+	@$(call reset_x_run,reset_x_port_fault,$(SIM_DIR)/faults/$(PORT_DESIGN)_reset.v,,fail)
+
+reset-x-top-fault: $(SIM_MODELS) $(SIM_DIR)/faults/$(TOP_DESIGN)_reset.v $(PORT_SIM_NETLIST)
+	@$(call reset_x_run,reset_x_top_fault,$(SIM_DIR)/faults/$(TOP_DESIGN)_reset.v $(PORT_SIM_NETLIST),$(SIM_DEFINE) TOP_LEVEL,fail)
+
+# BIST
+# The partition testbench's own BIST runs: a clean pair of macros, and the
+# stuck bit that its RTL run plants. The fault run plants a stuck bit that the
+# clean run does not expect.
+PORT_BENCH       = tb/fch_ref_pkg.sv tb/port_tb.sv
+port_bench       = $(NETLIST_SIM) $(SIM_FILES) $(SIM_MODELS) $(1) $(PORT_BENCH) $(SIM_TOP) port_tb
+BIST_STUCK       = +sram_fault_inst=u_bank1 +sram_fault_addr=77 +sram_fault_bit=13 +sram_fault_value=1
+BIST_UNEXPECTED  = +sram_fault_inst=u_bank0 +sram_fault_addr=200 +sram_fault_bit=40 +sram_fault_value=0
+
+bist-port: $(SIM_MODELS) $(PORT_SIM_NETLIST)
+	@$(call sim_run,bist_port_clean,BENCH,pass) $(call port_bench,$(PORT_SIM_NETLIST)) +test=bist
+	@$(call sim_run,bist_port_stuck,BENCH,pass) $(call port_bench,$(PORT_SIM_NETLIST)) +test=bist_fault $(BIST_STUCK)
+
+bist-port-fault: $(SIM_MODELS) $(PORT_SIM_NETLIST)
+	@$(call sim_run,bist_port_fault,BENCH,fail) $(call port_bench,$(PORT_SIM_NETLIST)) +test=bist $(BIST_UNEXPECTED)
+
+# RANDOM START
+# The partition testbench's reset and workload runs from random flop and latch
+# states and from all ones and all zeros, with the SRAM words unknown.
+START_STATES     = random:1 random:2 random:3 0 1
+START_TESTS      = reset workload
+
+start-port: $(SIM_MODELS) $(PORT_SIM_NETLIST)
+	@failed=0; \
+	for start in $(START_STATES); do \
+	  for test in $(START_TESTS); do \
+	    $(call sim_run,start_port_$${test}_$${start/:/_},BENCH,pass) $(call port_bench,$(PORT_SIM_NETLIST)) \
+	      $(call sim_start,$$start) +test=$$test || failed=1; \
+	  done; \
+	done; \
+	[ $$failed = 0 ]
+
+# From all ones, the flop cut off from reset holds bist_done at 1 through the reset.
+start-port-fault: $(SIM_MODELS) $(SIM_DIR)/faults/$(PORT_DESIGN)_reset.v
+	@$(call sim_run,start_port_fault,BENCH,fail) $(call port_bench,$(SIM_DIR)/faults/$(PORT_DESIGN)_reset.v) \
+	  $(call sim_start,0) +test=reset
+
+# ALL
+netlist-sim: scan-port scan-top reset-x-port reset-x-top bist-port start-port
+
+netlist-sim-fault: scan-port-fault scan-top-fault reset-x-port-fault reset-x-top-fault bist-port-fault start-port-fault
