@@ -1,7 +1,7 @@
 include tools/sim.mk
 
 .PHONY: netlist-sim netlist-sim-fault scan-port scan-top scan-port-fault scan-top-fault reset-x-port reset-x-top \
-        reset-x-port-fault reset-x-top-fault bist-port bist-port-fault start-port start-port-fault
+        reset-x-port-fault reset-x-top-fault bist-port bist-port-fault bist-top bist-top-fault start-port start-port-fault
 
 # NETLISTS
 # The partition's final netlist, and the top's netlist of TOP_SIM_STAGE with
@@ -114,6 +114,21 @@ bist-port: $(SIM_MODELS) $(PORT_SIM_NETLIST)
 bist-port-fault: $(SIM_MODELS) $(PORT_SIM_NETLIST)
 	@$(call sim_run,bist_port_fault,BENCH,fail) $(call port_bench,$(PORT_SIM_NETLIST)) +test=bist $(BIST_UNEXPECTED)
 
+# The top's BIST runs every partition's BIST at once: all eight partition
+# netlists pass, and with the same stuck bit in each, each reports it. The
+# fault run plants an unexpected stuck bit in both macros of partition 5.
+TOP_BENCH        = tb/fch_tb.sv
+top_bench        = $(NETLIST_SIM) $(SIM_FILES) $(SIM_MODELS) $(1) $(TOP_BENCH) $(SIM_TOP) fch_tb
+TOP_BIST_STUCK   = +sram_fault_inst=u_bank1 +sram_fault_addr=77 +sram_fault_bit=9 +sram_fault_value=1
+TOP_BIST_UNEXPECTED = +sram_fault_inst=u_port5 +sram_fault_addr=3 +sram_fault_bit=62 +sram_fault_value=1
+
+bist-top: $(SIM_MODELS) $(TOP_SIM_NETLISTS)
+	@$(call sim_run,bist_top_clean,BENCH,pass) $(call top_bench,$(TOP_SIM_NETLISTS)) +test=bist
+	@$(call sim_run,bist_top_stuck,BENCH,pass) $(call top_bench,$(TOP_SIM_NETLISTS)) +test=bist_fault $(TOP_BIST_STUCK)
+
+bist-top-fault: $(SIM_MODELS) $(TOP_SIM_NETLISTS)
+	@$(call sim_run,bist_top_fault,BENCH,fail) $(call top_bench,$(TOP_SIM_NETLISTS)) +test=bist $(TOP_BIST_UNEXPECTED)
+
 # RANDOM START
 # The partition testbench's reset and workload runs from random flop and latch
 # states and from all ones and all zeros, with the SRAM words unknown.
@@ -136,6 +151,7 @@ start-port-fault: $(SIM_MODELS) $(SIM_DIR)/faults/$(PORT_DESIGN)_reset.v
 	  $(call sim_start,0) +test=reset
 
 # ALL
-netlist-sim: scan-port scan-top reset-x-port reset-x-top bist-port start-port
+netlist-sim: scan-port scan-top reset-x-port reset-x-top bist-port bist-top start-port
 
-netlist-sim-fault: scan-port-fault scan-top-fault reset-x-port-fault reset-x-top-fault bist-port-fault start-port-fault
+netlist-sim-fault: scan-port-fault scan-top-fault reset-x-port-fault reset-x-top-fault bist-port-fault bist-top-fault \
+                   start-port-fault
