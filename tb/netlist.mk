@@ -1,7 +1,8 @@
 include tools/sim.mk
 
 .PHONY: netlist-sim netlist-sim-fault scan-port scan-top scan-port-fault scan-top-fault reset-x-port reset-x-top \
-        reset-x-port-fault reset-x-top-fault bist-port bist-port-fault bist-top bist-top-fault start-port start-port-fault
+        reset-x-port-fault reset-x-top-fault bist-port bist-port-fault bist-top bist-top-fault start-port start-port-fault \
+        start-top start-top-fault
 
 # NETLISTS
 # The partition's final netlist, and the top's netlist of TOP_SIM_STAGE with
@@ -150,8 +151,28 @@ start-port-fault: $(SIM_MODELS) $(SIM_DIR)/faults/$(PORT_DESIGN)_reset.v
 	@$(call sim_run,start_port_fault,BENCH,fail) $(call port_bench,$(SIM_DIR)/faults/$(PORT_DESIGN)_reset.v) \
 	  $(call sim_start,0) +test=reset
 
+# The top testbench's reset and workload runs from the same start states, with
+# the partition netlist under all eight instances.
+start-top: $(SIM_MODELS) $(TOP_SIM_NETLISTS)
+	@failed=0; \
+	for start in $(START_STATES); do \
+	  for test in $(START_TESTS); do \
+	    $(call sim_run,start_top_$${test}_$${start/:/_},BENCH,pass) $(call top_bench,$(TOP_SIM_NETLISTS)) \
+	      $(call sim_start,$$start) +test=$$test || failed=1; \
+	  done; \
+	done; \
+	[ $$failed = 0 ]
+
+# From all ones, the partitions' bist_done flop cut off from reset (in the
+# partition netlist under the top) holds the BIST status at 1 through the reset.
+# The top's own cut write pointer, the fault of its reset check, passed this
+# run from all ones and all zeros, so it does not serve here.
+start-top-fault: $(SIM_MODELS) $(TOP_SIM_NETLIST) $(SIM_DIR)/faults/$(PORT_DESIGN)_reset.v
+	@$(call sim_run,start_top_fault,BENCH,fail) \
+	  $(call top_bench,$(TOP_SIM_NETLIST) $(SIM_DIR)/faults/$(PORT_DESIGN)_reset.v) $(call sim_start,0) +test=reset
+
 # ALL
-netlist-sim: scan-port scan-top reset-x-port reset-x-top bist-port bist-top start-port
+netlist-sim: scan-port scan-top reset-x-port reset-x-top bist-port bist-top start-port start-top
 
 netlist-sim-fault: scan-port-fault scan-top-fault reset-x-port-fault reset-x-top-fault bist-port-fault bist-top-fault \
-                   start-port-fault
+                   start-port-fault start-top-fault
