@@ -4,6 +4,7 @@ from pathlib import Path
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 CONSTANT = re.compile(r"(\d+)'([bBhHdD])([0-9a-fA-FxXzZ_]+)")
+ASSIGN = "ASSIGN"
 
 
 def name_of(token):
@@ -124,7 +125,21 @@ def read_verilog(path):
                     if head != "wire":
                         module.direction[name] = head
                 continue
-            if head in ("assign", "supply0", "supply1", "tri", "reg", "parameter", "localparam", "specify"):
+            if head == "assign":
+                # Each bit of a continuous assignment becomes a buffer of the
+                # master ASSIGN, so that the traces pass through it.
+                parser = Parser(tokens[1:], module, where)
+                left = parser.expression()
+                parser.take("=")
+                right = parser.expression()
+                if parser.peek() is not None or len(left) != len(right):
+                    raise SyntaxError(f"{where}: assignment not read")
+                for target, source in zip(left, right):
+                    name = f"assign {target}"
+                    module.instances[name] = (ASSIGN, {"A": [source], "Y": [target]})
+                    module.order.append(name)
+                continue
+            if head in ("supply0", "supply1", "tri", "reg", "parameter", "localparam", "specify"):
                 raise SyntaxError(f"{where}: '{head}' is not read by this script")
             parser = Parser(tokens, module, where)
             master = name_of(parser.take())
@@ -213,6 +228,8 @@ class Design:
         return f"{pin}[{width - 1 - offset}]"
 
     def direction(self, master, pin_bit, pin):
+        if master == ASSIGN:
+            return "output" if pin == "Y" else "input"
         if master in self.modules:
             return self.modules[master].direction[pin]
         macro = self.lef.get(master)

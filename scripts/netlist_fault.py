@@ -66,7 +66,7 @@ class ResetNets:
         if re.match(r"^(SDFH|DFFHQN)", master):
             d = known("D")
             return None if d is None else (pins["QN"][0], 1 - d)
-        if re.match(r"^(BUF|HB)", master) and known("A") is not None:
+        if re.match(r"^(BUF|HB|ASSIGN$)", master) and known("A") is not None:
             return pins["Y"][0], known("A")
         if re.match(r"^INV", master) and known("A") is not None:
             return pins["Y"][0], 1 - known("A")

@@ -6,7 +6,7 @@ import sys
 from netlist import read_design, write_text
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x")
-BUFFER = re.compile(r"^(BUF|HB)")
+BUFFER = re.compile(r"^(BUF|HB|ASSIGN$)")
 INVERTER = re.compile(r"^INV")
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 
