@@ -3,7 +3,7 @@ import argparse
 import re
 from collections import deque
 
-from netlist import read_design, write_text
+from netlist import ASSIGN, read_design, write_text
 from scan_trace import Chains
 
 FLOP = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
@@ -130,6 +130,8 @@ def clone_path(text, module, flop, path, value):
     previous = None
     for number, (name, output_pin, input_pin) in enumerate(path):
         master, pins = module.instances[name]
+        if master == ASSIGN:
+            raise SystemExit(f"the path to {flop} runs through an assignment, which is not copied")
         connections = []
         for pin, bits in pins.items():
             if pin == output_pin:
