@@ -1,6 +1,5 @@
 # NETLIST SIMULATION
 SIM_TOOL       = poppy
-SIM_VERSION    = $(shell $(SIM_TOOL) --version 2>/dev/null | head -n 1)
 
 # Netlists run in four states with no delay: the kit's cell models lose their
 # timing blocks, and every flop, latch and SRAM word starts unknown.
