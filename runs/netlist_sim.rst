@@ -1,14 +1,14 @@
 Netlist simulation
 ==================
 
-The partition ``fch_port`` and the top ``fch_top`` are simulated as gate
+We simulate the partition ``fch_port`` and the top ``fch_top`` as gate
 netlists in four states, with the kit's Verilog cell models, no delays and
 the project's own model of ``fakeram_256x64`` (an overwriting RAM with the
 LEF's pins). The partition runs use its final netlist (routed, filled and
 extracted) built at commit 0d41b50. The top had not been routed yet, so its
 runs use the placed netlist of the same commit, with the partition's final
-netlist under each of the eight instances. Nothing is left out of either
-netlist: the top runs hold 58,567 flops and 16 SRAMs.
+netlist under each of the eight instances. The top runs hold all 58,567
+flops and 16 SRAMs of both levels.
 
 The kit has Verilog models of its RVT cells only. The netlists use LVT
 cells, which have the same functions, so the models are copied at run time
@@ -53,23 +53,24 @@ Reset from X
 From an all-unknown start, ``rst_n`` is held low for the shortest time that
 the plan allows with the clock running (2 cycles at the partition, 7 at the
 top's pin), and every control output is then read in each of the 200 cycles
-after it. No transfer is offered: valids are 0, readys towards the block are
-1, and the data inputs change randomly every cycle. The control outputs are
+after it. No transfer is offered. Valids are 0, readys towards the block
+are 1, and the data inputs change randomly every cycle. The control outputs are
 listed in the testbench with the reason for each output left out:
 
-* partition: the four readys, ``dev_grant_valid``, ``crd_valid``,
+* at the partition, the four readys, ``dev_grant_valid``, ``crd_valid``,
   ``bisnp_valid``, ``dev_birsp_valid``, ``cfg_rvalid``, ``bist_done``,
   ``bist_fail``, and ``cfg_rdata``, which must be 0 while ``cfg_rvalid`` is
   0 because the top ORs the eight partitions' read data,
-* top: ``host_req_ready``, ``host_birsp_ready``, ``host_bisnp_valid``,
+* at the top, ``host_req_ready``, ``host_birsp_ready``, ``host_bisnp_valid``,
   ``host_crd_read`` and ``host_crd_other`` (counts, 0 when nothing returns),
   ``fm_req_ready``, ``fm_rsp_valid``, each partition's ``grant_valid``,
   ``cpl_ready``, ``bisnp_ready`` and ``birsp_valid``, ``bist_done`` and
   ``bist_fail``,
-* left out: grant records, BISnp and BIRsp data, credit host and class, FM
-  response data (read only with their valid), and ``scan_out``.
+* left out are the grant records, BISnp and BIRsp data, credit host and
+  class and FM response data, which are read only with their valid, and
+  ``scan_out``.
 
-Both levels pass: no control output is unknown in any of the 200 cycles.
+Both levels pass, with no control output unknown in any of the 200 cycles.
 
 BIST
 ----
@@ -98,15 +99,15 @@ Random start
 ------------
 
 Finding R8 of the design review asks for gate simulation from random start
-states. Every
-flop and latch of the kit's cells (the clock gates' latches among them)
-starts from one of five states: three random seeds, all registers 1 and all
-registers 0. SRAM words and nets still start unknown, so a reset that leaves
-any state unknown shows as well. From each start both testbenches make their
-``reset`` runs (resets in mid-traffic and accesses in the first cycle after
-each, and at the partition the static credit used first after a reset) and
-their ``workload`` runs. All 20 runs pass, and every workload run reaches 2,000 grants
-per 1,000 cycles (partition and every partition at the top).
+states. Every flop and latch of the kit's cells (the clock gates' latches
+among them) starts from one of five states, three random seeds, all
+registers 1 and all registers 0. SRAM words and nets still start unknown,
+so a reset that leaves any state unknown shows as well. From each start both
+testbenches make their ``reset`` runs (resets in mid-traffic and accesses in
+the first cycle after each, and at the partition the static credit used
+first after a reset) and their ``workload`` runs. All 20 runs pass, and
+every workload run reaches 2,000 grants per 1,000 cycles at the partition
+and in every partition at the top.
 
 Fault runs
 ----------
@@ -158,7 +159,8 @@ start-top           62        start-top-fault     11
 ==================  ========  ==================  ========
 
 ``make netlist-sim`` runs the eight checks in about 1 min 40 s, and
-``make netlist-sim-fault`` the eight fault runs in about a minute.
+``make netlist-sim-fault`` the eight fault runs in about a minute. Both
+together took 3 min 4 s in the last run, with the machine's load at about 17.
 
 What is not covered
 -------------------
@@ -171,11 +173,11 @@ What is not covered
 * The scan runs shift only. No capture cycle is simulated, so the functional
   path into each flop in test mode is not checked here.
 * The reset check finds unknown outputs, not wrong known values, and only
-  while idle after the reset. A flop cut off from reset whose next state the
-  idle inputs decide is not caught: ``u_cfg.fm_req_ready`` at the top, cut
-  off as in the fault runs, still passed, and so did the cut write pointer
-  from all ones and all zeros in the top's random-start runs. The
-  random-start runs check the values.
+  while idle after the reset. It does not catch a flop cut off from reset
+  whose next state the idle inputs decide. The top's ``u_cfg.fm_req_ready``,
+  cut off as in the fault runs, still passed it. The random-start runs check
+  the values, but the top's ``reset`` run also passed from all ones and all
+  zeros with the cut write pointer of host 0's BIRsp buffer.
 * The random starts set the kit's flops and latches only. They run the
   testbench's own checks, so they cover what its ``reset`` and ``workload``
   runs cover. The sign-off command's gate simulation also runs the
