@@ -6,8 +6,9 @@ netlists in four states, with the kit's Verilog cell models, no delays and
 the project's own model of ``fakeram_256x64`` (an overwriting RAM with the
 LEF's pins). The partition runs use its final netlist (routed, filled and
 extracted) built at commit 0d41b50. The top had not been routed yet, so its
-runs use the placed netlist of the same commit, with the partition's final
-netlist under each of the eight instances. The top runs hold all 58,567
+runs use its placed netlist (``make place-top``), built with the RTL and flow
+of the same commit, with the partition's final netlist under each of the
+eight instances. The top runs hold all 58,567
 flops and 16 SRAMs of both levels.
 
 The kit has Verilog models of its RVT cells only. The netlists use LVT
@@ -119,8 +120,8 @@ scan-port-fault     SI of ``u_cfg.ckid_setting[0]`` (middle of       trace: ``sc
                     chain 5) from a flop in the middle of chain 6    ``scan_in[6]``, 253 flops on no chain;
                                                                      flush: chain 5 has 62 of 129 bits wrong
 scan-top-fault      the same in the middle of the top's chain 100,   trace: ``scan_out[100]`` reaches
-                    from chain 101                                   ``scan_in[101]``; flush: chain 100 has 66
-                                                                     of 129 bits wrong
+                    from chain 101                                   ``scan_in[101]``, 275 flops on no chain;
+                                                                     flush: chain 100 has 66 of 129 bits wrong
 reset-x-port-fault  ``u_mbist.bist_done`` cut off from reset (its    ``bist_done`` unknown from the first cycle
                     own copy of the three cells between its D pin    after the reset
                     and the reset, with the reset input tied off)
@@ -149,18 +150,18 @@ fault copies:
 target              seconds   fault target        seconds
 ==================  ========  ==================  ========
 scan-port           6         scan-port-fault     10
-scan-top            14        scan-top-fault      21
+scan-top            18        scan-top-fault      18
 reset-x-port        2         reset-x-port-fault  7
-reset-x-top         4         reset-x-top-fault   17
+reset-x-top         8         reset-x-top-fault   15
 bist-port           4         bist-port-fault     3
-bist-top            8         bist-top-fault      6
+bist-top            27        bist-top-fault      6
 start-port          21        start-port-fault    6
-start-top           62        start-top-fault     11
+start-top           66        start-top-fault     11
 ==================  ========  ==================  ========
 
-``make netlist-sim`` runs the eight checks in about 1 min 40 s, and
-``make netlist-sim-fault`` the eight fault runs in about a minute. Both
-together took 3 min 4 s in the last run, with the machine's load at about 17.
+The times vary by a factor of up to three with the machine's load (17 to
+22 on 15 cores during these runs). ``make netlist-sim`` and ``make
+netlist-sim-fault`` together took 3 min 4 s in one run.
 
 What is not covered
 -------------------
