@@ -159,9 +159,9 @@ start-port          21        start-port-fault    6
 start-top           66        start-top-fault     11
 ==================  ========  ==================  ========
 
-The times vary by a factor of up to three with the machine's load (17 to
-22 on 15 cores during these runs). ``make netlist-sim`` and ``make
-netlist-sim-fault`` together took 3 min 4 s in one run.
+The times vary by a factor of up to three with the machine's load (12 to
+22 on 15 cores during these runs). ``make netlist-sim netlist-sim-fault``
+took 2 min 32 s for all 28 passing and 8 failing runs at a load of 12.
 
 What is not covered
 -------------------
