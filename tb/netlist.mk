@@ -78,13 +78,14 @@ scan-top-fault: $(SIM_MODELS) $(TOP_SIM_NETLISTS)
 # both hold their value while idle, so each stays unknown after the reset.
 PORT_RESET_FLOP  = u_mbist.bist_done$$_SDFFE_PP0P_
 TOP_RESET_FLOP   = u_birsp_route.buffer_write[0]$$_SDFF_PP0_
+TOP_RESET_FAULT  = $(SIM_DIR)/faults/$(TOP_DESIGN)_$(TOP_SIM_STAGE)_reset.v
 reset_x_run      = $(call sim_run,$(1),RESET,$(4)) $(NETLIST_SIM) $(SIM_FILES) $(SIM_MODELS) $(2) tb/reset_x_tb.sv \
                    $(3) $(SIM_TOP) reset_x_tb
 
 $(SIM_DIR)/faults/$(PORT_DESIGN)_reset.v: $(PORT_SIM_NETLIST) scripts/netlist_fault.py
 	$(PYTHON) scripts/netlist_fault.py --netlist $< $(SIM_LEFS) --top $(PORT_DESIGN) --cut-reset '$(PORT_RESET_FLOP)' --out $@
 
-$(SIM_DIR)/faults/$(TOP_DESIGN)_reset.v: $(TOP_SIM_NETLIST) scripts/netlist_fault.py
+$(TOP_RESET_FAULT): $(TOP_SIM_NETLIST) scripts/netlist_fault.py
 	$(PYTHON) scripts/netlist_fault.py --netlist $< $(SIM_LEFS) --top $(TOP_DESIGN) --cut-reset '$(TOP_RESET_FLOP)' --out $@
 
 reset-x-port: $(SIM_MODELS) $(PORT_SIM_NETLIST)
@@ -96,8 +97,8 @@ reset-x-top: $(SIM_MODELS) $(TOP_SIM_NETLISTS)
 reset-x-port-fault: $(SIM_MODELS) $(SIM_DIR)/faults/$(PORT_DESIGN)_reset.v
 	@$(call reset_x_run,reset_x_port_fault,$(SIM_DIR)/faults/$(PORT_DESIGN)_reset.v,,fail)
 
-reset-x-top-fault: $(SIM_MODELS) $(SIM_DIR)/faults/$(TOP_DESIGN)_reset.v $(PORT_SIM_NETLIST)
-	@$(call reset_x_run,reset_x_top_fault,$(SIM_DIR)/faults/$(TOP_DESIGN)_reset.v $(PORT_SIM_NETLIST),$(SIM_DEFINE) TOP_LEVEL,fail)
+reset-x-top-fault: $(SIM_MODELS) $(TOP_RESET_FAULT) $(PORT_SIM_NETLIST)
+	@$(call reset_x_run,reset_x_top_fault,$(TOP_RESET_FAULT) $(PORT_SIM_NETLIST),$(SIM_DEFINE) TOP_LEVEL,fail)
 
 # BIST
 # The partition testbench's own BIST runs: a clean pair of macros, and the
