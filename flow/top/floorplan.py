@@ -191,9 +191,8 @@ def plan_pins(args, plan, size, pins, ports, instances):
     south += [bit for host in range(8, 16) for bit in returns[host]]
     placed += [("west", name, slot) for name, slot in west.spread(list(reversed(south)), 0.0, third)]
 
-    # outer edges: each device pin and scan pin as near its partition pin as the tracks beside the M5 straps allow
-    columns = strap_columns("M5", args.m5_straps, plan["core"][0], die_width)
-    outer = {"north": Edge(("M5",), 0.0, die_width, columns), "south": Edge(("M5",), 0.0, die_width, columns)}
+    # outer edges: each device pin and scan pin on the free M5 track nearest its partition pin
+    outer = {"north": Edge(("M5",), 0.0, die_width), "south": Edge(("M5",), 0.0, die_width)}
     for instance in instances:
         number = int(re.search(r"(\d+)$", instance).group(1))
         partition = plan["partitions"][number]
@@ -237,7 +236,6 @@ def main():
     parser.add_argument("--core-margin", type=float, required=True)
     parser.add_argument("--region-gap", type=float, required=True, help="room left between a placement region and a partition")
     parser.add_argument("--stage-depth", type=float, required=True, help="height of the spine stage's region next to each partition")
-    parser.add_argument("--m5-straps", type=float, nargs=4, required=True, metavar=("WIDTH", "SPACING", "PITCH", "OFFSET"))
     parser.add_argument("--m6-straps", type=float, nargs=4, required=True, metavar=("WIDTH", "SPACING", "PITCH", "OFFSET"))
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

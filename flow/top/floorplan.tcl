@@ -32,12 +32,19 @@ foreach name $partitions {
     [$block findInst $name] setPlacementStatus FIRM
 }
 
-# M6 KEEP-OUT
-# The top may route M6 only over the third of each partition next to the spine.
-set m6 [[ord::get_db_tech] findLayer M6]
+# PARTITION KEEP-OUTS
+# The top may route M6 only over the third of each partition next to the spine, and M7 anywhere.
+set tech [ord::get_db_tech]
+set m6 [$tech findLayer M6]
+set inset [ord::microns_to_dbu $::env(TOP_KEEPOUT_INSET)]
 foreach name $partitions {
     set box [lmap value $partition_m6_closed($name) { ord::microns_to_dbu $value }]
     odb::dbObstruction_create $block $m6 {*}$box
+    set outline [[$block findInst $name] getBBox]
+    foreach layer $::env(TOP_KEEPOUT_LAYERS) {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [$outline xMin] [expr {[$outline yMin] + $inset}] \
+            [$outline xMax] [expr {[$outline yMax] - $inset}]
+    }
 }
 
 # PINS

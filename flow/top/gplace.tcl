@@ -23,7 +23,8 @@ foreach inst [$block getInsts] {
 }
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY)
+global_placement -timing_driven -routability_driven -density $::env(TOP_PLACE_DENSITY) -random_seed $::env(TOP_PLACE_SEED) \
+    -routability_target_rc_metric $::env(TOP_ROUTABILITY_TARGET)
 foreach key [array names region_box] {
     odb::dbGroup_destroy $group($key)
     odb::dbRegion_destroy $region($key)

@@ -8,8 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer M1 -width $::env(RAIL_WIDTH) -followpins
 add_pdn_stripe -grid top -layer M2 -width $::env(RAIL_WIDTH) -followpins
-lassign $::env(TOP_M5_STRAPS) m5_width m5_spacing m5_pitch m5_offset
-add_pdn_stripe -grid top -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
+lassign $::env(TOP_M3_STRAPS) m3_width m3_spacing m3_pitch m3_offset
+add_pdn_stripe -grid top -layer M3 -width $m3_width -spacing $m3_spacing -pitch $m3_pitch -offset $m3_offset
 lassign $::env(TOP_M6_STRAPS) m6_width m6_spacing m6_pitch m6_offset
 add_pdn_stripe -grid top -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 
@@ -24,8 +24,8 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pi
 
 # VIAS
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M5}
-add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M2 M3}
+add_pdn_connect -grid top -layers {M3 M6}
 # Cut pitches keep the via arrays within the V6 and V8 spacing rules.
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}

@@ -32,24 +32,38 @@ TOP_SYNTH_VARS    = SYNTH_VERSION THREADS TECH_LEF DONT_USE CLOCK_GATE_CELL SYNT
                     TOP_SYNTH_LIBS TOP_SYNTH_LEFS TOP_RTL TOP_INC TOP_SDC
 
 # FLOORPLAN
-# The die follows from the partition outline in the abstract: a 40 um west
-# column for the host-facing logic, the spine region between the rows, 8 um
-# channels between partitions and 6 um to the die edge. The spine is 90 um,
-# not the first cut's 60. At 60 the global route overflowed by about 1,000
-# tracks where the buses enter the spine, at 70 and 80 still by 800 to 900
-# once setup repair had buffered the long nets, at 90 by about 400 at the
-# entrances of the M6 bands over partitions 0 and 4, which 100 did not lower.
-TOP_WEST_COLUMN   = 40
-TOP_SPINE         = 90
+# The die follows from the partition outline in the abstract: a west column
+# for the host-facing logic, the spine region between the rows, 8 um channels
+# between partitions and 6 um to the die edge. The west column is 41.04 um, a
+# width on both the 0.432 um grid and the router's 0.57 um gcells, so that no
+# gcell straddles the west edge of partitions 0 and 4. Straddling gcells kept
+# only the tracks free on both sides and overflowed at the band entrances.
+# The spine grew from the first cut's 60 um, at which the global route
+# overflowed by about 1,000 tracks where the buses enter it. At 90 um, once
+# the top kept off the partitions' own layers and the M4 tracks were freed
+# (below), the rest was at its entrance corners next to partitions 0 and 4,
+# and 120 um leaves none.
+TOP_WEST_COLUMN   = 41.04
+TOP_SPINE         = 120
 TOP_CHANNEL       = 8
 TOP_EDGE          = 6
 TOP_CORE_MARGIN   = 0.8
 TOP_ROW_HALO      = 1.0
 
+# The partition routes M1 to M5 over all its area and M6 outside the band next
+# to the spine, so the top keeps its wires off those layers. The keep-out
+# stops short of the pin edges by the inset, to leave the pins their access.
+TOP_KEEPOUT_LAYERS = M2 M3 M4 M5
+TOP_KEEPOUT_INSET = 0.2
+
 # POWER GRID
-# Width, spacing, pitch and offset of each strap pair. M5 and M6 feed the
-# rows, M7 lands on the partitions' M6 supply pins.
-TOP_M5_STRAPS     = 0.12 0.072 5.4 0.300
+# Width, spacing, pitch and offset of each strap pair. M3 and M6 feed the rows,
+# M7 lands on the partitions' M6 supply pins. The rows reach M6 through M3
+# straps, which meet M6 only where they cross it. Rows fed by M5 straps had a
+# via stack from every rail up to each strap, which took M4 tracks at every
+# rail, so every 5.4 um a column of gcells across the spine's buses was short
+# of M4.
+TOP_M3_STRAPS     = 0.09 0.09 5.4 1.98
 TOP_M6_STRAPS     = 0.288 0.096 5.4 0.513
 TOP_M7_STRAPS     = 0.544 4.856 10.8 2.0
 
@@ -66,12 +80,22 @@ TOP_FEED_STEP     = 2
 # PLACEMENT
 # During global placement the west stage of every request lane is held in the
 # middle third of the west column, and the rest of each partition's spine in
-# an 8 um band next to that partition.
-TOP_STAGE_DEPTH   = 8
+# a band next to that partition. At 8 um deep that band packed each
+# partition's 437 spine flops into a strip, which overflowed where the buses
+# of partitions 0 and 4 turn into it.
+TOP_STAGE_DEPTH   = 16
 TOP_PLACE_DENSITY = 0.60
+TOP_PLACE_SEED    = 1
 TOP_SCAN_CHAINS   = 18
 TOP_FIRST_CHAIN   = 96
 TOP_SYNC_FIRST_STAGES = *first_stage*
+
+# The placer spreads cells wherever its routes would fill more than this share
+# of the tracks. The router stops once no gcell is short of real tracks, and
+# leaves as overflow whatever demand lies between the adjusted and the real
+# capacity, so placement aims at half. At the default of 1.0 the merge logic
+# at the spine entrance kept a few tens of tracks of overflow.
+TOP_ROUTABILITY_TARGET = 0.5
 
 # GLOBAL ROUTE
 TOP_SIGNAL_LAYERS = M2-M7
@@ -128,7 +152,7 @@ synth-top: $(TOP_NETLIST)
 
 # FLOORPLAN AND POWER GRID
 TOP_FLOORPLAN_VARS = TOP_WEST_COLUMN TOP_SPINE TOP_CHANNEL TOP_EDGE TOP_CORE_MARGIN TOP_ROW_HALO TOP_STAGE_DEPTH TAP_CELL TAP_DISTANCE \
-                     TOP_M5_STRAPS TOP_M6_STRAPS TOP_M7_STRAPS TOP_BUMP_PITCH TOP_BUMP_PAD TOP_MESH_PITCH TOP_MESH_WIDTH \
+                     TOP_KEEPOUT_LAYERS TOP_KEEPOUT_INSET TOP_M3_STRAPS TOP_M6_STRAPS TOP_M7_STRAPS TOP_BUMP_PITCH TOP_BUMP_PAD TOP_MESH_PITCH TOP_MESH_WIDTH \
                      TOP_FEED_STEP TOP_SUPPLY_VOLTS SCAN_FLOPS RAIL_WIDTH
 
 $(TOP_FLOORPLAN_DIR)/inputs.sha: FORCE | $(TOP_NETLIST)
@@ -139,7 +163,7 @@ $(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb: $(TOP_FLOORPLAN_DIR)/inputs.sha
 	python3 flow/top/floorplan.py --lef $(PARTITION_LEF) --netlist $(TOP_NETLIST) --top $(TOP_DESIGN) \
 	  --west-column $(TOP_WEST_COLUMN) --spine $(TOP_SPINE) --channel $(TOP_CHANNEL) --edge $(TOP_EDGE) \
 	  --core-margin $(TOP_CORE_MARGIN) --region-gap $(TOP_ROW_HALO) --stage-depth $(TOP_STAGE_DEPTH) \
-	  --m5-straps $(TOP_M5_STRAPS) --m6-straps $(TOP_M6_STRAPS) --out $(@D)
+	  --m6-straps $(TOP_M6_STRAPS) --out $(@D)
 	python3 flow/top/bumps.py --plan $(@D)/plan.json --pitch $(TOP_BUMP_PITCH) --pad $(TOP_BUMP_PAD) \
 	  --mesh-pitch $(TOP_MESH_PITCH) --mesh-width $(TOP_MESH_WIDTH) --feed-step $(TOP_FEED_STEP) \
 	  --voltage $(TOP_SUPPLY_VOLTS) --out $(@D)
@@ -148,7 +172,7 @@ $(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb: $(TOP_FLOORPLAN_DIR)/inputs.sha
 floorplan-top: $(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb
 
 # GLOBAL PLACEMENT
-TOP_GPLACE_VARS = TOP_PLACE_DENSITY TOP_SYNC_FIRST_STAGES TOP_FIRST_CHAIN
+TOP_GPLACE_VARS = TOP_PLACE_DENSITY TOP_PLACE_SEED TOP_ROUTABILITY_TARGET TOP_SYNC_FIRST_STAGES TOP_FIRST_CHAIN
 
 $(TOP_GPLACE_DIR)/inputs.sha: FORCE | $(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb
 	$(call stamp,$(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb $(TOP_FLOORPLAN_DIR)/plan.tcl $(TOP_LAYOUT_SCRIPTS) $(TOP_SDC_FILES),$(TOP_LAYOUT_VARS) $(TOP_GPLACE_VARS))
