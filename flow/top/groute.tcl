@@ -2,13 +2,24 @@
 source flow/top/load.tcl
 
 # GLOBAL ROUTE
-# The route may end with overflow, which this trial measures.
-global_route -allow_congestion -verbose -congestion_report_file $::env(STAGE_DIR)/congestion.rpt
+# Overflow stops the stage, so that no detailed route starts from it.
+global_route -congestion_report_file $::env(STAGE_DIR)/congestion.rpt -verbose
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repaired.rpt
 report_wire_length -summary -global_route
 
-# TIMING ON THE GLOBAL ROUTES
+# REPORTS
 estimate_parasitics -global_routing
 source flow/common/timing_report.tcl
+source flow/top/summary.tcl
 
 # RESULTS
 write_db $::env(STAGE_DIR)/fch_top.odb

@@ -4,6 +4,18 @@ source flow/top/load.tcl
 # SCAN CHAINS
 source flow/common/scan_stitch.tcl
 
+# CLOCK GATES
+# The clock gate wrapper instantiates the RVT cell, whose enable setup at SS is
+# about 20 ps longer than the LVT cell's. The top's gates take enables straight
+# from the host ports and sit well ahead of their registers in the tree, so
+# every gate is taken to the LVT cell of the same size.
+set lvt_gate [[ord::get_db] findMaster $::env(TOP_CLOCK_GATE_CELL)]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+        $inst swapMaster $lvt_gate
+    }
+}
+
 # REPAIR
 # Port buffers, then slew, load and fan-out, which gives scan_en its tree.
 estimate_parasitics -placement

@@ -78,6 +78,8 @@ TOP_MESH_WIDTH    = 2.0
 TOP_FEED_STEP     = 2
 
 # PLACEMENT
+TOP_CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
+
 # During global placement the west stage of every request lane is held in the
 # middle third of the west column, and the rest of each partition's spine in
 # a band next to that partition. At 8 um deep that band packed each
@@ -97,9 +99,10 @@ TOP_SYNC_FIRST_STAGES = *first_stage*
 # at the spine entrance kept a few tens of tracks of overflow.
 TOP_ROUTABILITY_TARGET = 0.5
 
-# GLOBAL ROUTE
+# ROUTING LAYERS
+# The clock is held to M4 to M6 and estimated on M5, as in the partition.
 TOP_SIGNAL_LAYERS = M2-M7
-TOP_CLOCK_LAYERS  = M4-M7
+TOP_CLOCK_LAYERS  = M4-M6
 TOP_GRT_ADJUSTMENT = 0.25
 
 # IR TRIAL
@@ -111,21 +114,43 @@ TOP_PARTITION_MW  = 25
 TOP_SRAM_MW       = 3
 TOP_INPUT_ACTIVITY = 0.5
 
+# CLOCK TREE AND REPAIR
+# Every stage from here on repairs the slow corner for setup and the fast one
+# for hold, in one session, with the partition's view of each corner.
+TOP_CORNER_LIBS_slow    = $(LIBS_SLOW) $(PARTITION_VIEWS)/fch_port_slow.lib
+TOP_CORNER_LIBS_typical = $(LIBS_TYPICAL) $(PARTITION_VIEWS)/fch_port_typical.lib
+TOP_CORNER_LIBS_fast    = $(LIBS_FAST) $(PARTITION_VIEWS)/fch_port_fast.lib
+TOP_REPAIR_CORNERS = slow fast
+
+# The tree keeps the skew bound of the partition, because the registers on
+# port paths must stay within 30 ps of the mean arrival.
+TOP_CTS_ARGS      = $(CTS_ARGS)
+
+# Hold keeps 5 ps beyond the 8 ps of uncertainty for the step from estimated
+# to extracted wires.
+TOP_SETUP_MARGIN  = 0
+TOP_HOLD_MARGIN   = 5
+
 # STAGES
 TOP_SYNTH_DIR     = $(TOP_BUILD)/synth
 TOP_FLOORPLAN_DIR = $(TOP_BUILD)/floorplan
 TOP_GPLACE_DIR    = $(TOP_BUILD)/gplace
 TOP_SCAN_DIR      = $(TOP_BUILD)/scan
 TOP_PLACE_DIR     = $(TOP_BUILD)/place
+TOP_CTS_DIR       = $(TOP_BUILD)/cts
 TOP_GROUTE_DIR    = $(TOP_BUILD)/groute
+TOP_ROUTE_DIR     = $(TOP_BUILD)/route
+TOP_FINAL_DIR     = $(TOP_BUILD)/final
+TOP_VIEWS_DIR     = $(TOP_BUILD)/views
 TOP_IR_DIR        = $(TOP_BUILD)/ir
 TOP_NETLIST       = $(TOP_SYNTH_DIR)/$(TOP_DESIGN).v
 
-TOP_LAYOUT_LIBS   = $(LIBS_SLOW) $(PARTITION_LIB_SLOW)
-TOP_TYPICAL_LIBS  = $(LIBS_TYPICAL) $(PARTITION_LIB_TYPICAL)
+TOP_LAYOUT_LIBS   = $(TOP_CORNER_LIBS_slow)
+TOP_TYPICAL_LIBS  = $(TOP_CORNER_LIBS_typical)
 # The tool's own settings for the top, where the tools' folder has them.
 TOP_PNR_HOOK      = $(wildcard tools/top_hook.tcl)
-TOP_LAYOUT_SCRIPTS = $(wildcard flow/top/*.tcl flow/common/*.tcl) $(TOP_PNR_HOOK)
+TOP_LOAD_SCRIPTS  = flow/top/load.tcl flow/top/routing.tcl $(TOP_PNR_HOOK)
+TOP_REPORT_SCRIPTS = $(TOP_LOAD_SCRIPTS) flow/top/summary.tcl flow/common/timing_report.tcl
 TOP_LAYOUT_VARS   = PNR_VERSION THREADS TECH_LEF CELL_LEFS TRACKS_TCL SETRC_TCL SITE LAYOUT_DONT_USE \
                     TOP_LAYOUT_LIBS PARTITION_LEF TOP_SDC TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENT
 top_layout_env    = $(call stage_env,THREADS TECH_LEF CELL_LEFS TRACKS_TCL SETRC_TCL SITE LAYOUT_DONT_USE PARTITION_LEF \
@@ -135,7 +160,8 @@ top_layout_run    = @env $(top_layout_env) $(call stage_env,$(2)) $(3) \
                     $(TOP_RUN) $(RUN_STAGE) --stage top_$(1) --log $(@D)/$(1).log --summary $(@D)/stage.txt -- \
                     $(PNR) flow/top/$(1).tcl
 
-.PHONY: synth-top floorplan-top place-top groute-top ir-top ci-top stages-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top views-top ir-top \
+        ci-top ci-top-route stages-top clean-top
 
 # SYNTHESIS
 $(TOP_SYNTH_DIR)/inputs.sha: FORCE
@@ -156,7 +182,8 @@ TOP_FLOORPLAN_VARS = TOP_WEST_COLUMN TOP_SPINE TOP_CHANNEL TOP_EDGE TOP_CORE_MAR
                      TOP_FEED_STEP TOP_SUPPLY_VOLTS SCAN_FLOPS RAIL_WIDTH
 
 $(TOP_FLOORPLAN_DIR)/inputs.sha: FORCE | $(TOP_NETLIST)
-	$(call stamp,$(TOP_NETLIST) $(TOP_LAYOUT_SCRIPTS) flow/top/floorplan.py flow/top/bumps.py $(TOP_SDC_FILES) \
+	$(call stamp,$(TOP_NETLIST) flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/routing.tcl flow/common/scan_swap.tcl \
+	  flow/top/floorplan.py flow/top/bumps.py $(TOP_SDC_FILES) \
 	  $(TOP_LAYOUT_LIBS) $(TECH_LEF) $(CELL_LEFS) $(PARTITION_LEF),$(TOP_LAYOUT_VARS) $(TOP_FLOORPLAN_VARS))
 
 $(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb: $(TOP_FLOORPLAN_DIR)/inputs.sha
@@ -175,7 +202,8 @@ floorplan-top: $(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb
 TOP_GPLACE_VARS = TOP_PLACE_DENSITY TOP_PLACE_SEED TOP_ROUTABILITY_TARGET TOP_SYNC_FIRST_STAGES TOP_FIRST_CHAIN
 
 $(TOP_GPLACE_DIR)/inputs.sha: FORCE | $(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb
-	$(call stamp,$(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb $(TOP_FLOORPLAN_DIR)/plan.tcl $(TOP_LAYOUT_SCRIPTS) $(TOP_SDC_FILES),$(TOP_LAYOUT_VARS) $(TOP_GPLACE_VARS))
+	$(call stamp,$(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb $(TOP_FLOORPLAN_DIR)/plan.tcl flow/top/gplace.tcl $(TOP_LOAD_SCRIPTS) \
+	  $(TOP_SDC_FILES),$(TOP_LAYOUT_VARS) $(TOP_GPLACE_VARS))
 
 $(TOP_GPLACE_DIR)/$(TOP_DESIGN).odb: $(TOP_GPLACE_DIR)/inputs.sha
 	$(call top_layout_run,gplace,$(TOP_GPLACE_VARS),STAGE_INPUT=$(TOP_FLOORPLAN_DIR)/$(TOP_DESIGN).odb \
@@ -192,31 +220,149 @@ $(TOP_SCAN_DIR)/chains.tsv: $(TOP_SCAN_DIR)/inputs.sha
 	  --first $(TOP_FIRST_CHAIN) --out $@ --report $(@D)/chains.rpt
 
 # PLACEMENT
-TOP_PLACE_VARS = SCAN_OUT_BUFFER
+TOP_PLACE_VARS = SCAN_OUT_BUFFER CLOCK_GATE_CELL TOP_CLOCK_GATE_CELL
 
 $(TOP_PLACE_DIR)/inputs.sha: FORCE | $(TOP_SCAN_DIR)/chains.tsv
-	$(call stamp,$(TOP_GPLACE_DIR)/$(TOP_DESIGN).odb $(TOP_SCAN_DIR)/chains.tsv $(TOP_LAYOUT_SCRIPTS) $(TOP_SDC_FILES),$(TOP_LAYOUT_VARS) $(TOP_PLACE_VARS))
+	$(call stamp,$(TOP_GPLACE_DIR)/$(TOP_DESIGN).odb $(TOP_SCAN_DIR)/chains.tsv flow/top/place.tcl flow/common/scan_stitch.tcl \
+	  flow/common/timing_report.tcl $(TOP_LOAD_SCRIPTS) $(TOP_SDC_FILES),$(TOP_LAYOUT_VARS) $(TOP_PLACE_VARS))
 
 $(TOP_PLACE_DIR)/$(TOP_DESIGN).odb: $(TOP_PLACE_DIR)/inputs.sha
 	$(call top_layout_run,place,$(TOP_PLACE_VARS),STAGE_INPUT=$(TOP_GPLACE_DIR)/$(TOP_DESIGN).odb SCAN_CHAINS_TSV=$(TOP_SCAN_DIR)/chains.tsv)
 
 place-top: $(TOP_PLACE_DIR)/$(TOP_DESIGN).odb
 
+# CLOCK TREE
+TOP_REPAIR_VARS = TOP_REPAIR_CORNERS $(foreach corner,$(TOP_REPAIR_CORNERS),TOP_CORNER_LIBS_$(corner)) \
+                  TOP_SETUP_MARGIN TOP_HOLD_MARGIN
+TOP_REPAIR_LIBS = $(foreach corner,$(TOP_REPAIR_CORNERS),$(TOP_CORNER_LIBS_$(corner)))
+top_repair_env  = $(call stage_env,$(foreach corner,$(TOP_REPAIR_CORNERS),TOP_CORNER_LIBS_$(corner))) \
+                  REPAIR_CORNERS='$(TOP_REPAIR_CORNERS)'
+TOP_CTS_VARS    = $(TOP_REPAIR_VARS) TOP_CTS_ARGS
+
+$(TOP_CTS_DIR)/inputs.sha: FORCE | $(TOP_PLACE_DIR)/$(TOP_DESIGN).odb
+	$(call stamp,$(TOP_PLACE_DIR)/$(TOP_DESIGN).odb flow/top/cts.tcl $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES) \
+	  $(TOP_REPAIR_LIBS),$(TOP_LAYOUT_VARS) $(TOP_CTS_VARS))
+
+$(TOP_CTS_DIR)/$(TOP_DESIGN).odb: $(TOP_CTS_DIR)/inputs.sha
+	$(call top_layout_run,cts,$(TOP_CTS_VARS),STAGE_INPUT=$(TOP_PLACE_DIR)/$(TOP_DESIGN).odb $(top_repair_env))
+
+cts-top: $(TOP_CTS_DIR)/$(TOP_DESIGN).odb
+
 # GLOBAL ROUTE
-$(TOP_GROUTE_DIR)/inputs.sha: FORCE | $(TOP_PLACE_DIR)/$(TOP_DESIGN).odb
-	$(call stamp,$(TOP_PLACE_DIR)/$(TOP_DESIGN).odb $(TOP_LAYOUT_SCRIPTS) $(TOP_SDC_FILES),$(TOP_LAYOUT_VARS))
+# From here on the SDC is read with the tree built.
+$(TOP_GROUTE_DIR)/inputs.sha: FORCE | $(TOP_CTS_DIR)/$(TOP_DESIGN).odb
+	$(call stamp,$(TOP_CTS_DIR)/$(TOP_DESIGN).odb flow/top/groute.tcl $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES) \
+	  $(TOP_REPAIR_LIBS),$(TOP_LAYOUT_VARS) $(TOP_REPAIR_VARS))
 
 $(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb: $(TOP_GROUTE_DIR)/inputs.sha
-	$(call top_layout_run,groute,,STAGE_INPUT=$(TOP_PLACE_DIR)/$(TOP_DESIGN).odb)
+	$(call top_layout_run,groute,$(TOP_REPAIR_VARS),STAGE_INPUT=$(TOP_CTS_DIR)/$(TOP_DESIGN).odb CLOCK_TREE_BUILT=1 \
+	  $(top_repair_env))
 
 groute-top: $(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb
+
+# DETAILED ROUTE
+# No via may land on a partition pin within this strip along the pin edges.
+TOP_PIN_EDGE_STRIP = 0.3
+TOP_ROUTE_VARS = $(TOP_REPAIR_VARS) RCX_RULES TOP_PIN_EDGE_STRIP
+
+$(TOP_ROUTE_DIR)/inputs.sha: FORCE | $(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb
+	$(call stamp,$(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb flow/top/route.tcl $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES) \
+	  $(TOP_REPAIR_LIBS) $(RCX_RULES),$(TOP_LAYOUT_VARS) $(TOP_ROUTE_VARS))
+
+$(TOP_ROUTE_DIR)/$(TOP_DESIGN).odb: $(TOP_ROUTE_DIR)/inputs.sha
+	$(call top_layout_run,route,$(TOP_ROUTE_VARS),STAGE_INPUT=$(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb CLOCK_TREE_BUILT=1 \
+	  $(top_repair_env) RCX_RULES=$(RCX_RULES))
+
+# The router must leave no marker, and no top signal may lie on M6 over the
+# two thirds of a partition that it keeps for itself.
+top_m6_closed = $(shell python3 -c 'import json, sys; print(" ".join(name + ":" + ",".join(f"{v:.3f}" for v in part["m6_closed"]) for name, part in json.load(open(sys.argv[1]))["partitions"].items()))' $(TOP_FLOORPLAN_DIR)/plan.json)
+define top_route_checks
+	rm -f $(1)/checks_*.rpt
+	@for entry in $(top_m6_closed); do \
+	  python3 flow/common/route_checks.py --def $(1)/$(TOP_DESIGN).def --lef $(TECH_LEF) --drc $(1)/drc.rpt \
+	    --layer M6 --box $$(echo $${entry#*:} | tr , ' ') --out $(1)/checks_$${entry%%:*}.rpt; \
+	done
+	cat $(1)/checks_*.rpt > $@
+endef
+
+$(TOP_ROUTE_DIR)/checks.rpt: $(TOP_ROUTE_DIR)/$(TOP_DESIGN).odb flow/common/route_checks.py
+	$(call top_route_checks,$(TOP_ROUTE_DIR))
+
+route-top: $(TOP_ROUTE_DIR)/checks.rpt
+
+# FILL, NETLISTS, PARASITICS AND FINAL DATABASE
+TOP_FINAL_VARS = $(TOP_REPAIR_VARS) RCX_RULES FILL_CELLS
+
+$(TOP_FINAL_DIR)/inputs.sha: FORCE | $(TOP_ROUTE_DIR)/checks.rpt
+	$(call stamp,$(TOP_ROUTE_DIR)/$(TOP_DESIGN).odb flow/top/finish.tcl $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES) \
+	  $(TOP_REPAIR_LIBS) $(RCX_RULES),$(TOP_LAYOUT_VARS) $(TOP_FINAL_VARS))
+
+$(TOP_FINAL_DIR)/$(TOP_DESIGN).odb: $(TOP_FINAL_DIR)/inputs.sha
+	$(call top_layout_run,finish,$(TOP_FINAL_VARS),STAGE_INPUT=$(TOP_ROUTE_DIR)/$(TOP_DESIGN).odb CLOCK_TREE_BUILT=1 \
+	  $(top_repair_env) RCX_RULES=$(RCX_RULES) FILL_CELLS='$(FILL_CELLS)')
+
+$(TOP_FINAL_DIR)/checks.rpt: $(TOP_FINAL_DIR)/$(TOP_DESIGN).odb flow/common/route_checks.py
+	$(call top_route_checks,$(TOP_FINAL_DIR))
+
+final-top: $(TOP_FINAL_DIR)/checks.rpt
+
+# GDS
+# The partition's GDS goes in beside the kit's cells. Its SRAMs are empty in
+# the kit's GDS, as they are in the partition's own merge.
+TOP_GDS_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF) $(PARTITION_LEF)
+TOP_GDS_IN   = $(CELL_GDS) $(PORT_BUILD)/final/$(PORT_DESIGN).gds
+
+$(TOP_FINAL_DIR)/$(TOP_DESIGN).gds: $(TOP_FINAL_DIR)/checks.rpt $(KLAYOUT_TECH) $(TOP_GDS_IN)
+	sed 's|<lef-files>.*</lef-files>|$(foreach lef,$(TOP_GDS_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' $(KLAYOUT_TECH) \
+	  > $(@D)/klayout.lyt
+	@env GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(TOP_RUN) $(RUN_STAGE) --stage top_gds --log $(@D)/gds.log \
+	  --summary $(@D)/stage_gds.txt -- \
+	  klayout -zz -rd design_name=$(TOP_DESIGN) -rd in_def=$(@D)/$(TOP_DESIGN).def -rd in_files='$(TOP_GDS_IN)' \
+	  -rd seal_file= -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py
+
+gds-top: $(TOP_FINAL_DIR)/$(TOP_DESIGN).gds
+
+# HAND-OFF VIEWS
+# One session a corner, from the filled and extracted database. The timing
+# model would count the ports' driving cell into every arc, so the views read
+# a copy of the constraints without it.
+TOP_VIEW_CORNERS = slow typical fast
+TOP_VIEW_SDC     = $(TOP_VIEWS_DIR)/sdc/func.sdc
+
+$(TOP_VIEW_SDC): $(TOP_SDC_FILES)
+	mkdir -p $(@D)
+	sed '/^set_driving_cell/d' constraints/fch_top/environment.sdc > $(@D)/environment.sdc
+	sed 's|constraints/fch_top/environment.sdc|$(@D)/environment.sdc|' $(TOP_SDC) > $@
+	! grep -n set_driving_cell $@ $(@D)/environment.sdc
+
+$(TOP_VIEWS_DIR)/inputs.sha: FORCE | $(TOP_FINAL_DIR)/checks.rpt $(TOP_VIEW_SDC)
+	$(call stamp,$(TOP_FINAL_DIR)/$(TOP_DESIGN).odb $(TOP_FINAL_DIR)/$(TOP_DESIGN).spef $(TOP_VIEW_SDC) \
+	  $(TOP_VIEWS_DIR)/sdc/environment.sdc flow/top/views.tcl $(TOP_REPORT_SCRIPTS) \
+	  $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_CORNER_LIBS_$(corner))),$(TOP_LAYOUT_VARS) TOP_VIEW_CORNERS)
+
+$(TOP_VIEWS_DIR)/$(TOP_DESIGN)_%.lib: $(TOP_VIEWS_DIR)/inputs.sha
+	@env $(top_layout_env) LAYOUT_LIBS='$(TOP_CORNER_LIBS_$*)' VIEW_CORNER=$* TOP_SDC=$(TOP_VIEW_SDC) \
+	  STAGE_INPUT=$(TOP_FINAL_DIR)/$(TOP_DESIGN).odb VIEW_SPEF=$(TOP_FINAL_DIR)/$(TOP_DESIGN).spef CLOCK_TREE_BUILT=1 \
+	  $(TOP_RUN) $(RUN_STAGE) --stage top_views_$* --log $(@D)/views_$*.log --summary $(@D)/stage_$*.txt -- \
+	  $(PNR) flow/top/views.tcl
+	cp $(TOP_FINAL_DIR)/$(TOP_DESIGN).spef $(@D)/$(TOP_DESIGN)_$*.spef
+
+$(TOP_VIEWS_DIR)/$(TOP_DESIGN).lef: $(TOP_VIEWS_DIR)/$(TOP_DESIGN)_slow.lib
+
+# The netlist, SDC and GDS are the final stage's.
+$(TOP_VIEWS_DIR)/$(TOP_DESIGN).gds: $(TOP_FINAL_DIR)/$(TOP_DESIGN).gds $(TOP_VIEWS_DIR)/$(TOP_DESIGN).lef
+	cp $(TOP_FINAL_DIR)/$(TOP_DESIGN).v $(TOP_FINAL_DIR)/$(TOP_DESIGN).sdc $(@D)/
+	cp $< $@
+
+views-top: $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS_DIR)/$(TOP_DESIGN)_$(corner).lib) \
+           $(TOP_VIEWS_DIR)/$(TOP_DESIGN).lef $(TOP_VIEWS_DIR)/$(TOP_DESIGN).gds
 
 # IR TRIAL
 TOP_IR_VARS = TOP_TYPICAL_LIBS TOP_SUPPLY_VOLTS TOP_PARTITION_MW TOP_SRAM_MW TOP_INPUT_ACTIVITY
 
 $(TOP_IR_DIR)/inputs.sha: FORCE | $(TOP_PLACE_DIR)/$(TOP_DESIGN).odb
 	$(call stamp,$(TOP_PLACE_DIR)/$(TOP_DESIGN).odb $(TOP_FLOORPLAN_DIR)/VDD.vsrc $(TOP_FLOORPLAN_DIR)/VSS.vsrc \
-	  $(TOP_LAYOUT_SCRIPTS) $(TOP_TYPICAL_LIBS),$(TOP_LAYOUT_VARS) $(TOP_IR_VARS))
+	  flow/top/ir.tcl $(TOP_LOAD_SCRIPTS) $(TOP_TYPICAL_LIBS),$(TOP_LAYOUT_VARS) $(TOP_IR_VARS))
 
 $(TOP_IR_DIR)/VDD.voltage.csv: $(TOP_IR_DIR)/inputs.sha
 	$(call top_layout_run,ir,$(TOP_IR_VARS),STAGE_INPUT=$(TOP_PLACE_DIR)/$(TOP_DESIGN).odb \
@@ -226,18 +372,26 @@ ir-top: $(TOP_IR_DIR)/VDD.voltage.csv
 
 # CONTINUOUS INTEGRATION
 # The top needs the partition's abstract, which the partition's flow makes.
+# ci-top-route takes it through detailed routing and the router's checks.
 ci-top:
 	$(MAKE) views-port
 	$(MAKE) groute-top ir-top
 	@$(MAKE) --no-print-directory stages-top
 
+ci-top-route:
+	$(MAKE) views-port gds-port
+	$(MAKE) route-top ir-top
+	@$(MAKE) --no-print-directory stages-top
+
 stages-top:
 	@printf '%-16s %8s %10s %6s\n' stage seconds peak_MiB exit
-	@for dir in $(TOP_SYNTH_DIR) $(TOP_FLOORPLAN_DIR) $(TOP_GPLACE_DIR) $(TOP_PLACE_DIR) $(TOP_GROUTE_DIR) $(TOP_IR_DIR); do \
-	  if [ -f $$dir/stage.txt ]; then \
-	    awk '{value[$$1] = $$2} END {printf "%-16s %8s %10s %6s\n", value["stage"], value["seconds"], value["peak_mib"], value["status"]}' $$dir/stage.txt; \
+	@for file in $(foreach dir,SYNTH FLOORPLAN GPLACE PLACE CTS GROUTE ROUTE FINAL IR,$(TOP_$(dir)_DIR)/stage.txt) \
+	  $(TOP_FINAL_DIR)/stage_gds.txt $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS_DIR)/stage_$(corner).txt); do \
+	  if [ -f $$file ]; then \
+	    awk '{value[$$1] = $$2} END {printf "%-16s %8s %10s %6s\n", value["stage"], value["seconds"], value["peak_mib"], value["status"]}' $$file; \
 	  fi; \
 	done
 
 clean-top:
-	rm -rf $(TOP_SYNTH_DIR) $(TOP_FLOORPLAN_DIR) $(TOP_GPLACE_DIR) $(TOP_SCAN_DIR) $(TOP_PLACE_DIR) $(TOP_GROUTE_DIR) $(TOP_IR_DIR)
+	rm -rf $(TOP_SYNTH_DIR) $(TOP_FLOORPLAN_DIR) $(TOP_GPLACE_DIR) $(TOP_SCAN_DIR) $(TOP_PLACE_DIR) $(TOP_CTS_DIR) \
+	  $(TOP_GROUTE_DIR) $(TOP_ROUTE_DIR) $(TOP_FINAL_DIR) $(TOP_VIEWS_DIR) $(TOP_IR_DIR)
