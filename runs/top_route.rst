@@ -179,15 +179,18 @@ slack       FAIL    SS setup -131.3 ps at
                     +12.0 ps at TT (50 of 54 items)
 electrical  FAIL    six host BIRsp valids meet a gate with no
                     port buffer (18 of 19 items)
-clocks      CLOCKS
+clocks      not     stopped unfinished after 100 minutes, in its
+            judged  audit of func and scan_shift at SS
 routing     PASS    no marker, 6 of 6 items
 ==========  ======  ==============================================
 
-Sign-off's hold at FF is 3.4 ps below our extraction's, so the 5 ps hold
-margin holds with little to spare. The port buffers were lost where setup
-repair rebuilt the logic behind
-``host_birsp_valid``. Keeping every port buffer through the repairs is the
-fix, and it was not run.
+Our own views give a worst clock slew of 29.1 ps at TT, under the 60 ps
+limit, but the top's registers spread over 57.8 ps at SS (395 to 453 ps,
+mean 440 ps), so registers on port paths may lie more than 30 ps from the
+mean. Sign-off's hold at FF is 3.4 ps below our extraction's, so the 5 ps
+hold margin holds with little to spare. The port buffers were lost where
+setup repair rebuilt the logic behind ``host_birsp_valid``. Keeping every
+port buffer through the repairs is the fix, and it was not run.
 
 Open items
 ----------
@@ -196,6 +199,9 @@ Open items
   host valids and credits before they reach the gate enables. A gate whose
   registers span the west column is always well ahead of them in the tree.
 * The ready trunks need fewer, larger repeaters than the repair chooses.
+* A faster trunk to the partitions' clock pins would shorten the whole
+  tree, with it the derates on every port path, the spread at SS and the
+  hold buffers at FF.
 * The 120 router markers need the partition's abstract to keep its pin
   edge open on M5 (a smaller bloat, or deeper pins), which is the
   partition's views step.
