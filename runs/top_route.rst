@@ -179,8 +179,9 @@ slack       FAIL    SS setup -131.3 ps at
                     +12.0 ps at TT (50 of 54 items)
 electrical  FAIL    six host BIRsp valids meet a gate with no
                     port buffer (18 of 19 items)
-clocks      not     stopped unfinished after 100 minutes, in its
-            judged  audit of func and scan_shift at SS
+clocks      not     stopped after two hours, with the audits of
+            judged  func and scan_shift at SS done and that of
+                    mbist running
 routing     PASS    no marker, 6 of 6 items
 ==========  ======  ==============================================
 
