@@ -32,12 +32,11 @@ the spine's buses need, and the taller spine takes the rest of the
 cross-section at the west ends of partitions 0 and 4. The worse slack of the
 ready paths is not from the floorplan: the same path moves by 15 to 30 ps
 between placements (see below). In the full flow the global route of the
-repaired tree ends with 8 gcell edges at their adjusted capacity plus one
-track and 5 after repair, all with free tracks, so no edge is short of real
-tracks::
-
-    [INFO GRT-9010] 5 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
-    [INFO GRT-9011] Tightest area (38.8, 144.8) (41.0, 147.1) um: 100% of what detailed routing can fill
+repaired tree ends with 8 gcell edges one track over their adjusted
+capacity and 5 after repair, all with free tracks, so no edge is short of
+real tracks. The fullest gcell is at the north-west corner of partition 4
+(38.8 to 41.0 um, 144.8 to 147.1 um), where the router fills all that the
+detailed route can use.
 
 Clock tree
 ----------
@@ -98,10 +97,15 @@ widen long late nets made the ready paths 40 ps worse, and was dropped.
 Detailed route
 --------------
 
-The first route left 262 router markers, all at the partitions' pin edges::
+The first route left 262 router markers, all at the partitions' pin edges:
 
-    Violations left: 100 Short on M5, 86 Metal Spacing on M5, 44 Short on M6,
-      22 Metal Spacing on M6, 6 Short on M4, 3 Metal Spacing on M4, 1 Cut Spacing on V6.
+=============  ====  ====  ====  ====
+marker         M4    M5    M6    V6
+=============  ====  ====  ====  ====
+short          6     100   44    0
+metal spacing  3     86    22    0
+cut spacing    0     0     0     1
+=============  ====  ====  ====  ====
 
 The partition's pins are 0.024 x 0.084 um on M5, and its abstract closes the
 whole edge strip behind and between them on M5 (one obstruction from 0.144
@@ -112,8 +116,8 @@ excepted) on a 0.3 um strip along each partition's top and bottom edge, so
 that the pins are reached on M5 alone, and removes them after the route.
 That left 120 markers, all ``Metal Spacing`` on M5 between a straight M5
 wire that ends on a pin and the same abstract's obstruction beside it, 30
-at each of the four rows of pin edges. ``-spread_off_track`` and vias kept
-inside pins changed nothing. No top signal lies on M6 over the closed two
+at each of the four rows of pin edges. Letting wires leave the tracks and
+keeping vias inside pins changed nothing. No top signal lies on M6 over the closed two
 thirds of any partition. Sign-off's routing check, which runs the router's
 checker afresh on the final DEF, found none of the 120 (below), so they stand
 on how the two checkers read a pin that lies inside its own macro's
