@@ -15,9 +15,9 @@ PORT_EQ_RTL   = $(call json_list,$(PORT_JSON),files)
 TOP_EQ_DIR    = $(TOP_BUILD)/eq
 TOP_EQ_RTL    = $(call json_list,$(TOP_JSON),files)
 
-# The top is compared as far as its CI flow goes. Global route adds no cells,
-# so the placed netlist is its last one.
-TOP_EQ_NETLIST = $(TOP_PLACE_DIR)/$(TOP_DESIGN).v
+# The top is compared on its routed and filled netlist, the last that its
+# flow writes.
+TOP_EQ_NETLIST = $(TOP_FINAL_DIR)/$(TOP_DESIGN).v
 
 .PHONY: eq-port eq-top eq-port-fault eq-top-fault
 
@@ -47,7 +47,7 @@ eq-port: $(PORT_FINAL)
 	grep -q 'Verdict: EQUIVALENT (exit 0)' $(PORT_EQ_DIR)/run.log
 
 # The partitions are black boxes, compared at their pins.
-eq-top: $(TOP_PLACE_DIR)/$(TOP_DESIGN).odb
+eq-top: $(TOP_FINAL_DIR)/$(TOP_DESIGN).odb
 	$(call eq_prepare,$(TOP_EQ_DIR),$(TOP_DESIGN),$(TOP_EQ_NETLIST),$(TOP_EQ_RTL),--blackbox $(PORT_DESIGN),,)
 	$(call eq_run,$(TOP_EQ_DIR),eq_top)
 	grep -q 'Verdict: EQUIVALENT (exit 0)' $(TOP_EQ_DIR)/run.log
@@ -60,7 +60,7 @@ eq-port-fault: $(PORT_FINAL)
 	status=0; $(call eq_run,$(PORT_EQ_DIR)_fault,eq_port_fault) || status=$$?; \
 	  grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(PORT_EQ_DIR)_fault/run.log && [ $$status -eq 1 ]
 
-eq-top-fault: $(TOP_PLACE_DIR)/$(TOP_DESIGN).odb
+eq-top-fault: $(TOP_FINAL_DIR)/$(TOP_DESIGN).odb
 	$(call eq_prepare,$(TOP_EQ_DIR)_fault,$(TOP_DESIGN),$(TOP_EQ_NETLIST),$(TOP_EQ_RTL),--blackbox $(PORT_DESIGN),,--change-gate $(EQ_FAULT_GATE))
 	status=0; $(call eq_run,$(TOP_EQ_DIR)_fault,eq_top_fault) || status=$$?; \
 	  grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(TOP_EQ_DIR)_fault/run.log && [ $$status -eq 1 ]
