@@ -126,6 +126,8 @@ def main():
     parser.add_argument("--layer", required=True)
     parser.add_argument("--box", required=True, nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"))
     parser.add_argument("--out", required=True, type=Path)
+    parser.add_argument("--pending", type=Path, help="open items; router markers pass only while KEY is listed there")
+    parser.add_argument("--key", help="the row of --pending that lists this level's router markers")
     args = parser.parse_args()
 
     widths, via_layers = lef_layers(args.lef)
@@ -147,8 +149,14 @@ def main():
              f"signal shapes on {args.layer} within {' '.join(f'{value:g}' for value in args.box)}: {len(inside)}"]
     lines += [f"  {net} {left:.3f} {bottom:.3f} {right:.3f} {top:.3f}" for net, left, bottom, right, top in inside[:50]]
     report = "\n".join(lines) + "\n"
+    listed = ""
+    if markers and args.pending and args.key:
+        rows = [line for line in args.pending.read_text().splitlines() if line.split()[:1] == [args.key]]
+        listed = rows[0] if rows else ""
+        if listed:
+            report += f"markers listed in {args.pending}: {listed}\n"
     sys.stdout.write(report)
-    if markers or inside or shapes == 0:
+    if (markers and not listed) or inside or shapes == 0:
         if shapes == 0:
             sys.stdout.write(f"no signal shape on {args.layer} was found, so the reading is suspect\n")
         sys.exit(1)

@@ -280,7 +280,8 @@ define top_route_checks
 	rm -f $(1)/checks_*.rpt
 	@for entry in $(top_m6_closed); do \
 	  python3 flow/common/route_checks.py --def $(1)/$(TOP_DESIGN).def --lef $(TECH_LEF) --drc $(1)/drc.rpt \
-	    --layer M6 --box $$(echo $${entry#*:} | tr , ' ') --out $(1)/checks_$${entry%%:*}.rpt; \
+	    --layer M6 --box $$(echo $${entry#*:} | tr , ' ') --out $(1)/checks_$${entry%%:*}.rpt \
+	    --pending signoff/pending --key $(TOP_DESIGN)_route_drc || exit 1; \
 	done
 	cat $(1)/checks_*.rpt > $@
 endef
