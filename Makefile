@@ -277,5 +277,4 @@ FORCE:
 include tools/equivalence.mk
 include power/power.mk
 include scripts/checks/checks.mk
-
 include tb/netlist.mk

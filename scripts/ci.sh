@@ -76,6 +76,9 @@ step bench-port signoff run signoff/fch_port.toml --only lock,design,bench,cover
 step flow-port make ci-port
 step eq-port make eq-port
 step eq-port-fault make eq-port-fault
+step checks-port make checks-port
+step sim-port make scan-port reset-x-port bist-port start-port
+step sim-port-fault make scan-port-fault reset-x-port-fault bist-port-fault start-port-fault
 step early-port signoff run signoff/fch_port.toml --early build/fch_port/place/fch_port.def --out $OUT/early-port
 step slack-port-place stage_slack fch_port place
 step slack-port-final stage_slack fch_port final
@@ -84,13 +87,18 @@ step plan-fault plan_check_fault
 
 # TOP
 step bench-top signoff run signoff/fch_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $OUT/bench-top
-step flow-top make ci-top
+step flow-top make ci-top-route final-top gds-top
 step eq-top make eq-top
 step eq-top-fault make eq-top-fault
 step early-top signoff run signoff/fch_top.toml --early build/fch_top/place/fch_top.def --out $OUT/early-top
 step slack-top-place stage_slack fch_top place
 step slack-top-groute stage_slack fch_top groute
+step slack-top-route stage_slack fch_top route
 step plan-top python3 scripts/check_plan.py fch_top build/fch_top/place/fch_top.def "${TOP_PLAN_ARGS[@]}"
+step checks-top make checks-top
+step checks-faults make checks-faults
+step sim-top make scan-top reset-x-top bist-top start-top
+step sim-top-fault make scan-top-fault reset-x-top-fault bist-top-fault start-top-fault
 
 echo
 [ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
