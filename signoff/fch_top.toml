@@ -1,4 +1,4 @@
-include = "signoff/fch_top.limits.toml"
+include = ["signoff/fch_top.limits.toml", "signoff/fch_top_sources.toml"]
 design = "designs/fch_top.json"
 patience = 3
 
@@ -6,6 +6,13 @@ patience = 3
 synth = "build/fch_top/synth/fch_top.v"
 def = "build/fch_top/final/fch_top.def"
 gds = "build/fch_top/final/fch_top.gds"
+
+# Power is taken over the workload's steady window, and the IR check feeds
+# each rail at the bump sites of the floorplan (the included sources).
+[power]
+workload = "test=workload"
+from_ns = "steady_from_ns"
+to_ns = "steady_to_ns"
 
 [[macro]]
 name = "fakeram_256x64"
