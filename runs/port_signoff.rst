@@ -1,0 +1,111 @@
+Partition sign-off runs
+=======================
+
+Whole runs of the sign-off command on ``fch_port`` (``signoff run
+signoff/fch_port.toml``, every check, three modes at SS, TT and FF), on the
+routed partition that ``make ci-port`` builds. Each run took its database,
+GDS and netlists from the commit named.
+
+Run 1 (commit 0d41b50)
+----------------------
+
+The verdict was SIGNOFF FAIL, with 26 checks passed and three failed::
+
+    FAIL  structure    4 of 6 items passed
+            fail constant_output: 5 constant outputs not listed under [[allow]] ...: bisnp_data[12], ... bisnp_data[16]
+            fail unread_input: 14 unread inputs not listed under [[allow]] ...: birsp_data[12], ... and 9 more
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 0.46386 % (at most 0.4), 3.25 mV at u_tracker.tracker_line[175]$_DFFE_PP_ (57.051, 140.13)
+            fail drop/VSS: 0.53286 % (at most 0.4), 3.73 mV at _63352_ (73.98, 122.04)
+    FAIL  record       runs/signoff.csv has no row for fch_port
+
+* The constant outputs are the five zero bits of the BI tag that the
+  partition sends (``{port_id, 5'b0, entry}``), and the unread inputs are
+  the BIRsp tag bits above the entry number (eight) and configuration write
+  bits 31 to 26, which no register implements (six). Both follow from the
+  interface, so they are listed under ``[[allow]]`` with their reasons.
+* The drop was spread evenly over the die, 2 to 3.7 mV in every 15 x 20 um
+  window, so it was not a hole in the grid. With the sign-off command's
+  resistances (17.2 ohm a cut on V1 to V3, 70 ohm/um on a bare M1 rail) the
+  M1 and M2 rails and the M2 to M5 via stacks between straps take most of
+  it. We halved the M5 strap pitch to 2.7 um, which halves the rail length
+  and the current through each stack.
+* The record check needs a run with ``--record``, whose file is committed.
+
+The other checks passed. Figures of run 1:
+
+=========================  ===============================
+figure                     value
+=========================  ===============================
+setup slack, SS            +30.8 ps
+hold slack, FF             +9.4 ps
+clock latency, skew        251 ps, 9.2 ps
+clock slew                 24.9 ps
+power (full-load workload) 28.0 mW, 6.3 mW of it the SRAMs
+IR drop                    0.46% VDD, 0.53% VSS
+utilization                67.8%
+router markers, DRC        0, 0
+coverage                   99.8% lines, 99.3% branches
+mutants                    93.3% of 30, 70% of 20 in control
+=========================  ===============================
+
+IR trial (commit d10bde0)
+-------------------------
+
+The partition with M5 straps at 2.7 um, run through ``make ci-port`` and
+``signoff run --only ir,routing``:
+
+=========================  ==============  ==============
+M5 strap pitch             5.4 um          2.7 um
+=========================  ==============  ==============
+worst drop                 0.53% (VSS)     0.25%
+routing                    pass            pass
+setup slack after route    +20 ps          +20 ps (flow)
+=========================  ==============  ==============
+
+Run 2 (commit f50a72d)
+----------------------
+
+Structure, IR, LVS, equivalence, crossings, slack, power and coverage
+passed. Electrical failed::
+
+    fail slew/func/SS: 2 pins over; worst u_tracker_gate.u_icg/SE 0.3301 ns (at most 0.32), u_bank1.u_gate.u_icg/SE 0.3261 ns (at most 0.32)
+
+The SE pins of the clock gates hang on ``test_mode``, which the functional
+constraints hold at 0 by case analysis. The flow's repair then sees no slew
+on that net, and the new strap pitch had moved its route. The repair at the
+clock tree and after global route now lifts the case on ``test_mode`` for
+``repair_design`` and sets it again afterwards. A run of ``--only
+electrical,slack,routing`` on that layout passed all 19 electrical items.
+Run 2 was stopped after that, and run 3 is the partition's whole run.
+
+Run 3 (commit 85920bb)
+----------------------
+
+The partition's whole run, with ``--record``::
+
+    SIGNOFF PASS fch_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` holds the figures that this run recorded, and later
+runs are held to them by the record check.
+
+=========================  ===============  ===============
+figure                     run 1            run 3
+=========================  ===============  ===============
+setup slack, SS            +30.8 ps         +24.6 ps
+hold slack, FF             +9.4 ps          +8.8 ps
+clock latency, skew        251 ps, 9.2 ps   275 ps, 14.4 ps
+clock slew                 24.9 ps          24.4 ps
+port skew                  4.6 ps           10.1 ps
+power (full load)          28.0 mW          28.1 mW
+IR drop                    0.53%            0.25%
+utilization                67.8%            67.7%
+router markers, DRC        0, 0             0, 0
+coverage                   99.8%, 99.3%     99.8%, 99.3%
+mutants                    93.3%, 70%       93.3%, 70%
+=========================  ===============  ===============
+
+The denser M5 straps cost 6 ps of setup slack and 24 ps more clock
+insertion, since the tree's M5 tracks are fewer. The whole run took 85
+minutes at ``-j 4``, most of it in the single-threaded timing audits of the
+three modes.
