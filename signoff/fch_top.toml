@@ -66,3 +66,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after global placement"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["fm_req_data[48]", "fm_req_data[49]", "fm_req_data[50]", "fm_req_data[51]", "fm_req_data[52]", "fm_req_data[53]", "fm_req_data[54]", "fm_req_data[55]", "fm_req_data[56]", "fm_req_data[57]"]
+reason = "bits 57 to 48 of a fabric-manager request are reserved"
