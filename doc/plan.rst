@@ -385,6 +385,13 @@ synthesized area with scan. We keep the height, because the middle third
 must hold the 42 um macros and the inner third sets the spine's track count,
 and change the width.
 
+**RTL freeze.** The RTL is frozen at commit f94d81b. Its synthesized
+partition, with every flop swapped for its scan twin, has 5,253 um2 of cells
+and 1,404 um2 of macros, 62.7% of the first-cut outline (own checks, run
+1). That is within 63%, so the outline stays 75.6 x 140.4 um and is fixed in
+the floorplan settings. A later RTL change needs a reason from a report, a
+review or a failing test, named in its commit.
+
 In the partition's own R0 frame the inner (spine) edge is south and the
 outer (device) edge is north. The south row of the top is mirrored, so both
 rows keep this relation.
@@ -429,6 +436,15 @@ die width    40 west column + 4 x 75.6 + 3 x 8 channels + 6 edge   372.4 um
 die height   2 x 140.4 + 60 spine region + 2 x 6 edges             352.8 um
 die area     372.4 x 352.8                                         0.131 mm2
 ===========  ====================================================  ============
+
+The first global route of this floorplan overflowed by about 1,000 tracks
+where the buses enter the spine. As built, the west column is 41.04 um (a
+width on the placement grid and on the router's gcell grid, so that no gcell
+straddles the west edge of partitions 0 and 4), the spine region is 120 um,
+and the die is 374.1 x 413.4 um (0.155 mm2). The top keeps its wires off M2
+to M5 over the partitions, and feeds its rows from M3 straps, so the M4
+tracks over the spine stay free for the buses. The global route then ends
+with no gcell edge short of tracks ("Top clock tree and route").
 
 Channels of 8 um and edges of 6 um stay under the 12 um limit. The west
 column holds the host-facing logic and the first spine stages. The spine
@@ -589,7 +605,9 @@ Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The partition has M1 and M2 rails and M5 and M6 straps, with its supply pins
-on M6. The top lands M7 straps on those pins and feeds them from M8 and M9
+on M6. The M5 straps are 2.7 um apart, because at 5.4 um the rails and the
+via stacks between straps dropped 0.53% against the partition's 0.4% share
+("Partition sign-off runs"). The sign-off run reads 0.25% at 2.7 um. The top lands M7 straps on those pins and feeds them from M8 and M9
 meshes under bumps on a 50 um pitch. VDD and VSS alternate, so each rail's
 bumps are 100 um apart along a row and 71 um diagonally, and the point
 farthest from a rail's bumps (over a bump of the other rail) is 50 um from
@@ -630,7 +648,8 @@ trusted, in a message-level model and a cycle-level model of P1 and P2
 reference model of the ordering, credit and replay rules is a SystemVerilog
 package used by both testbenches. Each level has a self-checking testbench
 written from "Maribor-FCH interfaces" by an engineer other than the RTL's
-author. Nothing below has been run yet.
+author. Each run's result is kept in the runs' records and in the review
+table.
 
 ===================================  =========================================
 run                                  what it shows

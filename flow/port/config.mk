@@ -43,7 +43,7 @@ LAYOUT_DONT_USE  = *_ASAP7_75t_R DFF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
 # FLOORPLAN
 # The outline is fixed at RTL freeze from 63% utilization of cells and macros
-# after synthesis and scan.
+# after synthesis and scan. The frozen RTL gives 62.7%, so the first cut stays.
 DIE_WIDTH        = 75.6
 DIE_HEIGHT       = 140.4
 
