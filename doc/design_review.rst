@@ -7,9 +7,10 @@ through it and reported the faults they could show. The first review found
 R1 to R14. A second review of the refined pipeline found C1 to C5. Every
 fix below is in "Maribor-FCH plan", and rule numbers refer to its section
 Ordering and replay rules. A status names the run that covers the case and
-what it gave, at commit 578c967 (the bench runs are the sign-off
-command's, both benches with twelve runs each). A case with more than one
-covering item stays open until every item has run.
+what it gave. Bench runs are the sign-off command's, both benches with
+twelve runs each, at commit 578c967 unless a run record is named, whose
+commit it gives. A case with more than one covering item stays open until
+every item has run.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +109,7 @@ covering item stays open until every item has run.
      - Reset in mid-traffic at both levels. Gate-level simulation from
        random starts. Four-state check that no control output is unknown
        after reset.
-     - open: ``reset`` runs pass at both levels; gate-level simulation and the four-state check not run yet
+     - passed: ``reset`` runs at both levels; the four-state reset check and runs from random starts on the partition's final and the top's netlists ("Netlist simulation"); the sign-off command's gatesim on the partition ("Partition sign-off runs", run 3)
    * - R9
      - Host 7 sends SPID 0x0A5 to a port that expects SPID[11:4] = 0, and
        the credit goes back to host 5. At full load both return slots are
@@ -140,7 +141,7 @@ covering item stays open until every item has run.
        LEF's pins) at both levels. Results that rest on it say so.
      - BIST with a planted stuck-at bit, on RTL and on each partition's
        final netlist. Partition bench, a host's FIFO wrapped.
-     - open: ``bist_fault`` and ``fifo`` pass on RTL; BIST on the final netlists not run yet
+     - passed: ``bist_fault`` and ``fifo`` on RTL; BIST with and without the planted bit on the partition's final netlist, alone and in all eight places under the top ("Netlist simulation"); these rest on the project's model of the macro
    * - R12
      - The partition drops its ready at edge *t*, and with two registered
        spine stages the west edge sees it in cycle *t* + 2. Up to four
@@ -162,7 +163,7 @@ covering item stays open until every item has run.
        the split is 2.0% top and 0.4% partition.
      - Trial IR run on the first floorplan, then the sign-off IR check at
        both levels.
-     - open: trial IR 1.52% VDD, 1.94% VSS against the top's 2.0% (top trial 2); sign-off IR not run
+     - partition passed: sign-off IR 0.25% against 0.4% after the M5 straps went to 2.7 um ("Partition sign-off runs", run 3); top: see "Top sign-off run"
    * - R14
      - At the west ends of partitions 0 and 4 about 2,560 spine signals are
        in the cross-section. The M6 bands carry about 1,000 and 40 um of M4
@@ -174,7 +175,7 @@ covering item stays open until every item has run.
        2,500 usable tracks, so the global route decides.
      - Top global route on the trial floorplan with no overflow, recorded
        in the run records.
-     - open: trial global route overflows (top trial 2: 302 tracks)
+     - open: with the spine region at 120 um no gcell edge is short of tracks, and 27 edges stay one track over the router's adjusted capacity; detailed routing completes ("Top clock tree and route", top route 2)
    * - C1
      - Host 0 has 32 records and its head waits for an open BISnp. A new
        request of host 0 finds no slot in P2 and stalls P2, so the head's

@@ -72,6 +72,46 @@ router's, in tracks, and DRC the router's own markers.
      - 302
      - not run
      - 93,152 (65.7%)
+   * - port route 2
+     - 85920bb
+     - fch_port
+     - detailed route, GDS, whole sign-off (SIGNOFF PASS)
+     - +24.6 (sign-off)
+     - 0
+     - +8.8 (sign-off, FF)
+     - 0
+     - 0
+     - 7,187 (67.7%)
+   * - top floorplan edits
+     - 4c071a4
+     - fch_top
+     - global route (trial, no repair)
+     - -47.8 placed, -51.0 routed
+     - -121 placed
+     - +10.1
+     - 1 edge over adjusted capacity, none short
+     - not run
+     - 93,070 (60.7%)
+   * - top route 1
+     - 97a4a8d
+     - fch_top
+     - detailed route, GDS, views
+     - -122.6 (sign-off -131.3)
+     - -1,896
+     - +7.1 FF (sign-off +3.7)
+     - 5 edges over adjusted capacity, none short
+     - 120 (sign-off 0)
+     - 95,728 (62.4%)
+   * - top route 2
+     - 26368ea
+     - fch_top
+     - detailed route, fill, GDS, views
+     - -24.7
+     - -49.4
+     - +5.2 FF
+     - 27 edges over adjusted capacity, none short
+     - 96 (sign-off 0)
+     - 95,171 (61.5%)
 
 Records of the runs that decided something, by title:
 
@@ -79,3 +119,12 @@ Records of the runs that decided something, by title:
 * Partition trial placement
 * Top trial placement: the ready path and the reset
 * Partition clock tree and route
+* Mutants
+* Partition sign-off runs
+* Top clock tree and route
+* Top sign-off run
+* Own checks at both levels
+* Netlist simulation
+* Power of the three workloads
+* Coverage
+* Equivalence

@@ -218,3 +218,45 @@ DRC and LVS of the GDS, antennas, the grid and IR drop after routing,
 power and equivalence of the routed netlist were not run for the top. The
 scan_shift and mbist modes were timed only by sign-off. The timing views of
 the top were not read back anywhere.
+
+Top route 2
+-----------
+
+Run at commit 26368ea, after three changes that the first route called for:
+
+* RTL (f94d81b). Each host's BIRsp pointers and ready now have a clock gate
+  of their own, enabled by that host's valid and buffer state, and the
+  hosts' BISnp credit returns are registered on the free clock. Neither
+  control gate's enable reads a host pin any more. The top bench, its
+  coverage (99.9% of lines, 99.2% of branches) and its mutants (26 of 30,
+  16 of 20 in control) pass on the new RTL.
+* The partition's timing views are written without its 5% derates, which
+  the top applies again to every arc of the model (found by the flat timing
+  check).
+* The partitions' views come from the routed partition of commit 85920bb,
+  whose clock insertion is 275 ps at SS.
+
+=====================  ==========  ==========  ==========  ==========
+figure                 placement   tree        global      detailed
+                                               route       route
+=====================  ==========  ==========  ==========  ==========
+SS setup WNS           -19.2 ps    -57.6 ps    -23.4 ps    -24.7 ps
+SS setup TNS           -37 ps      -751 ps     -327 ps     -49 ps
+FF hold WNS            +11.7 ps    +6.4 ps     +7.8 ps     +5.2 ps
+router markers         n/a         n/a         n/a         96
+=====================  ==========  ==========  ==========  ==========
+
+The clock-gate enables are gone from the failing list. What is left after
+routing is three partition readys on their way to the west edge::
+
+    start -> end                                   worst_ps endpoints
+    u_port7/req_ready -> host_req_ready[15]           -24.7        1
+    u_port3/req_ready -> host_req_ready[7]            -15.4        1
+    u_port7/req_ready -> host_req_ready[14]            -9.2        1
+
+These are the two east partitions of each row, farthest from the west
+edge. The global route leaves 27 gcell edges one track over the router's
+adjusted capacity, all with free tracks, and the 96 router markers are of
+the same kind as in route 1 (M5 spacing to the partition abstract's pin-edge
+obstruction). The stages took 409 s from synthesis to the trial IR run, with
+the clock tree the longest at 159 s.
