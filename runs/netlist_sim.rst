@@ -125,7 +125,7 @@ scan-top-fault      the same in the middle of the top's chain 100,   trace: ``sc
 reset-x-port-fault  ``u_mbist.bist_done`` cut off from reset (its    ``bist_done`` unknown from the first cycle
                     own copy of the three cells between its D pin    after the reset
                     and the reset, with the reset input tied off)
-reset-x-top-fault   the top's ``u_birsp_route.buffer_write[0]``      ``host_birsp_ready`` unknown from cycle 4
+reset-x-top-fault   the top's host 0 BIRsp write pointer bit 0       ``host_birsp_ready`` unknown from cycle 4
                     cut off from reset the same way
 bist-port-fault     bit 40 of address 200 of ``u_bank0`` stuck at    ``bist_fail`` set, BIST_RESULT 0x000100C8
                     0 in the clean run
@@ -187,3 +187,14 @@ What is not covered
   substitute for it.
 * BIST results rest on the project's overwriting model of the macro, and
   only one stuck bit per macro was planted.
+
+Top route 2
+-----------
+
+The RTL change of f94d81b moved host 0's BIRsp write pointer into its own
+gate's block, so the reset fault now cuts
+``u_birsp_route.g_buffer[0].write_pointer[0]``. On the routed top of commit
+26368ea (partition of 85920bb under every instance) every top run passes
+(``scan-top``, ``reset-x-top``, ``bist-top``, ``start-top``) and every top
+fault run fails as it must, with the same messages as above
+(``host_birsp_ready`` unknown from cycle 4 in ``reset-x-top-fault``).
