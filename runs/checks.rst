@@ -233,3 +233,45 @@ What was not checked
   until it has one.
 * Flat timing covered the functional mode only, and no typical-corner
   timing was checked.
+
+Run 2
+-----
+
+**Checks run 2**: the scripts of commit 95130df on the partition of commit
+85920bb (the signed-off layout) and the routed top of top route 2 (commit
+26368ea), with ``make checks-port checks-top checks-faults``. Every fault
+target failed as it must.
+
+=========================================  ======================================
+figure                                     checks run 2
+=========================================  ======================================
+SLVT share                                 0.00% at both levels and over the
+                                           whole design
+flops behind gates                         partition 99.98% (one root gate,
+                                           every unit 100%), whole design
+                                           99.91% (58,513 of 58,567)
+partition at freeze, final                 62.7%, 67.2% (67.7% with taps)
+top channels, utilization                  8.21 um between partitions, 6.05 to
+                                           6.21 um at the edges; 61.5% of the
+                                           die
+partition clock, SS and TT                 276.7 ps mean insertion, 11.7 ps
+                                           spread; 200.7 ps, 13.6 ps
+top clock, SS                              own flops 495.5 to 534.4 ps (38.9 ps
+                                           spread), partition means 503.8 to
+                                           515.1 ps, skew between the levels
+                                           25.1 to 34.4 ps (at most 50 ps)
+top clock, TT                              own flops 30.2 ps spread, skew
+                                           between the levels 22.5 to 30.0 ps
+flat setup at SS                           -34.2 ps, ``u_port7`` ready to
+                                           ``host_req_ready[15]`` (open), three
+                                           crossing paths negative; -25.3 ps
+                                           on the views
+flat hold at FF                            -0.9 ps, ``scan_in[4]`` into a scan
+                                           input of ``u_port0`` (open); +5.2 ps
+                                           on the views
+=========================================  ======================================
+
+The flat hold miss is a scan path from a top pin straight into the
+partition, which the views time 20 ps better because the partition's input
+arc leaves out the cells inside. Both flat misses are listed in
+signoff/pending.
