@@ -272,6 +272,6 @@ flat hold at FF                            -0.9 ps, ``scan_in[4]`` into a scan
 =========================================  ======================================
 
 The flat hold miss is a scan path from a top pin straight into the
-partition, which the views time 20 ps better because the partition's input
-arc leaves out the cells inside. Both flat misses are listed in
+partition, which the views time 20 ps better. Why the two differ this much
+on that path was not traced. Both flat misses are listed in
 signoff/pending.
