@@ -72,3 +72,11 @@ reason = "scan chains are stitched by location after global placement"
 what = "unread_input"
 names = ["fm_req_data[48]", "fm_req_data[49]", "fm_req_data[50]", "fm_req_data[51]", "fm_req_data[52]", "fm_req_data[53]", "fm_req_data[54]", "fm_req_data[55]", "fm_req_data[56]", "fm_req_data[57]"]
 reason = "bits 57 to 48 of a fabric-manager request are reserved"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_sync.first_stage"]
+modes = ["func", "mbist"]
+reason = "the top's rst_n is asynchronous at its pin and reaches only the two-flop reset synchronizer of top_reset"
