@@ -252,14 +252,14 @@ ci:
 	bash scripts/ci.sh
 
 # LAYOUT PICTURES
-# Written from the routed partition and the placed top, and committed under
-# doc/images; run after ci-port and ci-top.
+# Written from the routed partition and the routed top, and committed under
+# doc/images; run after ci-port and ci-top-route final-top.
 PICTURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(SRAM_LEF)
 pictures:
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS)' PICTURE_DEF=$(PORT_BUILD)/final/$(PORT_DESIGN).def \
 	  PICTURE_PNG=doc/images/fch_port_final.png PICTURE_WIDTH=300 openroad -no_init -exit flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS) $(PARTITION_LEF)' PICTURE_DEF=$(TOP_PLACE_DIR)/$(TOP_DESIGN).def \
-	  PICTURE_PNG=doc/images/fch_top_place.png PICTURE_WIDTH=600 openroad -no_init -exit flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS='$(PICTURE_LEFS) $(PARTITION_LEF)' PICTURE_DEF=$(TOP_FINAL_DIR)/$(TOP_DESIGN).def \
+	  PICTURE_PNG=doc/images/fch_top_final.png PICTURE_WIDTH=600 openroad -no_init -exit flow/common/picture.tcl
 
 # PROTOCOL MODELS
 ifeq ($(wildcard model/model.mk),)

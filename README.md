@@ -10,49 +10,60 @@ The top (`fch_top`) carries the host spine, the fabric-manager configuration,
 and the merge of snoops and credit returns. The design is full size: about
 321,000 cells and 16 SRAMs.
 
-![Placed top level: eight partitions in two rows of four, the south row mirrored, with the SRAMs on each partition's west side, the M6 band next to the spine and the pins on the west and outer edges; the top's own cells are too small to be drawn at this scale](doc/images/fch_top_place.png)
+![Routed top level: eight partitions in two rows of four, the south row mirrored, with the spine's buses between the rows and the host pins on the west edge](doc/images/fch_top_final.png)
 
-The routed partition, with its M6 band (south third) free of signal wires:
+The routed partition, with its two SRAMs on the west side and its M6 band (south third) free of signal wires:
 
 ![Routed partition](doc/images/fch_port_final.png)
 
 ## Status
 
-The trial netlist is complete: specification, protocol models, the whole
-RTL at full size with both testbenches, constraints by mode, and the flow at
-both levels. The partition goes through clock tree, detailed routing and GDS
-with views at three corners; the top goes through placement, global route
-and a trial IR run on the partition's views. Nothing is signed off: the
-sign-off command has run its RTL, bench, coverage, mutant and early
-constraint checks at both levels, and its slack, electrical, clock and
-routing checks on the routed partition. The figures below come from the
-runs recorded under runs/ ("Runs"), at commit ae2668f for the partition and
-a3bfc87 for the top.
+Both levels reach GDS at full size. The RTL is frozen at commit f94d81b,
+with the partition outline kept at 75.6 x 140.4 um (62.7% of cells and
+macros after synthesis and scan). The partition is signed off: its whole
+sign-off run gave SIGNOFF PASS at commit 85920bb. The top is not signed
+off. Its routed layout misses setup by about 25 ps on three partition
+readys, and its whole sign-off run is recorded in runs/ ("Top sign-off
+run"). The figures below name the run that made them, and each run record
+gives its commit.
 
 | target | required | measured | from |
 |---|---|---|---|
+| sign-off | SIGNOFF PASS at both levels | partition PASS; top not signed off | partition sign-off run 3 (85920bb); top sign-off run 1 |
 | grants per 1,000 cycles, full load | at least 2,000 | 2,000 (partition), 2,000 (top, every partition) | workload runs of both benches |
-| request to grant, no contention | at most 5 cycles | 4 (partition), 6 at the top pins | partition bench `latency`, top bench `config` |
-| setup slack after placement, SS | within about 42 ps of 851 ps | partition 0.0 ps, top -4.7 ps | partition trial 2, top trial 2 |
-| partition after routing (sign-off's slack check) | no negative slack | setup +30.8 ps at SS, hold +9.4 ps at FF, 0 router markers | port route 1 |
-| top global-route overflow | none | 302 tracks | top trial 2 |
-| static IR drop at the workload (top share) | 2.0% | 1.52% VDD, 1.94% VSS (trial, estimated power) | top trial 2 |
-| SLVT share of cells | at most 28% | 0% (LVT only) | synthesis at both levels |
-| flops behind clock gates | at least 95% | 100% partition, 99.86% top, counted on the synthesized netlists (no project script yet) | synthesis |
-| idle and partial power against full load | at most 15% and 38% | not measured | needs routed netlists |
-| mutants caught (sign-off's draw) | 85% of 30, 70% of 20 in control | partition 28 of 30 and 14 of 20, top 27 of 30 and 16 of 20 | runs' "Mutants" record |
-| sign-off | SIGNOFF PASS at both levels | not run | |
+| request to grant, no contention | at most 5 cycles | 4 at the partition's ports | partition bench `latency` |
+| partition setup and hold, routed | no negative slack | +24.6 ps at SS, +8.8 ps at FF | partition sign-off run 3 |
+| top setup and hold, routed | no negative slack | -24.7 ps at SS on `u_port7` ready to `host_req_ready[15]`, +5.2 ps at FF; flat across the hierarchy -34.2 ps and -0.9 ps | top route 2 (26368ea); own checks run 2 |
+| trial placement slack | within about 42 ps of 851 ps | partition 0.0 ps, top -19.2 ps | partition trial 2, top route 2 |
+| router markers | none | partition 0; top 96 in the router's own report, at the partitions' pin edges | partition sign-off run 3, top route 2 |
+| clock slew at TT | at most 60 ps | partition 24.4 ps, top 29.1 ps | partition sign-off run 3, top route 1 |
+| skew between the levels | at most 50 ps (plan) | 25.1 to 34.4 ps at SS | own checks run 2 |
+| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.25%; top in its sign-off run | partition sign-off run 3 |
+| SLVT share of cells | at most 28% | 0% at both levels | own checks run 2 |
+| flops behind clock gates | at least 95%, root and unit gates | partition 99.98%, whole design 99.91% | own checks run 2 |
+| top channels | under 12 um | 8.21 um between partitions, 6.05 to 6.21 um at the edges | own checks run 2 |
+| idle power against full load | at most 15%, no SRAM selected | 1.6% (estimate, global-routed top) | power trial 2 |
+| partial power against full load | at most 38% | 32.1% (estimate, global-routed top) | power trial 2 |
+| coverage | 90% of lines and branches | partition 99.8% and 99.3%, top 99.9% and 99.2% | sign-off coverage check |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 28 and 14, top 26 and 16 | partition sign-off run 3; top mutant run on f94d81b |
+| equivalence | final netlists proved equal to the RTL | proved at both levels | CI's `eq-port` and `eq-top` |
 
 ## What is open
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top's global route still overflows (R14), and the top's ready path
-  across the spine is the worst setup path after global route (-32.4 ps).
-- The top's clock tree, routing and GDS, and a whole sign-off run at either
-  level (DRC, LVS, IR, power and equivalence have not run).
-- Power of the three workloads, the four-state reset check, scan shift
-  simulation, flat timing across the hierarchy and equivalence in CI.
+- The top's three slowest partition readys miss setup by up to 25 ps
+  (flat timing 34 ps). Each ready leaves its partition about 430 ps after
+  the partition's clock pin and runs unregistered across the spine to the
+  west edge ("Top clock tree and route"). An ECO on the routed top has not
+  been written.
+- The top's router reports 96 spacing markers at the partitions' pin edges
+  on M5, which the sign-off command's routing check does not find, and its
+  global route leaves 27 gcell edges one track over the adjusted capacity.
+- Flat hold at FF is -0.9 ps on one scan input into `u_port0`.
+- The power ratios rest on the global-routed top (estimates), and the
+  SRAMs' 3 mW each is an estimate because the macro model is abstract.
+- The top's whole sign-off run and what it found are in "Top sign-off run".
 
 ## Building and testing
 
@@ -60,20 +71,27 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks at both
-levels, the partition flow through detailed routing and GDS and the top flow
-through global route at full size (about five minutes), the early
-constraint check on each placed DEF, each stage's setup and hold slack
-against `signoff/pending`, and the project's floorplan and scan plan check
-(`scripts/check_plan.py`), which is also run once on a partition with one
-SRAM turned round and must fail there. It ends with a line
-`N passed, N failed`, and takes about 40 minutes, most of it the top's
-mutants.
+It runs, at full size: the sign-off command's lock, design, bench,
+coverage and mutant checks at both levels; the partition flow through
+detailed routing, GDS and views, and the top flow through detailed routing,
+fill and GDS; equivalence of each level's final netlist with its RTL and a
+fault run of it; the sign-off command's early check on each placed DEF;
+each stage's setup and hold slack against `signoff/pending`; the project's
+floorplan and scan plan check (`scripts/check_plan.py`); the project's own
+checks (`scripts/checks`: SLVT share, clock gating, utilization and
+channels, clock tree figures, flat timing); the netlist simulations
+(`tb/netlist.mk`: scan flush through every chain, reset from unknown
+states, BIST, random starts) and the copy of the bump sites that the top's
+sign-off configuration reads. Every project check has a fault run that
+must fail. It ends with a line `N passed, N failed`.
 
 Other targets: `make synth-port place-port views-port` and
-`make synth-top place-top groute-top ir-top` for the stages, `make model`
-for the protocol models (outside CI), and `make pictures` for the layout
-pictures in doc/images (generated from the placed DEFs and committed).
+`make synth-top place-top route-top final-top gds-top views-top` for the
+stages and hand-off views, `make power` for the power of the three
+workloads, `make model` for the protocol models (outside CI), and
+`make pictures` for the layout pictures in doc/images (generated from the
+routed DEFs and committed). The whole sign-off runs are
+`signoff run signoff/fch_port.toml` and then `signoff run signoff/fch_top.toml`.
 
 `build/` is a link to a folder under /var/cache on the build machine and is
 not committed; every result rebuilds from the committed files.
