@@ -10,6 +10,7 @@ def main():
     parser.add_argument("--kit-dir", required=True)
     parser.add_argument("--files", nargs="+", required=True)
     parser.add_argument("--skip", nargs="*", default=[], help="modules that the project models itself")
+    parser.add_argument("--own-models", nargs="*", default=[], help="the project's models of the skipped cells, whose LVT twins are written here")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -40,6 +41,14 @@ def main():
             lvt = cell[:-1] + "L"
             if lvt not in modules:
                 lines.append("`celldefine\n" + re.sub(rf"\b{cell}\b", lvt, body, count=1) + "\n`endcelldefine")
+                count += 1
+    # The project's own models are compiled as they are, so only their LVT
+    # twins are added.
+    for name in args.own_models:
+        for block in BLOCK.finditer(Path(name).read_text()):
+            cell = block.group(2)
+            if block.group(1) == "module" and cell in args.skip and cell.endswith("_ASAP7_75t_R"):
+                lines.append(re.sub(rf"\b{cell}\b", cell[:-1] + "L", block.group(0), count=1))
                 count += 1
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n\n".join(lines) + "\n")

@@ -24,9 +24,9 @@ KIT_CELL_FILES     = asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_20
 POWER_CELLS        = $(POWER_BUILD)/cells/asap7_cells.v
 MACRO_MODELS       = sim/asap7_cells.sv sim/fakeram_256x64.sv
 
-$(POWER_CELLS): power/cell_models.py $(addprefix $(KIT_CELL_DIR)/,$(KIT_CELL_FILES))
+$(POWER_CELLS): power/cell_models.py $(addprefix $(KIT_CELL_DIR)/,$(KIT_CELL_FILES)) sim/asap7_cells.sv
 	$(PYTHON) power/cell_models.py --kit-dir $(KIT_CELL_DIR) --files $(KIT_CELL_FILES) \
-	  --skip ICGx1_ASAP7_75t_R --out $@
+	  --skip ICGx1_ASAP7_75t_R --own-models sim/asap7_cells.sv --out $@
 
 # PARTITION NETLIST
 PORT_POWER_NETLIST = $(FINAL_DIR)/$(PORT_DESIGN).v

@@ -190,3 +190,30 @@ Not measured
 * SRAM power from simulation: the macro model is abstract, and the 3 mW is
   the plan's estimate for an access every cycle.
 * Scan shift and memory BIST power, and any corner other than typical.
+
+Power final 1
+-------------
+
+``make power`` at commit edd4a2b with the fix below, on the final netlists
+and routed parasitics of both levels: the partition of commit 85920bb and
+the routed top of top route 2 (commit 26368ea). The top's final netlist
+uses the LVT clock gate ``ICGx1_ASAP7_75t_L``, which had no simulation
+model, so the cell models now add the LVT twin of the project's own clock
+gate model.
+
+==============================  ======  =======  ====
+level (mW, typical corner)      full    partial  idle
+==============================  ======  =======  ====
+one partition, own testbench    21.24            0.10
+8 partitions in the top's runs  139.14  35.40    0.82
+top's own cells                 35.21   11.75    2.54
+whole design                    174.35  47.16    3.36
+against full load               100%    27.1%    1.9%
+==============================  ======  =======  ====
+
+Both ratios pass (idle at most 15%, partial at most 38%), and no SRAM is
+selected in either idle run. With the 16 SRAMs at 3 mW each (an estimate)
+full load for the IR analysis is 222.4 mW, 277.9 mW at 1.25 times, and the
+busiest partition takes 23.4 mW. These figures replace trial 2's estimates
+for the top, which rested on its global-routed netlist without a clock
+tree.
