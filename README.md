@@ -42,8 +42,8 @@ gives its commit.
 | SLVT share of cells | at most 28% | 0% at both levels | own checks run 2 |
 | flops behind clock gates | at least 95%, root and unit gates | partition 99.98%, whole design 99.91% | own checks run 2 |
 | top channels | under 12 um | 8.21 um between partitions, 6.05 to 6.21 um at the edges | own checks run 2 |
-| idle power against full load | at most 15%, no SRAM selected | 1.6% (estimate, global-routed top) | power trial 2 |
-| partial power against full load | at most 38% | 32.1% (estimate, global-routed top) | power trial 2 |
+| idle power against full load | at most 15%, no SRAM selected | 1.9% of 174.4 mW, no SRAM selected | power final 1 |
+| partial power against full load | at most 38% | 27.0% | power final 1 |
 | coverage | 90% of lines and branches | partition 99.8% and 99.3%, top 99.9% and 99.2% | sign-off coverage check |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 28 and 14, top 26 and 16 | partition sign-off run 3; top mutant run on f94d81b |
 | equivalence | final netlists proved equal to the RTL | proved at both levels | CI's `eq-port` and `eq-top` |
@@ -61,8 +61,8 @@ Each miss stands in `signoff/pending` with its figure. In short:
   on M5, which the sign-off command's routing check does not find, and its
   global route leaves 27 gcell edges one track over the adjusted capacity.
 - Flat hold at FF is -0.9 ps on one scan input into `u_port0`.
-- The power ratios rest on the global-routed top (estimates), and the
-  SRAMs' 3 mW each is an estimate because the macro model is abstract.
+- The SRAMs' 3 mW each in the IR power is an estimate, because the macro
+  model is abstract.
 - The top's whole sign-off run and what it found are in "Top sign-off run".
 
 ## Building and testing
