@@ -128,3 +128,4 @@ Records of the runs that decided something, by title:
 * Power of the three workloads
 * Coverage
 * Equivalence
+* Stage run times
