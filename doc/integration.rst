@@ -224,8 +224,8 @@ port                 use
 ``test_mode``        1 forces every clock gate open, 0 in functional mode
 ===================  ==========================================================
 
-All 114 chains shift in parallel at up to 100 MHz. Chains hold about 480
-flops in a partition and about 550 at the top, so one load takes about
+All 114 chains shift in parallel at up to 100 MHz. Chains hold 506 or 507
+flops in a partition and up to 552 at the top, so one load takes about
 6 us. Chains are stitched by location after placement, so their order
 comes from the layout. The pins of a partition's chains are on the die's
 outer edge next to that partition, and the top's own are on the west edge.
@@ -234,7 +234,8 @@ The retry macros are not in the chains and are tested by BIST.
 Physical
 --------
 
-* The first-cut die is 372.4 x 352.8 um.
+* The die is 374.1 x 413.4 um, with a 41.04 um west column and a 120 um
+  spine region (the first cut was 372.4 x 352.8 um).
 * On the west edge, the 1,824 request-lane pins are in the middle third, and
   the return, FM, clock, reset and test pins in the outer thirds, on M4 and
   M6.
@@ -246,7 +247,10 @@ Physical
 * The static drop inside the block is budgeted at 2.4% of the supply at
   full-load power, 2.0% from bump to partition pin and 0.4% inside the
   partition. The package and bumps are the chip's share.
-* The first power estimate is 150 to 250 mW (estimated).
+* Standard-cell power at the typical corner is 174.4 mW at full load,
+  47.2 mW with two partitions busy and 3.4 mW idle, from gate-level
+  activity on the final netlists (the runs' "Power of the three
+  workloads"). With each SRAM at 3 mW (an estimate) full load is 222.4 mW.
 
 Partitions inside the top
 -------------------------
@@ -269,6 +273,7 @@ assumes:
   partition, and the top ORs the read data, which is 0 unless a partition
   answers.
 * Its clock pin is balanced with the spine registers to within 50 ps.
-* The top routes over the inner third of the partition on M6 only, lands M7
+* The top routes over the inner third of the partition on M6 only, keeps
+  its own wires off M2 to M5 over the partition, lands M7
   straps on its M6 supply pins, and connects its scan pins straight to the
   die's outer edge.
