@@ -22,23 +22,27 @@ Both levels reach GDS at full size. The RTL is frozen at commit f94d81b,
 with the partition outline kept at 75.6 x 140.4 um (62.7% of cells and
 macros after synthesis and scan). The partition is signed off: its whole
 sign-off run gave SIGNOFF PASS at commit 85920bb. The top is not signed
-off. Its routed layout misses setup by about 25 ps on three partition
-readys, and its whole sign-off run is recorded in runs/ ("Top sign-off
-run"). The figures below name the run that made them, and each run record
-gives its commit.
+off. Its first whole sign-off run, on the routed top of commit 26368ea, had
+not ended when these figures were taken: timing, routing, LVS, power,
+gatesim and coverage had passed, and structure and crossings had failed on
+two entries that the configuration now lists ("Top sign-off run"). The
+flow's own timing and the flat timing check read the top's three slowest
+partition readys 25 to 34 ps short, where the sign-off command reads them
+12 ps positive. The figures below name the run that made them, and each run
+record gives its commit.
 
 | target | required | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | partition PASS; top not signed off | partition sign-off run 3 (85920bb); top sign-off run 1 |
+| sign-off | SIGNOFF PASS at both levels | partition PASS; top run not ended | partition sign-off run 3 (85920bb); top sign-off run 1 |
 | grants per 1,000 cycles, full load | at least 2,000 | 2,000 (partition), 2,000 (top, every partition) | workload runs of both benches |
 | request to grant, no contention | at most 5 cycles | 4 at the partition's ports | partition bench `latency` |
 | partition setup and hold, routed | no negative slack | +24.6 ps at SS, +8.8 ps at FF | partition sign-off run 3 |
-| top setup and hold, routed | no negative slack | -24.7 ps at SS on `u_port7` ready to `host_req_ready[15]`, +5.2 ps at FF; flat across the hierarchy -34.2 ps and -0.9 ps | top route 2 (26368ea); own checks run 2 |
+| top setup and hold, routed | no negative slack | sign-off: +11.7 ps at SS, +6.5 ps at FF in every mode; the flow: -24.7 ps at SS on `u_port7` ready to `host_req_ready[15]`; flat across the hierarchy -34.2 ps and -0.9 ps | top sign-off run 1; top route 2 (26368ea); own checks run 2 |
 | trial placement slack | within about 42 ps of 851 ps | partition 0.0 ps, top -19.2 ps | partition trial 2, top route 2 |
-| router markers | none | partition 0; top 96 in the router's own report, at the partitions' pin edges | partition sign-off run 3, top route 2 |
+| router markers | none | partition 0; top 0 in the sign-off command's check, 96 in the router's own report at the partitions' pin edges | partition sign-off run 3; top sign-off run 1, top route 2 |
 | clock slew at TT | at most 60 ps | partition 24.4 ps, top 29.1 ps | partition sign-off run 3, top route 1 |
 | skew between the levels | at most 50 ps (plan) | 25.1 to 34.4 ps at SS | own checks run 2 |
-| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.25%; top in its sign-off run | partition sign-off run 3 |
+| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.25%; top not yet judged | partition sign-off run 3 |
 | SLVT share of cells | at most 28% | 0% at both levels | own checks run 2 |
 | flops behind clock gates | at least 95%, root and unit gates | partition 99.98%, whole design 99.91% | own checks run 2 |
 | top channels | under 12 um | 8.21 um between partitions, 6.05 to 6.21 um at the edges | own checks run 2 |
@@ -52,18 +56,22 @@ gives its commit.
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top's three slowest partition readys miss setup by up to 25 ps
-  (flat timing 34 ps). Each ready leaves its partition about 430 ps after
-  the partition's clock pin and runs unregistered across the spine to the
-  west edge ("Top clock tree and route"). An ECO on the routed top has not
-  been written.
+- The top's three slowest partition readys read up to 25 ps short in the
+  flow and 34 ps in flat timing, but 12 ps positive in the sign-off
+  command, which takes a register 75 ps later in the tree as the mean
+  clock arrival of the port budgets. Each ready leaves its partition about
+  430 ps after the partition's clock pin and runs unregistered across the
+  spine ("Top clock tree and route"). Which reading holds was not traced,
+  and no ECO has been written.
+- The top's whole sign-off run did not end in this session (its DRC and
+  the timing audits were still running), so the top's DRC, IR drop,
+  clocks, electrical and constraint checks have no verdict yet.
 - The top's router reports 96 spacing markers at the partitions' pin edges
   on M5, which the sign-off command's routing check does not find, and its
   global route leaves 27 gcell edges one track over the adjusted capacity.
 - Flat hold at FF is -0.9 ps on one scan input into `u_port0`.
 - The SRAMs' 3 mW each in the IR power is an estimate, because the macro
   model is abstract.
-- The top's whole sign-off run and what it found are in "Top sign-off run".
 
 ## Building and testing
 
