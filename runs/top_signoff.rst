@@ -6,8 +6,8 @@ The first whole run of the sign-off command on ``fch_top``
 top route 2 (commit 26368ea, with the final stage, GDS and views of commit
 b695500) and the signed-off partition of commit 85920bb, whose own whole run
 stands at its default place for the levels check. The configuration is that
-of commit 2ed3214. The run started at 14:12 and its checks below are those
-that had ended when this record was written.
+of commit 2ed3214. The run started at 14:12 and had not ended at 16:16,
+when this record was written. The checks below are those that had ended.
 
 =============  ======  ==========================================================
 check          result  what it gave
@@ -51,3 +51,16 @@ Causes and what followed:
   one the flow's session takes. Which reading is right was not traced; the
   flow's and the flat check's figures stay listed under our own keys, and
   the row under the command's key is removed.
+
+Not ended at 16:16:
+
+* DRC had checked 166 of its 320 windows of the merged GDS, four at a time,
+  at one to two minutes a window.
+* The timing audits of the functional and scan-shift modes at SS, which the
+  clocks, electrical, sdc, constrained and exceptions checks read, had run
+  on one thread each for 95 minutes.
+* IR drop, mutants, levels, goals and record had not started.
+
+A stop ends the run, so these checks have no verdict. The next whole run
+should start with time for about three hours, or leave DRC to a run of its
+own once the rest passes.
