@@ -46,11 +46,12 @@ Causes and what followed:
   7 and 5 of 5 items).
 * The pending row ``fch_top:slack`` was written from the flow's own timing,
   which reads the ready paths 25 ps short. The sign-off command times the
-  same path 11.7 ps positive, because the register it takes as the mean
-  clock arrival for the port budgets sits 75 ps later in the tree than the
-  one the flow's session takes. Which reading is right was not traced; the
-  flow's and the flat check's figures stay listed under our own keys, and
-  the row under the command's key is removed.
+  same path 11.7 ps positive. This record first put the gap down to a
+  reference register 75 ps later in the tree; the budget trace below shows
+  that wrong: both timers' reference registers arrive within 1 ps of each
+  other, and the gap lies in how each timer takes that register's arrival.
+  The flow's and the flat check's figures stay listed under our own keys,
+  and the row under the command's key is removed.
 
 Not ended at 16:16:
 
@@ -64,3 +65,56 @@ Not ended at 16:16:
 A stop ends the run, so these checks have no verdict. The next whole run
 should start with time for about three hours, or leave DRC to a run of its
 own once the rest passes.
+
+Port budget reference trace
+---------------------------
+
+``make trace-budget-top`` (script ``scripts/checks/budget_reference.tcl``)
+times the routed top of top route 2, as rebuilt at commit d6902d1 (flow WNS
+-24.7 ps, 96 router markers, as before), at SS alone, with the same netlist,
+the flow's own parasitics and the functional SDC, once in the router's
+timer and once in the open timer (OpenSTA). It judges nothing; its figures
+are these:
+
+=====================================  ==================  ==================
+                                       router's timer      open timer
+=====================================  ==================  ==================
+mean clock arrival of the registers    522.1 ps            522.1 ps
+reference register                     ``u_cfg.read_``     ``g_spine[0].u_``
+                                       ``data[23]``        ``spine.west_cfg_``
+                                                           ``rdata[14]``
+its arrival, early and late            486.6, 557.7 ps     486.0, 558.2 ps
+setup, ``u_port7`` ready to            -25.3 ps            +27.3 ps
+``host_req_ready[15]``
+capture edge at the reference          early 486.6 ps plus late 558.2 ps, no
+                                       19.0 ps pessimism   pessimism removal
+                                       removal
+hold, ``u_port0`` ready to             +141.1 ps           +199.3 ps
+``host_req_ready[0]``
+capture edge at the reference          late 557.7 ps less  early 486.0 ps
+                                       13.4 ps
+setup from ``host_req_valid*``         +61.0 ps            +60.6 ps
+(launch at the reference, late)
+=====================================  ==================  ==================
+
+The two reference registers are equivalent: they arrive within 1 ps of
+each other and of the mean. The gap is in the output budgets alone. For an
+output delay given against a reference register, the router's timer takes
+that register's clock as a capture clock (early for setup, late for hold,
+with the common path's pessimism removed); the open timer takes it as it
+takes a launch (late for setup, early for hold). On the inputs both take
+it as a launch and agree within 0.4 ps.
+
+The timing topic of the sign-off command says that port budgets count from
+the mean clock arrival. Counted from the mean (522.1 ps), the setup slack of
+the ready path is -8.8 ps in both timers: the router's timer is 16.5 ps
+pessimistic and the open timer 36.1 ps optimistic on this path, and the
+open timer is 58 ps optimistic on output hold. Whether the sign-off
+command's timer takes the reference as the open timer does was not looked
+into here (its +11.7 ps on the same path was read with its own parasitics,
+where the open timer gives +27.3 ps on the flow's). The item is listed in
+signoff/pending under ``fch_top_port_budget`` with a reason that starts
+with ``tool:``; the flow's stage slack and the flat check stand in for it,
+and their misses (-24.7 ps and -34.2 ps) stay listed. Closing the ready
+paths to the budget counted from the mean needs about 9 ps at SS on the
+flow's parasitics.

@@ -200,3 +200,22 @@ $(CHECKS_DIR)/top_groute/$(TOP_DESIGN).spef: FORCE
 	@mkdir -p $(@D)
 	env CHECK_DB=$(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb CHECK_LIBS='$(TOP_LAYOUT_LIBS)' SETRC_TCL=$(SETRC_TCL) CHECK_OUT=$(@D) \
 	  $(session_tool) $(CHECKS)/estimate.tcl > $(@D)/estimate.log 2>&1 || { tail -n 5 $(@D)/estimate.log; exit 1; }
+
+# PORT BUDGET REFERENCE TRACE
+# A record, not a check: the router's timer and the open timer side by side
+# at SS on the routed top (same netlist, parasitics and constraints), to show
+# how each takes the reference register of the port budgets on the ready
+# paths. The record "Top sign-off run" in runs/ quotes it.
+.PHONY: trace-budget-top
+OPEN_TIMER       = timeout $(SESSION_LIMIT) sta -no_splash -exit
+TRACE_DIR        = $(CHECKS_DIR)/budget_trace
+trace_env        = TRACE_LIBS='$(TOP_CORNER_LIBS_slow)' TRACE_NETLIST=$(TOP_FINAL_DIR)/$(TOP_DESIGN).v \
+  TRACE_TOP=$(TOP_DESIGN) TRACE_SPEF=$(TOP_FINAL_DIR)/$(TOP_DESIGN).spef TRACE_SDC=$(TOP_SDC) \
+  TRACE_OUTPUTS='host_req_ready*' TRACE_INPUTS='host_req_valid*'
+trace-budget-top: $(TOP_FINAL_DIR)/$(TOP_DESIGN).spef
+	@mkdir -p $(TRACE_DIR)
+	env $(trace_env) TRACE_DB=$(TOP_FINAL_DIR)/$(TOP_DESIGN).odb $(session_tool) $(CHECKS)/budget_reference.tcl \
+	  > $(TRACE_DIR)/router_timer.rpt 2>&1 || { tail -n 5 $(TRACE_DIR)/router_timer.rpt; exit 1; }
+	env $(trace_env) $(OPEN_TIMER) $(CHECKS)/budget_reference.tcl \
+	  > $(TRACE_DIR)/open_timer.rpt 2>&1 || { tail -n 5 $(TRACE_DIR)/open_timer.rpt; exit 1; }
+	@grep -H -e '^reference register' -e '^mean clock' -e 'slack' $(TRACE_DIR)/router_timer.rpt $(TRACE_DIR)/open_timer.rpt
