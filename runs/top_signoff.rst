@@ -71,50 +71,48 @@ Port budget reference trace
 
 ``make trace-budget-top`` (script ``scripts/checks/budget_reference.tcl``)
 times the routed top of top route 2, as rebuilt at commit d6902d1 (flow WNS
--24.7 ps, 96 router markers, as before), at SS alone, with the same netlist,
-the flow's own parasitics and the functional SDC, once in the router's
-timer and once in the open timer (OpenSTA). It judges nothing; its figures
-are these:
+-24.7 ps, 96 router markers, as before), at SS alone, with the functional
+SDC, once in the router's timer and once in the open timer (OpenSTA). It
+ran twice: on the flow's own parasitics, and on the parasitics that the
+sign-off command extracted in whole run 2
+(``TRACE_SPEF=build/signoff/fch_top/parasitics/SS.spef``). It judges
+nothing; its figures are these (router's timer / open timer):
 
-=====================================  ==================  ==================
-                                       router's timer      open timer
-=====================================  ==================  ==================
-mean clock arrival of the registers    522.1 ps            522.1 ps
-reference register                     ``u_cfg.read_``     ``g_spine[0].u_``
-                                       ``data[23]``        ``spine.west_cfg_``
-                                                           ``rdata[14]``
-its arrival, early and late            486.6, 557.7 ps     486.0, 558.2 ps
-setup, ``u_port7`` ready to            -25.3 ps            +27.3 ps
+========================================  ======================  ======================
+                                          flow's parasitics       sign-off's parasitics
+========================================  ======================  ======================
+mean clock arrival of the registers       522.1 / 522.1 ps        531.1 / 530.9 ps
+reference register's arrival, early and   486.6-557.7 /           495.9-566.2 /
+late                                      486.0-558.2 ps          494.7-567.1 ps
+setup, ``u_port7`` ready to               -25.3 / +27.3 ps        -39.7 / +11.6 ps
 ``host_req_ready[15]``
-capture edge at the reference          early 486.6 ps plus late 558.2 ps, no
-                                       19.0 ps pessimism   pessimism removal
-                                       removal
-hold, ``u_port0`` ready to             +141.1 ps           +199.3 ps
+the same, counted from the mean arrival   -8.8 / -8.8 ps          -24.7 / -24.6 ps
+hold, ``u_port0`` ready to                +141.1 / +199.3 ps      +140.8 / +198.2 ps
 ``host_req_ready[0]``
-capture edge at the reference          late 557.7 ps less  early 486.0 ps
-                                       13.4 ps
-setup from ``host_req_valid*``         +61.0 ps            +60.6 ps
-(launch at the reference, late)
-=====================================  ==================  ==================
+setup from ``host_req_valid*``            +61.0 / +60.6 ps        +63.2 / +62.3 ps
+========================================  ======================  ======================
 
-The two reference registers are equivalent: they arrive within 1 ps of
-each other and of the mean. The gap is in the output budgets alone. For an
-output delay given against a reference register, the router's timer takes
-that register's clock as a capture clock (early for setup, late for hold,
-with the common path's pessimism removed); the open timer takes it as it
-takes a launch (late for setup, early for hold). On the inputs both take
-it as a launch and agree within 0.4 ps.
+The reference registers that the two timers pick differ in name but not in
+time: they arrive within 1.2 ps of each other. The gap lies in the output
+budgets alone. For an output delay given against a reference register, the
+router's timer takes that register's clock as a capture clock (early for
+setup, late for hold, with the common path's pessimism removed: 19 to 20 ps
+at SS); the open timer takes it as a launch (late for setup, early for
+hold, no pessimism removal). On the inputs both take it as a launch and
+agree within 1 ps.
+
+The sign-off command's own setup report of whole run 2 (``timing/func/SS/
+setup.rpt``) shows the second way: its capture edge for
+``host_req_ready[15]`` is the late arrival of its reference register (567.2
+ps after the edge) with no pessimism removal, for +11.7 ps, which the open
+timer repeats on the same parasitics (+11.6 ps).
 
 The timing topic of the sign-off command says that port budgets count from
-the mean clock arrival. Counted from the mean (522.1 ps), the setup slack of
-the ready path is -8.8 ps in both timers: the router's timer is 16.5 ps
-pessimistic and the open timer 36.1 ps optimistic on this path, and the
-open timer is 58 ps optimistic on output hold. Whether the sign-off
-command's timer takes the reference as the open timer does was not looked
-into here (its +11.7 ps on the same path was read with its own parasitics,
-where the open timer gives +27.3 ps on the flow's). The item is listed in
-signoff/pending under ``fch_top_port_budget`` with a reason that starts
-with ``tool:``; the flow's stage slack and the flat check stand in for it,
-and their misses (-24.7 ps and -34.2 ps) stay listed. Closing the ready
-paths to the budget counted from the mean needs about 9 ps at SS on the
-flow's parasitics.
+the mean clock arrival at the registers. Counted from the mean, the ready
+path misses by 24.6 ps at SS on the sign-off command's parasitics, in both
+timers, and the output hold budgets are about 36 ps smaller than the
+command reads. The item is listed in signoff/pending under
+``fch_top_port_budget`` with a reason that starts with ``tool:``; the flow's
+stage slack and the flat check stand in for it, and their misses (-24.7 ps
+and -34.2 ps) stay listed. Closing the ready paths to the budget counted
+from the mean needs about 25 ps at SS.

@@ -208,11 +208,15 @@ $(CHECKS_DIR)/top_groute/$(TOP_DESIGN).spef: FORCE
 # paths. The record "Top sign-off run" in runs/ quotes it.
 .PHONY: trace-budget-top
 OPEN_TIMER       = timeout $(SESSION_LIMIT) sta -no_splash -exit
-TRACE_DIR        = $(CHECKS_DIR)/budget_trace
+# TRACE_SPEF can name other parasitics of the same layout, such as those that
+# the sign-off command extracts (build/signoff/fch_top/parasitics/SS.spef),
+# with TRACE_DIR set apart.
+TRACE_DIR       ?= $(CHECKS_DIR)/budget_trace
+TRACE_SPEF      ?= $(TOP_FINAL_DIR)/$(TOP_DESIGN).spef
 trace_env        = TRACE_LIBS='$(TOP_CORNER_LIBS_slow)' TRACE_NETLIST=$(TOP_FINAL_DIR)/$(TOP_DESIGN).v \
-  TRACE_TOP=$(TOP_DESIGN) TRACE_SPEF=$(TOP_FINAL_DIR)/$(TOP_DESIGN).spef TRACE_SDC=$(TOP_SDC) \
+  TRACE_TOP=$(TOP_DESIGN) TRACE_SPEF=$(TRACE_SPEF) TRACE_SDC=$(TOP_SDC) \
   TRACE_OUTPUTS='host_req_ready*' TRACE_INPUTS='host_req_valid*'
-trace-budget-top: $(TOP_FINAL_DIR)/$(TOP_DESIGN).spef
+trace-budget-top: $(TRACE_SPEF)
 	@mkdir -p $(TRACE_DIR)
 	env $(trace_env) TRACE_DB=$(TOP_FINAL_DIR)/$(TOP_DESIGN).odb $(session_tool) $(CHECKS)/budget_reference.tcl \
 	  > $(TRACE_DIR)/router_timer.rpt 2>&1 || { tail -n 5 $(TRACE_DIR)/router_timer.rpt; exit 1; }
