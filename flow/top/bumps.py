@@ -45,9 +45,14 @@ def main():
     m8_vdd = (first_y - quarter - half_width - core_y) % args.mesh_pitch
     spacing = args.mesh_pitch / 2 - args.mesh_width
 
+    # The grid generator puts a strap's centre line, not its edge, at the offset, so the straps stand half a
+    # width west and south of the quarter-pitch places above: at a 10 um mesh pitch a bump's straps lie 3.5 and
+    # 6.5 um either side of it, still inside its pad. The feed points lie on those centre lines. (In the top's second
+    # whole sign-off run, points put half a width further on lay on the straps' edges and the IR check read them
+    # as on no wire.)
     def strap_centres(net, axis_first, core_origin, limit):
         offset = (m9_vdd if axis_first == "x" else m8_vdd) + (0 if net == "VDD" else args.mesh_pitch / 2)
-        centre = core_origin + offset + half_width
+        centre = core_origin + offset
         while centre < limit:
             yield centre
             centre += args.mesh_pitch
