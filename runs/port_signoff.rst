@@ -109,3 +109,21 @@ The denser M5 straps cost 6 ps of setup slack and 24 ps more clock
 insertion, since the tree's M5 tracks are fewer. The whole run took 85
 minutes at ``-j 4``, most of it in the single-threaded timing audits of the
 three modes.
+
+Run 4 (commit d6902d1)
+----------------------
+
+The partition rebuilt from a clean build folder on a new machine (``make
+ci-port views-port``) and run whole again with ``--record`` and ``-j 6``,
+so that the top's levels check has a passing partition run on the same GDS
+and RTL::
+
+    SIGNOFF PASS fch_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=36573 ... cell_area_um2=5724.6 wire_length_um=2.4941e+05 power_mw=28.098
+             setup_slack_ns=0.024561 hold_slack_ns=0.008773 timed_endpoints=37782
+
+Every recorded figure equals run 3's, so ``runs/signoff.csv`` did not
+change: the partition's flow repeats exactly at its fixed thread count. The
+run took 61 minutes (17:33 to 18:34), the three modes' timing audits again
+the longest part; the mutant check's survivors are those that "Mutants"
+lists.

@@ -112,6 +112,16 @@ router's, in tracks, and DRC the router's own markers.
      - 27 edges over adjusted capacity, none short
      - 96 (sign-off 0)
      - 95,171 (61.5%)
+   * - top route 3
+     - e45d425
+     - fch_top
+     - detailed route, fill, GDS, views
+     - -23.8
+     - -45.5
+     - +5.0 FF
+     - 22 edges over adjusted capacity, none short
+     - 96
+     - 95,618 (62.4%)
 
 Records of the runs that decided something, by title:
 
@@ -122,7 +132,7 @@ Records of the runs that decided something, by title:
 * Mutants
 * Partition sign-off runs
 * Top clock tree and route
-* Top sign-off run
+* Top sign-off runs
 * Own checks at both levels
 * Netlist simulation
 * Power of the three workloads
