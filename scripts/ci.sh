@@ -89,6 +89,7 @@ step plan-fault plan_check_fault
 step bench-top signoff run signoff/fch_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $OUT/bench-top
 step flow-top make ci-top-route final-top gds-top
 step sources-top make check-sources-top
+step sources-top-fault make sources-top-fault
 step eq-top make eq-top
 step eq-top-fault make eq-top-fault
 step early-top signoff run signoff/fch_top.toml --early build/fch_top/place/fch_top.def --out $OUT/early-top

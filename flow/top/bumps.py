@@ -11,7 +11,6 @@ def main():
     parser.add_argument("--pad", type=float, required=True)
     parser.add_argument("--mesh-pitch", type=float, required=True, help="pitch of each rail's M8 and M9 straps")
     parser.add_argument("--mesh-width", type=float, required=True)
-    parser.add_argument("--feed-step", type=float, required=True, help="spacing of the sign-off feed points along a strap")
     parser.add_argument("--voltage", type=float, required=True)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -37,45 +36,24 @@ def main():
             bumps.append((net, round(first_x + column * args.pitch, 3), round(first_y + row * args.pitch, 3)))
 
     # MESH
-    # Each rail's straps stand a quarter of the mesh pitch either side of a bump's centre line, so that every pad
-    # covers straps of its own rail on M8 and M9.
+    # The settings mean each rail's straps to stand a quarter of the mesh pitch either side of a bump's centre line.
+    # As drawn (top route 3), the grid generator takes the offset as the first strap's centre line and draws VSS's
+    # strap there, so that a VDD pad covers one whole VDD strap and a VSS pad two whole VSS straps. feed_points.py
+    # takes the sign-off feed points from the straps as drawn.
     quarter = args.mesh_pitch / 4
     half_width = args.mesh_width / 2
     m9_vdd = (first_x - quarter - half_width - core_x) % args.mesh_pitch
     m8_vdd = (first_y - quarter - half_width - core_y) % args.mesh_pitch
     spacing = args.mesh_pitch / 2 - args.mesh_width
 
-    # The grid generator puts a strap's centre line, not its edge, at the offset, so the straps stand half a
-    # width west and south of the quarter-pitch places above: at a 10 um mesh pitch a bump's straps lie 3.5 and
-    # 6.5 um either side of it, still inside its pad. The feed points lie on those centre lines. (In the top's second
-    # whole sign-off run, points put half a width further on lay on the straps' edges and the IR check read them
-    # as on no wire.)
-    def strap_centres(net, axis_first, core_origin, limit):
-        offset = (m9_vdd if axis_first == "x" else m8_vdd) + (0 if net == "VDD" else args.mesh_pitch / 2)
-        centre = core_origin + offset
-        while centre < limit:
-            yield centre
-            centre += args.mesh_pitch
-
-    # SOURCES
+    # SUPPLY SOURCES OF THE FLOW'S IR STAGE
+    # Each bump as a pad-sized source. The sign-off feed points are taken from the drawn straps by feed_points.py.
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
-    toml = ["[power]"]
     for net in ("VDD", "VSS"):
         volts = args.voltage if net == "VDD" else 0.0
         lines = [f"{x:.3f}, {y:.3f}, {args.pad:.3f}, {volts:.3f}" for name, x, y in bumps if name == net]
         (out / f"{net}.vsrc").write_text("\n".join(lines) + "\n")
-        points = []
-        for name, x, y in bumps:
-            if name != net:
-                continue
-            for strap in strap_centres(net, "x", core_x, die_width):
-                if abs(strap - x) <= args.pad / 2:
-                    steps = int(args.pad / args.feed_step)
-                    for index in range(steps + 1):
-                        points.append(f'["M9", {strap:.3f}, {y - args.pad / 2 + index * args.feed_step:.3f}]')
-        toml.append(f"sources.{net} = [\n  " + ",\n  ".join(points) + ",\n]")
-    (out / "power_sources.toml").write_text("\n".join(toml) + "\n")
 
     tcl = [f"set mesh_width {args.mesh_width:.3f}",
            f"set mesh_spacing {spacing:.3f}",
