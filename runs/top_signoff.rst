@@ -1,5 +1,12 @@
-Top sign-off run
-================
+Top sign-off runs
+=================
+
+Whole runs of the sign-off command on ``fch_top`` (``signoff run
+signoff/fch_top.toml --record``, every check, three modes at SS, TT and FF),
+each on the routed top and the signed-off partition named.
+
+Run 1 (top route 2, stopped)
+----------------------------
 
 The first whole run of the sign-off command on ``fch_top``
 (``signoff run signoff/fch_top.toml -j 6 --record``), on the routed top of
@@ -65,6 +72,67 @@ Not ended at 16:16:
 A stop ends the run, so these checks have no verdict. The next whole run
 should start with time for about three hours, or leave DRC to a run of its
 own once the rest passes.
+
+Run 2 (top route 2, whole)
+--------------------------
+
+The top's routed database of top route 2, rebuilt from a clean build folder
+at commit d6902d1 (the flow repeats exactly: WNS -24.7 ps, 96 router
+markers), with the partition's whole run 4 at its default place. ``signoff
+run signoff/fch_top.toml -j 12 --record``, 18:35 to 20:37 (122 minutes)::
+
+    FAIL  electrical   18 of 19 items passed
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: host_req_valid[7]
+    ERROR ir           0 of 2 items passed
+            error drop/VDD: power.sources: ['M9', 9.556, 23.685] lies on no wire of VDD
+            error drop/VSS: power.sources: ['M9', 14.556, 73.685] lies on no wire of VSS
+    SIGNOFF FAIL fch_top (not signed off): 27 passed; failed: ir, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every other check passed: lock, size, structure, design, placement,
+crossings, equiv, rtl, coverage, bench, grid, parasitics, corners, slack,
+macros, gatesim, power, lvs, mutants, routing, drc, exceptions, clocks,
+constrained, sdc, levels and goals. Its figures (``report.json``):
+
+==================================  ==========================================
+figure                              run 2
+==================================  ==========================================
+setup slack                         +11.7 ps at SS (func and mbist), scan
+                                    shift +7.50 ns
+hold slack                          +6.5 ps at FF, +8.7 ps at TT, +15.1 ps at
+                                    SS
+mean clock arrival (latency), skew  531.1 ps at SS, 35.0 ps
+clock slew, port skew               29.7 ps, 23.5 ps
+power at the workload               259.3 mW, of which 224.8 mW the eight
+                                    partitions at their own run's 28.1 mW
+utilization, cells over all levels  62.4%, 321,499
+router markers, DRC                 0, 0 (the deck's stock markers left out)
+coverage, mutants                   99.9% and 99.2%; 86.7% and 80%
+timed endpoints, exceptions         76,908; 10
+==================================  ==========================================
+
+Causes and what followed:
+
+* ``host_req_valid[7]`` lost its port buffer to setup repair in the
+  placement stage ("Removed 7037 buffers"). Holding the nets between the
+  ports and their buffers from the placement stage on kept every buffer,
+  but changed the repairs' course, and the ready paths ended 17 to 20 ps
+  worse at detailed route (-42.2 ps with the inputs held, -45.5 ps with
+  all ports held), so that was dropped. Instead the global-route stage now
+  gives a buffer back to each input that drives anything but a single
+  buffer, after the last repair (commit e45d425): only
+  ``host_req_valid[7]`` needed one, and detailed route gave -23.7 ps
+  (top route 3). A run of ``--only electrical,ir`` on top route 3 passed
+  all 19 electrical items.
+* The IR feed points had been placed where the mesh settings meant the M9
+  straps to be. The grid generator takes the offset as the first strap's
+  centre line, and draws VSS's strap there, so each point lay on a strap's
+  edge or on the other rail's strap. A first correction (centre lines from
+  the settings) failed the same way in that ``--only electrical,ir`` run
+  (``['M9', 8.556, 23.685] lies on no wire of VDD``: that strap is VSS's).
+  The feed points now come from the drawn straps in the floorplan's DEF
+  (``flow/top/feed_points.py``, commit 41ee391): each strap of a bump's
+  rail whose whole width lies under its 16 um pad, every 2 um along it;
+  288 points on VDD (one strap a bump) and 576 on VSS (two).
 
 Port budget reference trace
 ---------------------------
