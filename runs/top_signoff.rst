@@ -132,7 +132,10 @@ Causes and what followed:
   The feed points now come from the drawn straps in the floorplan's DEF
   (``flow/top/feed_points.py``, commit 41ee391): each strap of a bump's
   rail whose whole width lies under its 16 um pad, every 2 um along it;
-  288 points on VDD (one strap a bump) and 576 on VSS (two).
+  288 points on VDD (one strap a bump) and 576 on VSS (two). A run of
+  ``--only ir`` with these points on top route 3 passed: 0.925% (6.48 mV)
+  on VDD and 0.856% (5.99 mV) on VSS, against 2.0%, both worst at
+  ``clkbuf_leaf_11_clk`` (39.0, 146.9), in the west column.
 
 Port budget reference trace
 ---------------------------

@@ -21,57 +21,70 @@ The routed partition, with its two SRAMs on the west side and its M6 band (south
 Both levels reach GDS at full size. The RTL is frozen at commit f94d81b,
 with the partition outline kept at 75.6 x 140.4 um (62.7% of cells and
 macros after synthesis and scan). The partition is signed off: its whole
-sign-off run gave SIGNOFF PASS at commit 85920bb. The top is not signed
-off. Its first whole sign-off run, on the routed top of commit 26368ea, had
-not ended when these figures were taken: timing, routing, LVS, power,
-gatesim and coverage had passed, and structure and crossings had failed on
-two entries that the configuration now lists ("Top sign-off run"). The
-flow's own timing and the flat timing check read the top's three slowest
-partition readys 25 to 34 ps short, where the sign-off command reads them
-12 ps positive. The figures below name the run that made them, and each run
-record gives its commit.
+sign-off runs 3 (commit 85920bb) and 4 (commit d6902d1, rebuilt from a
+clean build folder) gave SIGNOFF PASS with the same figures. The top is not
+signed off. Its whole sign-off run 2, on top route 2, ended SIGNOFF FAIL
+with 27 checks passed (timing in every mode, DRC, LVS, routing, levels) and
+two failed: one input without a port buffer, and IR feed points that lay
+on no wire of their rail ("Top sign-off runs"). Both are mended in top
+route 3 (commit 41ee391), where a partial run passed the electrical check.
+@@RUN3@@
+
+The sign-off command reads the top's slowest partition readys 11.7 ps
+positive, but it counts an output budget from the late clock arrival of
+its reference register, 36 ps after the mean arrival from which its timing
+topic says budgets count. Counted from the mean, `u_port7` ready to
+`host_req_ready[15]` misses by 24.6 ps at SS on the command's own
+parasitics, as the flow's timing (-23.7 ps) and the flat check also show.
+This stands open in `signoff/pending` as a `tool:` row, with the flow's and
+the flat check's figures standing in for it. The figures below name the run
+that made them, and each run record gives its commit.
 
 | target | required | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | partition PASS; top run not ended | partition sign-off run 3 (85920bb); top sign-off run 1 |
+| sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL on two checks (input buffer, IR feed points), both mended in top route 3 | partition sign-off runs 3 and 4; top sign-off run 2 |
 | grants per 1,000 cycles, full load | at least 2,000 | 2,000 (partition), 2,000 (top, every partition) | workload runs of both benches |
 | request to grant, no contention | at most 5 cycles | 4 at the partition's ports | partition bench `latency` |
-| partition setup and hold, routed | no negative slack | +24.6 ps at SS, +8.8 ps at FF | partition sign-off run 3 |
-| top setup and hold, routed | no negative slack | sign-off: +11.7 ps at SS, +6.5 ps at FF in every mode; the flow: -24.7 ps at SS on `u_port7` ready to `host_req_ready[15]`; flat across the hierarchy -34.2 ps and -0.9 ps | top sign-off run 1; top route 2 (26368ea); own checks run 2 |
-| trial placement slack | within about 42 ps of 851 ps | partition 0.0 ps, top -19.2 ps | partition trial 2, top route 2 |
-| router markers | none | partition 0; top 0 in the sign-off command's check, 96 in the router's own report at the partitions' pin edges | partition sign-off run 3; top sign-off run 1, top route 2 |
-| clock slew at TT | at most 60 ps | partition 24.4 ps, top 29.1 ps | partition sign-off run 3, top route 1 |
+| partition setup and hold, routed | no negative slack | +24.6 ps at SS, +8.8 ps at FF | partition sign-off runs 3 and 4 |
+| top setup and hold, routed | no negative slack | sign-off: +11.7 ps at SS, +6.5 ps at FF in every mode, but -24.6 ps at SS on `u_port7` ready to `host_req_ready[15]` counted from the mean clock arrival; the flow: -23.7 ps at SS on that path; flat across the hierarchy -34.2 ps and -0.9 ps | top sign-off run 2 and its budget trace (top route 2); top route 3; own checks run 2 (top route 2) |
+| trial placement slack | within about 42 ps of 851 ps | partition 0.0 ps, top -19.2 ps | partition trial 2, top routes 2 and 3 |
+| router markers | none | partition 0; top 0 in the sign-off command's check, 96 in the router's own report at the partitions' pin edges | partition sign-off run 4; top sign-off run 2, top route 3 |
+| clock slew | at most 60 ps at TT | partition 24.4 ps, top 29.7 ps | partition sign-off run 4, top sign-off run 2 |
 | skew between the levels | at most 50 ps (plan) | 25.1 to 34.4 ps at SS | own checks run 2 |
-| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.25%; top not yet judged | partition sign-off run 3 |
+| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.25%; top 0.93% (VDD) and 0.86% (VSS) | partition sign-off run 4; top route 3, partial run of the IR check |
 | SLVT share of cells | at most 28% | 0% at both levels | own checks run 2 |
 | flops behind clock gates | at least 95%, root and unit gates | partition 99.98%, whole design 99.91% | own checks run 2 |
 | top channels | under 12 um | 8.21 um between partitions, 6.05 to 6.21 um at the edges | own checks run 2 |
 | idle power against full load | at most 15%, no SRAM selected | 1.9% of 174.4 mW, no SRAM selected | power final 1 |
 | partial power against full load | at most 38% | 27.0% | power final 1 |
 | coverage | 90% of lines and branches | partition 99.8% and 99.3%, top 99.9% and 99.2% | sign-off coverage check |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 28 and 14, top 26 and 16 | partition sign-off run 3; top mutant run on f94d81b |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 28 and 14, top 26 and 16 | partition sign-off run 4; top sign-off run 2 |
 | equivalence | final netlists proved equal to the RTL | proved at both levels | CI's `eq-port` and `eq-top` |
 
 ## What is open
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top's three slowest partition readys read up to 25 ps short in the
-  flow and 34 ps in flat timing, but 12 ps positive in the sign-off
-  command, which takes a register 75 ps later in the tree as the mean
-  clock arrival of the port budgets. Each ready leaves its partition about
-  430 ps after the partition's clock pin and runs unregistered across the
-  spine ("Top clock tree and route"). Which reading holds was not traced,
-  and no ECO has been written.
-- The top's whole sign-off run did not end in this session (its DRC and
-  the timing audits were still running), so the top's DRC, IR drop,
-  clocks, electrical and constraint checks have no verdict yet.
+- The top is not signed off. @@OPEN3@@
+- The top's three slowest partition readys miss their output budget by
+  about 25 ps at SS counted from the mean clock arrival: -23.7 ps in the
+  flow (top route 3), -34.2 ps in the flat check (top route 2), and -24.6
+  ps in the sign-off command's own timing counted from the mean (budget
+  trace, "Top sign-off runs"). The command itself reads +11.7 ps, since it
+  takes the reference register's late arrival; that is a `tool:` row. Each
+  ready leaves its partition about 430 ps after the partition's clock pin
+  and runs unregistered across the spine ("Top clock tree and route"). No
+  ECO has been written.
 - The top's router reports 96 spacing markers at the partitions' pin edges
   on M5, which the sign-off command's routing check does not find, and its
-  global route leaves 27 gcell edges one track over the adjusted capacity.
-- Flat hold at FF is -0.9 ps on one scan input into `u_port0`.
+  global route leaves 22 gcell edges one track over the adjusted capacity.
+- Flat hold at FF is -0.9 ps on one scan input into `u_port0` (top route 2).
 - The SRAMs' 3 mW each in the IR power is an estimate, because the macro
   model is abstract.
+- The grid generator draws the top's M8 and M9 straps half a width and a
+  rail away from where the mesh settings mean them, so a VDD bump's pad
+  covers one whole VDD strap where two were planned. The feed points follow
+  the drawn straps; the mesh itself was not moved.
 
 ## Building and testing
 
@@ -89,14 +102,16 @@ floorplan and scan plan check (`scripts/check_plan.py`); the project's own
 checks (`scripts/checks`: SLVT share, clock gating, utilization and
 channels, clock tree figures, flat timing); the netlist simulations
 (`tb/netlist.mk`: scan flush through every chain, reset from unknown
-states, BIST, random starts) and the copy of the bump sites that the top's
-sign-off configuration reads. Every project check has a fault run that
+states, BIST, random starts) and the copy of the IR feed points that the
+top's sign-off configuration reads (`make sources-top` writes it from the
+drawn M9 straps under each bump). Every project check has a fault run that
 must fail. It ends with a line `N passed, N failed`.
 
 Other targets: `make synth-port place-port views-port` and
 `make synth-top place-top route-top final-top gds-top views-top` for the
 stages and hand-off views, `make power` for the power of the three
-workloads, `make model` for the protocol models (outside CI), and
+workloads, `make trace-budget-top` for the port budget reference trace,
+`make model` for the protocol models (outside CI), and
 `make pictures` for the layout pictures in doc/images (generated from the
 routed DEFs and committed). The whole sign-off runs are
 `signoff run signoff/fch_port.toml` and then `signoff run signoff/fch_top.toml`.
