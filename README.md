@@ -28,7 +28,7 @@ with 27 checks passed (timing in every mode, DRC, LVS, routing, levels) and
 two failed: one input without a port buffer, and IR feed points that lay
 on no wire of their rail ("Top sign-off runs"). Both are mended in top
 route 3 (commit 41ee391), where a partial run passed the electrical check.
-@@RUN3@@
+A whole run 3 on top route 3 has no verdict yet ("Top sign-off runs").
 
 The sign-off command reads the top's slowest partition readys 11.7 ps
 positive, but it counts an output budget from the late clock arrival of
@@ -65,7 +65,10 @@ that made them, and each run record gives its commit.
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top is not signed off. @@OPEN3@@
+- The top is not signed off. Its whole run 2 failed on an input without a port buffer
+  and on IR feed points that lay on no wire; both are mended in top route 3,
+  where partial runs passed the electrical and IR checks, but no whole run
+  on top route 3 has a verdict yet.
 - The top's three slowest partition readys miss their output budget by
   about 25 ps at SS counted from the mean clock arrival: -23.7 ps in the
   flow (top route 3), -34.2 ps in the flat check (top route 2), and -24.6
