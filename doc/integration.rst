@@ -243,10 +243,16 @@ Physical
   over the partition's own pins.
 * The block routes signals up to M7. M8 and M9 carry power from bumps on a
   50 um pitch with VDD and VSS alternating, and the chip's bump array over
-  the block must follow that pattern.
+  the block must follow that pattern. M9 straps run north to south, 2 um
+  wide on a 10 um pitch a rail; under each 16 um bump pad lie one whole
+  strap of its rail for a VDD bump and two for a VSS bump, and the bump's
+  via stack must land on those straps (the feed points of
+  ``signoff/fch_top_sources.toml``).
 * The static drop inside the block is budgeted at 2.4% of the supply at
   full-load power, 2.0% from bump to partition pin and 0.4% inside the
-  partition. The package and bumps are the chip's share.
+  partition. The package and bumps are the chip's share. Fed at those
+  straps, the top's own static drop was 0.93% on VDD and 0.86% on VSS in a
+  sign-off IR run on top route 3 ("Top sign-off runs").
 * Standard-cell power at the typical corner is 174.4 mW at full load,
   47.2 mW with two partitions busy and 3.4 mW idle, from gate-level
   activity on the final netlists (the runs' "Power of the three
