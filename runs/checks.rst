@@ -275,3 +275,32 @@ The flat hold miss is a scan path from a top pin straight into the
 partition, which the views time 20 ps better. Why the two differ this much
 on that path was not traced. Both flat misses are listed in
 signoff/pending.
+
+**Checks run 3**: the same scripts in the CI trial of commit 41ee391 from
+a clean clone (27 passed, 0 failed), on the partition of that commit and
+top route 3. The top's figures that moved:
+
+=========================================  ======================================
+figure                                     checks run 3
+=========================================  ======================================
+SLVT share, flops behind gates             0% at both levels; 99.91% (58,513 of
+                                           58,567)
+skew between the levels, SS and TT         25.4 to 34.9 ps (means 523.6 ps for
+                                           the top's flops, 505.1 to 516.5 ps
+                                           for the partitions); 22.5 to 31.0 ps
+flat setup at SS                           -40.5 ps, ``u_port7`` ready to
+                                           ``host_req_ready[15]`` (open), seven
+                                           crossing paths negative, down to
+                                           -5.9 ps; -29.5 ps on the views
+flat hold at FF                            -1.1 ps, ``scan_in[4]`` into a scan
+                                           input of ``u_port0`` (open); +19.8
+                                           ps on the views
+=========================================  ======================================
+
+The ready paths read 17 ps worse flat than in the flow (-23.7 ps), the
+difference of run 2 (-34.2 against -24.7) grown by 6 ps; run 3's route
+differs from route 2's only by the input buffer and by what the router
+did around it. The flat session runs in the router's timer, which takes
+the budgets' reference register as a capture clock ("Top sign-off runs",
+budget trace). Why flat and views differ by 11 ps on these paths was not
+traced.
