@@ -120,7 +120,7 @@ router's, in tracks, and DRC the router's own markers.
      - -45.5
      - +5.0 FF
      - 22 edges over adjusted capacity, none short
-     - 96
+     - 96 (sign-off 0)
      - 95,618 (62.4%)
 
 Records of the runs that decided something, by title:

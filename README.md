@@ -108,7 +108,9 @@ channels, clock tree figures, flat timing); the netlist simulations
 states, BIST, random starts) and the copy of the IR feed points that the
 top's sign-off configuration reads (`make sources-top` writes it from the
 drawn M9 straps under each bump). Every project check has a fault run that
-must fail. It ends with a line `N passed, N failed`.
+must fail. It ends with a line `N passed, N failed`. A trial from a clean
+clone with an empty HOME at commit 41ee391 gave 27 passed, 0 failed, in
+about 70 minutes beside a whole sign-off run.
 
 Other targets: `make synth-port place-port views-port` and
 `make synth-top place-top route-top final-top gds-top views-top` for the
