@@ -163,7 +163,7 @@ every item has run.
        the split is 2.0% top and 0.4% partition.
      - Trial IR run on the first floorplan, then the sign-off IR check at
        both levels.
-     - partition passed: sign-off IR 0.25% against 0.4% after the M5 straps went to 2.7 um ("Partition sign-off runs", runs 3 and 4); top passed in a partial run of the IR check on top route 3: 0.93% on VDD and 0.86% on VSS against 2.0%, fed at 288 and 576 points on the drawn M9 straps under the bumps ("Top sign-off runs", run 2 and what followed)
+     - partition passed: sign-off IR 0.25% against 0.4% after the M5 straps went to 2.7 um ("Partition sign-off runs", runs 3 and 4); top passed in whole run 3 on top route 3: 1.11% on VDD and 0.99% on VSS against 2.0%, fed at 288 and 576 points on the drawn M9 straps under the bumps ("Top sign-off runs", run 3)
    * - R14
      - At the west ends of partitions 0 and 4 about 2,560 spine signals are
        in the cross-section. The M6 bands carry about 1,000 and 40 um of M4

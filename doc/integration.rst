@@ -251,8 +251,8 @@ Physical
 * The static drop inside the block is budgeted at 2.4% of the supply at
   full-load power, 2.0% from bump to partition pin and 0.4% inside the
   partition. The package and bumps are the chip's share. Fed at those
-  straps, the top's own static drop was 0.93% on VDD and 0.86% on VSS in a
-  sign-off IR run on top route 3 ("Top sign-off runs").
+  straps, the top's static drop was 1.11% on VDD and 0.99% on VSS in the
+  top's whole sign-off run 3 on top route 3 ("Top sign-off runs").
 * Standard-cell power at the typical corner is 174.4 mW at full load,
   47.2 mW with two partitions busy and 3.4 mW idle, from gate-level
   activity on the final netlists (the runs' "Power of the three

@@ -137,6 +137,37 @@ Causes and what followed:
   on VDD and 0.856% (5.99 mV) on VSS, against 2.0%, both worst at
   ``clkbuf_leaf_11_clk`` (39.0, 146.9), in the west column.
 
+Run 3 (top route 3, whole)
+--------------------------
+
+Top route 3 (commit 41ee391, the input buffer and the feed points mended),
+with the partition's whole run 4. ``signoff run signoff/fch_top.toml -j 10
+--record`` at commit e312320, 20:51 to 22:59 (128 minutes)::
+
+    SIGNOFF PASS fch_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+==================================  ==========================================
+figure                              run 3
+==================================  ==========================================
+setup slack                         +10.4 ps at SS (``host_req_ready[15]``)
+hold slack                          +6.0 ps at FF
+mean clock arrival (latency), skew  532.7 ps at SS, 34.4 ps
+clock slew, port skew               29.6 ps, 21.4 ps
+static IR drop                      1.11% (7.77 mV) on VDD, 0.99% (6.96 mV)
+                                    on VSS, against 2.0%
+power at the workload               259.3 mW with the partitions' 28.1 mW
+utilization, cells over all levels  62.4%, 321,499
+router markers, DRC                 0, 0
+coverage, mutants                   99.9% and 99.2%; 86.7% and 80%
+==================================  ==========================================
+
+Its figures replace run 2's in ``runs/signoff.csv``. The IR drop is higher
+than the partial ``--only ir`` run's (0.93%) on the same layout; the
+reason was not traced. The sign-off command's setup slack on the ready
+paths is read against the reference register's late arrival; counted from
+the mean arrival they miss by about 25 ps (budget trace below, on top route
+2), which stays open as a ``tool:`` row.
+
 Port budget reference trace
 ---------------------------
 

@@ -22,66 +22,62 @@ Both levels reach GDS at full size. The RTL is frozen at commit f94d81b,
 with the partition outline kept at 75.6 x 140.4 um (62.7% of cells and
 macros after synthesis and scan). The partition is signed off: its whole
 sign-off runs 3 (commit 85920bb) and 4 (commit d6902d1, rebuilt from a
-clean build folder) gave SIGNOFF PASS with the same figures. The top is not
-signed off. Its whole sign-off run 2, on top route 2, ended SIGNOFF FAIL
-with 27 checks passed (timing in every mode, DRC, LVS, routing, levels) and
-two failed: one input without a port buffer, and IR feed points that lay
-on no wire of their rail ("Top sign-off runs"). Both are mended in top
-route 3 (commit 41ee391), where a partial run passed the electrical check.
-A whole run 3 on top route 3 has no verdict yet ("Top sign-off runs").
+clean build folder) gave SIGNOFF PASS with the same figures. The top is
+signed off by the sign-off command: its whole run 3 on top route 3 (commit
+41ee391, run at e312320) gave SIGNOFF PASS, 29 checks passed. Run 2, on
+top route 2, had failed on one input without a port buffer and on IR feed
+points that lay on no wire of their rail; both were mended in top route 3
+("Top sign-off runs"). One item stays open against the top, below.
 
-The sign-off command reads the top's slowest partition readys 11.7 ps
-positive, but it counts an output budget from the late clock arrival of
-its reference register, 36 ps after the mean arrival from which its timing
-topic says budgets count. Counted from the mean, `u_port7` ready to
-`host_req_ready[15]` misses by 24.6 ps at SS on the command's own
-parasitics, as the flow's timing (-23.7 ps) and the flat check also show.
+The sign-off command reads the top's slowest partition readys positive
+(+11.7 ps in run 2, +10.4 ps in run 3), but it counts an output budget from
+the late clock arrival of its reference register, 36 ps after the mean
+arrival from which its timing topic says budgets count. Counted from the
+mean, `u_port7` ready to `host_req_ready[15]` misses by 24.6 ps at SS on
+the command's own parasitics of run 2, as the flow's timing (-23.7 ps) and
+the flat check also show.
 This stands open in `signoff/pending` as a `tool:` row, with the flow's and
 the flat check's figures standing in for it. The figures below name the run
 that made them, and each run record gives its commit.
 
 | target | required | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | partition PASS; top FAIL on two checks (input buffer, IR feed points), both mended in top route 3 | partition sign-off runs 3 and 4; top sign-off run 2 |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels; one `tool:` row open at the top | partition sign-off runs 3 and 4; top sign-off run 3 |
 | grants per 1,000 cycles, full load | at least 2,000 | 2,000 (partition), 2,000 (top, every partition) | workload runs of both benches |
 | request to grant, no contention | at most 5 cycles | 4 at the partition's ports | partition bench `latency` |
 | partition setup and hold, routed | no negative slack | +24.6 ps at SS, +8.8 ps at FF | partition sign-off runs 3 and 4 |
-| top setup and hold, routed | no negative slack | sign-off: +11.7 ps at SS, +6.5 ps at FF in every mode, but -24.6 ps at SS on `u_port7` ready to `host_req_ready[15]` counted from the mean clock arrival; the flow: -23.7 ps at SS on that path; flat across the hierarchy -34.2 ps and -0.9 ps | top sign-off run 2 and its budget trace (top route 2); top route 3; own checks run 2 (top route 2) |
+| top setup and hold, routed | no negative slack | sign-off: +10.4 ps at SS, +6.0 ps at FF in every mode, but about -25 ps at SS on `u_port7` ready to `host_req_ready[15]` counted from the mean clock arrival (-24.6 ps on top route 2); the flow: -23.7 ps at SS on that path; flat across the hierarchy -40.5 ps and -1.1 ps | top sign-off run 3; budget trace (top route 2, run 2's parasitics); top route 3; own checks run 3 |
 | trial placement slack | within about 42 ps of 851 ps | partition 0.0 ps, top -19.2 ps | partition trial 2, top routes 2 and 3 |
-| router markers | none | partition 0; top 0 in the sign-off command's check, 96 in the router's own report at the partitions' pin edges | partition sign-off run 4; top sign-off run 2, top route 3 |
-| clock slew | at most 60 ps at TT | partition 24.4 ps, top 29.7 ps | partition sign-off run 4, top sign-off run 2 |
-| skew between the levels | at most 50 ps (plan) | 25.1 to 34.4 ps at SS | own checks run 2 |
-| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.25%; top 0.93% (VDD) and 0.86% (VSS) | partition sign-off run 4; top route 3, partial run of the IR check |
-| SLVT share of cells | at most 28% | 0% at both levels | own checks run 2 |
-| flops behind clock gates | at least 95%, root and unit gates | partition 99.98%, whole design 99.91% | own checks run 2 |
+| router markers | none | partition 0; top 0 in the sign-off command's check, 96 in the router's own report at the partitions' pin edges | partition sign-off run 4; top sign-off run 3, top route 3 |
+| clock slew | at most 60 ps at TT | partition 24.4 ps, top 29.6 ps | partition sign-off run 4, top sign-off run 3 |
+| skew between the levels | at most 50 ps (plan) | 25.4 to 34.9 ps at SS | own checks run 3 |
+| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.25%; top 1.11% (VDD) and 0.99% (VSS) | partition sign-off run 4; top sign-off run 3 |
+| SLVT share of cells | at most 28% | 0% at both levels | own checks run 3 |
+| flops behind clock gates | at least 95%, root and unit gates | partition 99.98%, whole design 99.91% | own checks run 3 |
 | top channels | under 12 um | 8.21 um between partitions, 6.05 to 6.21 um at the edges | own checks run 2 |
 | idle power against full load | at most 15%, no SRAM selected | 1.9% of 174.4 mW, no SRAM selected | power final 1 |
 | partial power against full load | at most 38% | 27.0% | power final 1 |
 | coverage | 90% of lines and branches | partition 99.8% and 99.3%, top 99.9% and 99.2% | sign-off coverage check |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 28 and 14, top 26 and 16 | partition sign-off run 4; top sign-off run 2 |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 28 and 14, top 26 and 16 | partition sign-off run 4; top sign-off run 3 |
 | equivalence | final netlists proved equal to the RTL | proved at both levels | CI's `eq-port` and `eq-top` |
 
 ## What is open
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top is not signed off. Its whole run 2 failed on an input without a port buffer
-  and on IR feed points that lay on no wire; both are mended in top route 3,
-  where partial runs passed the electrical and IR checks, but no whole run
-  on top route 3 has a verdict yet.
 - The top's three slowest partition readys miss their output budget by
   about 25 ps at SS counted from the mean clock arrival: -23.7 ps in the
-  flow (top route 3), -34.2 ps in the flat check (top route 2), and -24.6
+  flow (top route 3), -40.5 ps in the flat check (own checks run 3), and -24.6
   ps in the sign-off command's own timing counted from the mean (budget
   trace, "Top sign-off runs"). The command itself reads +11.7 ps, since it
-  takes the reference register's late arrival; that is a `tool:` row. Each
+  takes the reference register's late arrival (+10.4 ps in run 3); that is a `tool:` row. Each
   ready leaves its partition about 430 ps after the partition's clock pin
   and runs unregistered across the spine ("Top clock tree and route"). No
   ECO has been written.
 - The top's router reports 96 spacing markers at the partitions' pin edges
   on M5, which the sign-off command's routing check does not find, and its
   global route leaves 22 gcell edges one track over the adjusted capacity.
-- Flat hold at FF is -0.9 ps on one scan input into `u_port0` (top route 2).
+- Flat hold at FF is -1.1 ps on one scan input into `u_port0` (own checks run 3).
 - The SRAMs' 3 mW each in the IR power is an estimate, because the macro
   model is abstract.
 - The grid generator draws the top's M8 and M9 straps half a width and a
