@@ -262,7 +262,8 @@ rst_n              in   1      asynchronous reset, active low, synchronized
                                inside
 host_req_valid     in   16     request lane valid
 host_req_hdr       in   1792   112 bits per lane
-host_req_ready     out  16     both lanes of a partition carry one value
+host_req_ready     out  16     both lanes of a partition carry one value,
+                               from a flop
 host_birsp_valid   in   16     BIRsp from each host
 host_birsp_data    in   320    20 bits per host
 host_birsp_ready   out  16
@@ -334,15 +335,20 @@ Top behaviour at the ports
 * A request taken on lane 2 *p* + *l* reaches partition *p*'s lane *l*
   after two spine stages, and leaves on ``devp_grant_*`` under the
   partition's rules, by cycle *a* + 7 without contention.
-* ``host_req_ready`` of both lanes of partition *p* follows that
-  partition's ``req_ready`` in the same cycle, and every spine stage of
-  that partition holds while it is 0, so no header is lost however long
-  the partition stalls.
+* ``host_req_ready`` of both lanes of partition *p* comes from a flop at
+  the west edge. Outside reset it is 1 in a cycle exactly when that
+  partition's west-column stage has its skid register free, so a pair
+  offered while it is 1 is always taken. While the partition's own ready is 1 in every cycle
+  it stays 1 (two headers a cycle at full load). After the partition's ready
+  falls, the hosts can hand over at most two more pairs, which wait in the
+  spine in order with the pair already next to the partition; it rises one
+  cycle after the partition's ready rises again. No header is lost,
+  duplicated or reordered however long the partition stalls.
 * A BISnp from partition *p* reaches host *h* (its host field) once, with
   the partition's tag. A BIRsp from host *h* goes to the partition named
   by its tag bits [11:9].
 * Credit returns of all partitions are summed per host and class, and
   each appears in ``host_crd_read`` or ``host_crd_other`` exactly once.
-* While the synchronized reset of a partition or of its spine stages is
-  asserted, the host readys of that partition are 0, and no valid output
-  rises.
+* The host readys of a partition are 0 in every cycle after an edge that
+  sees the synchronized reset of that partition or of its spine stages at 0,
+  and no valid output rises while it is asserted.

@@ -309,7 +309,11 @@ BIST
 ``port_mbist`` runs March C- on both macros in turn through the test
 multiplexer in ``fch_sram``. A start pulse is taken only while
 ``STATUS.idle`` is 1. Otherwise ``STATUS.bist_refused`` is set and nothing
-else changes. While BIST runs, ``req_ready`` is 0. The BISnp path does not
+else changes. While BIST runs, ``req_ready`` is 0. ``STATUS.idle`` shows the
+cycle before, so P0 also holds its pair in the cycle in which a start is
+taken: a pair that entered then waits for the end of the run, as the pairs
+held in the spine do, and is not sent towards the macros while BIST owns
+them. The BISnp path does not
 use the macros and keeps running. BIST_RESULT keeps the bank and address of
 the first failing word. At the end of the run the retry pointers are cleared, so
 no record written before or during BIST can be replayed.
@@ -322,7 +326,9 @@ unit               work
 =================  ==========================================================
 top_spine          two register stages each way per partition, one in the
                    west column and one in the spine region next to the
-                   partition, gated per partition lane by valid
+                   partition, gated per partition lane by valid; the
+                   request lanes' west-column stage holds a main and a
+                   skid pair behind a registered host ready
 top_cfg            takes one FM request at a time, drives the shared
                    configuration bus and ORs the partitions' read data
 top_bisnp_merge    eight partitions to 16 hosts, round-robin per host, with
@@ -338,13 +344,82 @@ top_test           ``bist_start`` edge to a one-cycle pulse, BIST done and
 
 **Request path.** A header taken on lane 2 *p* + *l* at edge *a* is in the
 west-column stage during *a* + 1 and in the stage next to partition *p*
-during *a* + 2, and the partition can accept it at edge *a* + 2. The grant is
-then seen in cycle *a* + 6 (planned) against the 7 allowed. The partition's
-registered ``req_ready`` drives ``host_req_ready`` of both its lanes directly
-and enables every spine stage of that partition, so the spine holds in step
-with the partition and no header is lost however long it stalls. Two-entry
-skid stages would add 2 x 226 flops per partition (3,616 in all), which is
-why the request path is held in step instead.
+during *a* + 2, and the partition can accept it at edge *a* + 2, when
+nothing waits ahead of it. The grant is then seen in cycle *a* + 6
+(planned) against the 7 allowed.
+
+``host_req_ready`` of both lanes of partition *p* comes from one flop in the
+west column, the host ready. The west-column stage of each partition holds
+two pairs of headers: a main register and a skid register, each with a valid
+bit per lane. The stage next to the partition moves in step with the
+partition's registered ``req_ready`` as before. The partition's ready now
+ends at the host ready flop and at the clock-gate enables of both stages,
+and no longer reaches the hosts. The gate enables are clock-gating checks,
+which lose the gated branch's insertion delay, as they did before.
+
+In each cycle, with *go* the partition's ``req_ready``, *take* the host
+ready and any lane valid, *M* and *S* the main and skid registers:
+
+* *go* = 1: the stage next to the partition takes *M* (or a bubble if *M*
+  is empty). *M* takes *S* if *S* is full, else the pair taken from the
+  hosts if *take*, else becomes empty. *S* becomes empty.
+* *go* = 0: the stage next to the partition holds. If *take*, the pair
+  goes to *M* if *M* is empty, else to *S*. Otherwise both hold.
+* The host ready is 1 in the next cycle exactly when *S* is empty in it,
+  and 0 in every cycle after an edge that sees the west column's reset
+  at 0.
+
+So the host ready is 1 only while *S* is empty, and *S* is the place for
+the one pair that can be taken in a cycle in which *go* is 0 and *M* is
+full: no pair is refused, overwritten or lost. *S* is full only after such
+a cycle, and empties at the next edge with *go* = 1, at which *M* takes it,
+so the order is always stage next to the partition, *M*, *S*, oldest first,
+and both lanes of a pair stay together. While the partition's ready is 1 in
+every cycle, *S* stays empty and the host ready stays 1: two headers a cycle
+flow at full load. After the partition's ready falls, the hosts can hand over
+at most two more pairs (one if *M* was full), which wait in *M* and *S* while
+the stage next to the partition holds a third. When the ready rises again,
+the three pairs go on in three cycles without a bubble, and the host ready
+rises one cycle after the ready. If the partition's ready toggles every
+cycle, the hosts get one pair in two cycles, the partition's rate. A pair
+with no valid lane is not stored. Both pairs move whole: *M* and *S* are
+full when either lane's valid bit is 1, one select and every load decision
+serve both lanes, and *M* takes all of *S* (valid bits included) or all of
+the pair taken from the hosts.
+
+The multiplexer in front of *M* selects *S* by *S*'s own valid bits, a
+register, so the partition's ready drives only the stage's clock-gate
+enables and the host ready's next state, not the 224 data selects. The
+skid registers add 226 flops per partition and a host ready flop, 1,816 in
+all, and 224 two-input multiplexers per partition in front of *M*. A ready registered at the partition's boundary and computed a cycle
+ahead from its free slots was the other way: it changes the partition (its
+P0 queue deepened to the round trip across the spine, about 400 flops in
+each of the eight partitions inside the frozen outline) and every partition's
+sign-off with it, where this change stays at the top.
+
+The host ready is cleared by the west column's reset leaf directly, and the
+main and skid registers a cycle later, as the partition and the stage next
+to it are. The host ready flop is not gated (eight flops in all). The gates
+of the main and skid registers and of the stage next to the partition are
+held open while either the reset leaf or its registered copy is 0, and by
+``test_mode``, so every stage is reset and the host ready rises at the first
+edge after reset. A pair taken at the first edge that sees the reset at 0 is dropped
+with everything else in flight. After reset the host ready rises together
+with the partition's ready, so a pair offered in the first cycle after reset
+is taken at once and goes on through the empty stages. While the partition
+runs BIST its ready is 0, so at most two pairs taken after the start wait
+in the west column and the stage next to the partition holds a third; they
+enter the partition when BIST ends and its ready rises again, after the
+retry pointers are cleared, and are not lost.
+
+The partition's ready originally drove ``host_req_ready`` directly, with
+every spine stage held in step by it. That path, from the partition's
+ready flop across about 300 um of spine to a west-edge output with a 425 ps
+budget outside, missed by 24.6 ps at SS counted from the mean clock arrival
+on the sign-off command's own parasitics (budget trace, top route 2), by
+23.7 ps in the flow after detailed routing and by 40.5 ps in the flat check
+(top route 3, own checks run 3). A sizing or Vt fix of 25 ps would have left
+no margin, so the ready was moved to a register at the west edge.
 
 **Return paths.** Credit returns, configuration read data and BIST status
 are valid-only. The BISnp path towards the merge and the BIRsp path towards

@@ -15,7 +15,7 @@ foreach key [array names region_box] {
 }
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    if {[regexp {^g_spine\[\d+\]\.u_spine\.g_lane\[\d+\]\.(west_|u_west_gate)} $name]} {
+    if {[regexp {^g_spine\[\d+\]\.u_spine\.(head_|u_head_|g_lane\[\d+\]\.(west_|u_west_))} $name]} {
         $group(west) addInst $inst
     } elseif {[regexp {^g_spine\[(\d+)\]\.u_spine\.} $name -> number] || [regexp {^u_reset\.rst_port_n\[(\d+)\]} $name -> number]} {
         $group(u_port$number) addInst $inst

@@ -173,7 +173,9 @@ module port_ingress
                       && (same_bank ? bank_room_two[host1[0]] : bank_room_one[host1[0]])
                       && !host_hold[host1]);
 
-  assign lane_go     = |main_valid & lane0_ok & lane1_ok & !replay_issue & !bist_busy;
+  // A start is taken while the idle flag still shows the cycle before, so the
+  // pair that entered then is held here, not sent towards the macros.
+  assign lane_go     = |main_valid & lane0_ok & lane1_ok & !replay_issue & !bist_busy & !bist_busy_next;
   assign lane_valid  = main_valid;
   assign lane_record = main_record;
   assign lane_class  = main_class;

@@ -61,63 +61,121 @@ module top_spine #(
   localparam int RESPONSE_INDEX = $clog2(RESPONSE_SLOTS);
 
   // REQUEST LANES
-  // Both stages move only while the partition's ready is 1, bubbles
-  // included, so the ready can go back to the hosts unregistered and no
-  // header is lost however long the partition stalls.
+  // The west column holds two pairs, main and skid, behind a registered host
+  // ready, so the partition's ready ends in this module's own flops and gate
+  // enables and never reaches a host pin. The stage next to the partition
+  // still moves in step with the partition's ready. Both pairs move whole:
+  // one select and one valid test serve both lanes, so the lanes stay in step.
   logic advance;
   logic lane_west_rst_n;
   logic lane_port_rst_n;
+  logic west_gate_rst_n;
+  logic port_gate_rst_n;
 
-  assign advance        = req_ready;
-  assign west_req_ready = {2{req_ready}};
+  assign advance = req_ready;
 
-  // The lanes are reset a cycle after the partition's ready flop, so a header
-  // that the hosts hand over as reset begins is never taken by a stage that
-  // resets at that edge.
+  // The lanes are reset a cycle after the ready flops, so a header that the
+  // hosts hand over as reset begins is never taken by a stage that resets at
+  // that edge. Their gates stay open while either copy of the reset is low.
   always_ff @(posedge clk) begin
     lane_west_rst_n <= rst_west_n;
     lane_port_rst_n <= rst_port_n;
   end
 
+  assign west_gate_rst_n = rst_west_n & lane_west_rst_n;
+  assign port_gate_rst_n = rst_port_n & lane_port_rst_n;
+
+  // West-column pairs
+  logic       head_ready;        // host ready
+  logic       head_take;
+  logic [1:0] head_main_valid;
+  logic [1:0] head_skid_valid;
+  logic       head_main_full;
+  logic       head_skid_full;
+  logic       head_main_move;
+  logic       head_skid_move;
+  logic       head_clk;
+
+  assign head_take      = head_ready & |west_req_valid;
+  assign head_main_full = |head_main_valid;
+  assign head_skid_full = |head_skid_valid;
+
+  // The skid pair is only ever filled behind a full main pair.
+  assign head_main_move = advance ? (head_main_full | head_take) : (head_take & !head_main_full);
+  assign head_skid_move = advance ? head_skid_full : (head_take & head_main_full);
+
+  // Not gated, so that it clears at the first edge of a reset and rises at
+  // the first edge after one.
+  always_ff @(posedge clk) begin
+    head_ready <= rst_west_n & (advance | !(head_skid_full | (head_take & head_main_full)));
+  end
+
+  assign west_req_ready = {2{head_ready}};
+
+  fch_clkgate u_head_gate (
+    .clk         (clk),
+    .rst_n       (west_gate_rst_n),
+    .enable      (head_main_move | head_skid_move),
+    .test_mode   (test_mode),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (!lane_west_rst_n) begin
+      head_main_valid <= '0;
+      head_skid_valid <= '0;
+    end else begin
+      if (head_main_move) head_main_valid <= head_skid_full ? head_skid_valid : (head_take ? west_req_valid : 2'b00);
+      if (head_skid_move) head_skid_valid <= advance ? 2'b00 : west_req_valid;
+    end
+  end
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic         west_enable;
-    logic         west_clk;
-    logic         west_valid;
-    logic [111:0] west_hdr;
+    logic         west_main_enable;
+    logic         west_main_clk;
+    logic [111:0] west_main_hdr;
+    logic         west_skid_enable;
+    logic         west_skid_clk;
+    logic [111:0] west_skid_hdr;
     logic         port_enable;
     logic         port_clk;
     logic         port_valid;
     logic [111:0] port_hdr;
 
-    // West stage
-    assign west_enable = advance & (west_req_valid[lane] | west_valid);
+    // West column
+    assign west_main_enable = head_main_move & (head_skid_full ? head_skid_valid[lane] : head_take & west_req_valid[lane]);
+    assign west_skid_enable = !advance & head_take & head_main_full & west_req_valid[lane];
 
-    fch_clkgate u_west_gate (
+    fch_clkgate u_west_main_gate (
       .clk         (clk),
-      .rst_n       (lane_west_rst_n),
-      .enable      (west_enable),
+      .rst_n       (west_gate_rst_n),
+      .enable      (west_main_enable),
       .test_mode   (test_mode),
-      .gated_clk   (west_clk)
+      .gated_clk   (west_main_clk)
     );
 
-    always_ff @(posedge west_clk) begin
-      if (!lane_west_rst_n) begin
-        west_valid <= 1'b0;
-      end else begin
-        west_valid <= west_req_valid[lane];
-      end
+    always_ff @(posedge west_main_clk) begin
+      west_main_hdr <= head_skid_full ? west_skid_hdr : west_req_hdr[112*lane +: 112];
     end
 
-    always_ff @(posedge west_clk) begin
-      west_hdr <= west_req_hdr[112*lane +: 112];
+    fch_clkgate u_west_skid_gate (
+      .clk         (clk),
+      .rst_n       (west_gate_rst_n),
+      .enable      (west_skid_enable),
+      .test_mode   (test_mode),
+      .gated_clk   (west_skid_clk)
+    );
+
+    always_ff @(posedge west_skid_clk) begin
+      west_skid_hdr <= west_req_hdr[112*lane +: 112];
     end
 
-    // Partition stage
-    assign port_enable = advance & (west_valid | port_valid);
+    // Stage next to the partition
+    assign port_enable = advance & (head_main_valid[lane] | port_valid);
 
     fch_clkgate u_port_gate (
       .clk         (clk),
-      .rst_n       (lane_port_rst_n),
+      .rst_n       (port_gate_rst_n),
       .enable      (port_enable),
       .test_mode   (test_mode),
       .gated_clk   (port_clk)
@@ -127,12 +185,12 @@ module top_spine #(
       if (!lane_port_rst_n) begin
         port_valid <= 1'b0;
       end else begin
-        port_valid <= west_valid;
+        port_valid <= head_main_valid[lane];
       end
     end
 
     always_ff @(posedge port_clk) begin
-      port_hdr <= west_hdr;
+      port_hdr <= west_main_hdr;
     end
 
     assign req_valid[lane]          = port_valid;
