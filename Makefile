@@ -11,8 +11,8 @@ include flow/port/config.mk
 PYTHON ?= python3
 RUN_STAGE = $(PYTHON) flow/common/run_stage.py
 
-.PHONY: all ci pictures ci-port synth-port floorplan-port place-port cts-port groute-port route-port gds-port final-port \
-        views-port early-port stages-port clean-port model FORCE
+.PHONY: all ci pictures ci-port synth-port floorplan-port place-port cts-port groute-port route-port eco-port gds-port \
+        final-port views-port early-port stages-port clean-port model eco-check-fault FORCE
 
 all: views-port
 
@@ -46,6 +46,7 @@ PLACE_DIR     = $(PORT_BUILD)/place
 CTS_DIR       = $(PORT_BUILD)/cts
 GROUTE_DIR    = $(PORT_BUILD)/groute
 ROUTE_DIR     = $(PORT_BUILD)/route
+ECO_DIR       = $(PORT_BUILD)/eco
 FINAL_DIR     = $(PORT_BUILD)/final
 VIEWS_DIR     = $(PORT_BUILD)/views
 
@@ -54,6 +55,7 @@ PORT_PLACED   = $(PLACE_DIR)/$(PORT_DESIGN).odb
 PORT_CTS      = $(CTS_DIR)/$(PORT_DESIGN).odb
 PORT_GROUTED  = $(GROUTE_DIR)/$(PORT_DESIGN).odb
 PORT_ROUTED   = $(ROUTE_DIR)/$(PORT_DESIGN).odb
+PORT_ECO      = $(ECO_DIR)/$(PORT_DESIGN).odb
 PORT_FINAL    = $(FINAL_DIR)/$(PORT_DESIGN).odb
 
 # SYNTHESIS
@@ -179,14 +181,63 @@ $(ROUTE_DIR)/checks.rpt: $(PORT_ROUTED) flow/common/route_checks.py
 
 route-port: $(ROUTE_DIR)/checks.rpt
 
+# ECO
+# A report session lists the violations of the routed database and times
+# each cell on a failing path at its other sizes, eco.py chooses the edits,
+# and an apply session makes them and routes the changed nets again. With no
+# edit the routed database goes on unchanged.
+ECO_VARS = $(REPAIR_VARS) RCX_RULES ECO_SETUP_CORNER ECO_HOLD_CORNER ECO_TRIAL_ENDPOINTS ECO_HOLD_CELL \
+           ECO_HOLD_CELL_PS ECO_REPAIR_BUFFER ECO_ROUTE_ITERATIONS
+ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco.py
+eco_plan = $(PYTHON) flow/common/eco.py plan --violations $(1)/before.tsv --electrical $(1)/before_electrical.rpt \
+  --drc $(2)/drc.rpt --trials $(1)/trials.tsv --hold-cell $(ECO_HOLD_CELL) --hold-cell-ps $(ECO_HOLD_CELL_PS) \
+  --repair-buffer $(ECO_REPAIR_BUFFER) --edits $(1)/edits.tcl --report $(1)/plan.rpt
+eco_check = $(PYTHON) flow/common/eco.py check --level $(1) --before $(2)/before.tsv \
+  --before-electrical $(2)/before_electrical.rpt --before-drc $(3)/drc.rpt --after $(2)/after.tsv \
+  --after-electrical $(2)/after_electrical.rpt --after-drc $(2)/drc.rpt --edits $(2)/edits.tcl \
+  --pending signoff/pending --out $(2)/eco.rpt
+
+$(ECO_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/checks.rpt
+	$(call stamp,$(PORT_ROUTED) $(ROUTE_DIR)/$(PORT_DESIGN).spef $(ROUTE_DIR)/drc.rpt flow/port/eco_report.tcl \
+	  flow/port/eco.tcl $(ECO_SCRIPTS) $(REPAIR_SCRIPTS) $(PORT_SDC) $(REPAIR_LIBS) $(RCX_RULES),$(LAYOUT_VARS) $(ECO_VARS))
+
+$(PORT_ECO): $(ECO_DIR)/inputs.sha
+	@env $(call stage_env,$(LAYOUT_VARS) $(ECO_VARS)) STAGE_INPUT=$(PORT_ROUTED) ROUTE_DIR=$(ROUTE_DIR) CLOCK_TREE_BUILT=1 \
+	  STAGE_DIR=$(@D) $(RUN_STAGE) --stage eco_report --log $(@D)/eco_report.log --summary $(@D)/stage_report.txt -- \
+	  $(PNR) flow/port/eco_report.tcl
+	$(call eco_plan,$(@D),$(ROUTE_DIR))
+	$(call layout_run,eco,$(ECO_VARS),STAGE_INPUT=$(PORT_ROUTED) ROUTE_DIR=$(ROUTE_DIR) ECO_EDITS=$(@D)/edits.tcl \
+	  CLOCK_TREE_BUILT=1)
+
+# Violations left after the ECO fail the stage unless signoff/pending lists
+# them under fch_port_eco_setup, _hold, _slew, _cap or _drc.
+$(ECO_DIR)/eco.rpt: $(PORT_ECO) flow/common/eco.py signoff/pending
+	$(call eco_check,$(PORT_DESIGN),$(ECO_DIR),$(ROUTE_DIR))
+
+$(ECO_DIR)/checks.rpt: $(PORT_ECO) flow/common/route_checks.py
+	$(PYTHON) flow/common/route_checks.py --def $(ECO_DIR)/$(PORT_DESIGN).def --lef $(TECH_LEF) \
+	  --drc $(ECO_DIR)/drc.rpt --layer M6 --box $(M6_BAND) --out $@
+
+eco-port: $(ECO_DIR)/eco.rpt $(ECO_DIR)/checks.rpt
+
+# Fault run: a setup miss that signoff/pending does not list must fail the check.
+ECO_FAULT_DIR = build/eco_fault
+eco-check-fault:
+	@mkdir -p $(ECO_FAULT_DIR)
+	printf 'kind\tcorner\tslack_ps\tendpoint\tstart\nsetup\tslow\t-5.00\tq_reg/D\tp_reg/CLK\n' > $(ECO_FAULT_DIR)/after.tsv
+	cp $(ECO_FAULT_DIR)/after.tsv $(ECO_FAULT_DIR)/before.tsv
+	: > $(ECO_FAULT_DIR)/before_electrical.rpt; : > $(ECO_FAULT_DIR)/after_electrical.rpt; : > $(ECO_FAULT_DIR)/drc.rpt
+	: > $(ECO_FAULT_DIR)/edits.tcl; : > $(ECO_FAULT_DIR)/pending
+	$(call check_fault,$(subst signoff/pending,$(ECO_FAULT_DIR)/pending,$(call eco_check,fault,$(ECO_FAULT_DIR),$(ECO_FAULT_DIR))),eco_check,on a setup miss that no pending row lists,not listed under fault_eco_setup)
+
 # FILL, PARASITICS AND FINAL DATABASE
 FINAL_VARS = $(REPAIR_VARS) RCX_RULES FILL_CELLS
 
-$(FINAL_DIR)/inputs.sha: FORCE | $(ROUTE_DIR)/checks.rpt
-	$(call stamp,$(PORT_ROUTED) flow/port/finish.tcl $(REPAIR_SCRIPTS) $(PORT_SDC) $(REPAIR_LIBS) $(RCX_RULES),$(LAYOUT_VARS) $(FINAL_VARS))
+$(FINAL_DIR)/inputs.sha: FORCE | $(ECO_DIR)/eco.rpt $(ECO_DIR)/checks.rpt
+	$(call stamp,$(PORT_ECO) flow/port/finish.tcl $(REPAIR_SCRIPTS) $(PORT_SDC) $(REPAIR_LIBS) $(RCX_RULES),$(LAYOUT_VARS) $(FINAL_VARS))
 
 $(PORT_FINAL): $(FINAL_DIR)/inputs.sha
-	$(call layout_run,finish,$(FINAL_VARS),STAGE_INPUT=$(PORT_ROUTED) CLOCK_TREE_BUILT=1)
+	$(call layout_run,finish,$(FINAL_VARS),STAGE_INPUT=$(PORT_ECO) CLOCK_TREE_BUILT=1)
 
 $(FINAL_DIR)/checks.rpt: $(PORT_FINAL) flow/common/route_checks.py
 	$(PYTHON) flow/common/route_checks.py --def $(FINAL_DIR)/$(PORT_DESIGN).def --lef $(TECH_LEF) \
@@ -242,7 +293,7 @@ stages-port:
 	@printf '%-14s %8s %10s %6s\n' stage seconds peak_MiB exit
 	@for file in $(SYNTH_DIR)/stage.txt $(FLOORPLAN_DIR)/stage.txt $(GPLACE_DIR)/stage.txt \
 	  $(PLACE_DIR)/stage.txt $(CTS_DIR)/stage.txt $(GROUTE_DIR)/stage.txt $(ROUTE_DIR)/stage.txt \
-	  $(FINAL_DIR)/stage.txt $(FINAL_DIR)/stage_gds.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/stage_$(corner).txt); do \
+	  $(ECO_DIR)/stage_report.txt $(ECO_DIR)/stage.txt $(FINAL_DIR)/stage.txt $(FINAL_DIR)/stage_gds.txt $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/stage_$(corner).txt); do \
 	  if [ -f $$file ]; then \
 	    awk '{value[$$1] = $$2} END {printf "%-14s %8s %10s %6s\n", value["stage"], value["seconds"], value["peak_mib"], value["status"]}' $$file; \
 	  fi; \
@@ -271,7 +322,7 @@ endif
 
 clean-port:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(GPLACE_DIR) $(SCAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(GROUTE_DIR) \
-	  $(ROUTE_DIR) $(FINAL_DIR) $(VIEWS_DIR)
+	  $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(VIEWS_DIR)
 
 FORCE:
 include tools/equivalence.mk

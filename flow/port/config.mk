@@ -120,6 +120,22 @@ CTS_MAX_SKEW     = 30
 SETUP_MARGIN     = 0
 HOLD_MARGIN      = 10
 
+# ECO
+# Both levels: setup is judged at the slow corner and hold at the fast one,
+# as at sign-off. The report session times the cells of the 20 worst setup
+# endpoints at their other sizes. A hold cell's delay at the fast corner is
+# an estimate that only sets how many go in, since the timing after the ECO
+# decides. The router gets one round after the first: later rounds at the top
+# rip up wires round the 96 markers on the partitions' pin edges, and took
+# them to 243 in a trial on top route 3.
+ECO_SETUP_CORNER     = slow
+ECO_HOLD_CORNER      = fast
+ECO_TRIAL_ENDPOINTS  = 20
+ECO_HOLD_CELL        = BUFx2_ASAP7_75t_L
+ECO_HOLD_CELL_PS     = 8
+ECO_REPAIR_BUFFER    = BUFx4f_ASAP7_75t_L
+ECO_ROUTE_ITERATIONS = 1
+
 # FILL AND PARASITICS
 # Gaps beside the RVT clock gates take RVT fill, the rest LVT.
 fill_cells       = DECAPx10_ASAP7_75t_$(1) DECAPx6_ASAP7_75t_$(1) DECAPx4_ASAP7_75t_$(1) DECAPx2_ASAP7_75t_$(1) \

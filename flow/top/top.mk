@@ -140,6 +140,7 @@ TOP_PLACE_DIR     = $(TOP_BUILD)/place
 TOP_CTS_DIR       = $(TOP_BUILD)/cts
 TOP_GROUTE_DIR    = $(TOP_BUILD)/groute
 TOP_ROUTE_DIR     = $(TOP_BUILD)/route
+TOP_ECO_DIR       = $(TOP_BUILD)/eco
 TOP_FINAL_DIR     = $(TOP_BUILD)/final
 TOP_VIEWS_DIR     = $(TOP_BUILD)/views
 TOP_IR_DIR        = $(TOP_BUILD)/ir
@@ -160,7 +161,7 @@ top_layout_run    = @env $(top_layout_env) $(call stage_env,$(2)) $(3) \
                     $(TOP_RUN) $(RUN_STAGE) --stage top_$(1) --log $(@D)/$(1).log --summary $(@D)/stage.txt -- \
                     $(PNR) flow/top/$(1).tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top final-top gds-top views-top ir-top \
+.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top views-top ir-top \
         ci-top ci-top-route stages-top clean-top sources-top check-sources-top sources-top-fault
 
 # SYNTHESIS
@@ -281,7 +282,7 @@ define top_route_checks
 	@for entry in $(top_m6_closed); do \
 	  python3 flow/common/route_checks.py --def $(1)/$(TOP_DESIGN).def --lef $(TECH_LEF) --drc $(1)/drc.rpt \
 	    --layer M6 --box $$(echo $${entry#*:} | tr , ' ') --out $(1)/checks_$${entry%%:*}.rpt \
-	    --pending signoff/pending --key $(TOP_DESIGN)_route_drc || exit 1; \
+	    --pending signoff/pending --key $(if $(2),$(2),$(TOP_DESIGN)_route_drc) || exit 1; \
 	done
 	cat $(1)/checks_*.rpt > $@
 endef
@@ -291,15 +292,45 @@ $(TOP_ROUTE_DIR)/checks.rpt: $(TOP_ROUTE_DIR)/$(TOP_DESIGN).odb flow/common/rout
 
 route-top: $(TOP_ROUTE_DIR)/checks.rpt
 
+# ECO
+# As at the partition, with the partition pin-edge strips of the route stage
+# held while the changed nets are routed.
+TOP_ECO_VARS = $(TOP_REPAIR_VARS) RCX_RULES TOP_PIN_EDGE_STRIP ECO_SETUP_CORNER ECO_HOLD_CORNER ECO_TRIAL_ENDPOINTS \
+               ECO_HOLD_CELL ECO_HOLD_CELL_PS ECO_REPAIR_BUFFER ECO_ROUTE_ITERATIONS
+
+$(TOP_ECO_DIR)/inputs.sha: FORCE | $(TOP_ROUTE_DIR)/checks.rpt
+	$(call stamp,$(TOP_ROUTE_DIR)/$(TOP_DESIGN).odb $(TOP_ROUTE_DIR)/$(TOP_DESIGN).spef $(TOP_ROUTE_DIR)/drc.rpt \
+	  flow/top/eco_report.tcl flow/top/eco.tcl $(ECO_SCRIPTS) $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES) \
+	  $(TOP_REPAIR_LIBS) $(RCX_RULES),$(TOP_LAYOUT_VARS) $(TOP_ECO_VARS))
+
+$(TOP_ECO_DIR)/$(TOP_DESIGN).odb: $(TOP_ECO_DIR)/inputs.sha
+	@env $(top_layout_env) $(call stage_env,$(TOP_ECO_VARS)) $(top_repair_env) STAGE_INPUT=$(TOP_ROUTE_DIR)/$(TOP_DESIGN).odb \
+	  ROUTE_DIR=$(TOP_ROUTE_DIR) CLOCK_TREE_BUILT=1 \
+	  $(TOP_RUN) $(RUN_STAGE) --stage top_eco_report --log $(@D)/eco_report.log --summary $(@D)/stage_report.txt -- \
+	  $(PNR) flow/top/eco_report.tcl
+	$(call eco_plan,$(@D),$(TOP_ROUTE_DIR))
+	$(call top_layout_run,eco,$(TOP_ECO_VARS),STAGE_INPUT=$(TOP_ROUTE_DIR)/$(TOP_DESIGN).odb ROUTE_DIR=$(TOP_ROUTE_DIR) \
+	  ECO_EDITS=$(@D)/edits.tcl CLOCK_TREE_BUILT=1 $(top_repair_env))
+
+# Violations left after the ECO fail the stage unless signoff/pending lists
+# them under fch_top_eco_setup, _hold, _slew, _cap or _drc.
+$(TOP_ECO_DIR)/eco.rpt: $(TOP_ECO_DIR)/$(TOP_DESIGN).odb flow/common/eco.py signoff/pending
+	$(call eco_check,$(TOP_DESIGN),$(TOP_ECO_DIR),$(TOP_ROUTE_DIR))
+
+$(TOP_ECO_DIR)/checks.rpt: $(TOP_ECO_DIR)/$(TOP_DESIGN).odb flow/common/route_checks.py
+	$(call top_route_checks,$(TOP_ECO_DIR),$(TOP_DESIGN)_eco_drc)
+
+eco-top: $(TOP_ECO_DIR)/eco.rpt $(TOP_ECO_DIR)/checks.rpt
+
 # FILL, NETLISTS, PARASITICS AND FINAL DATABASE
 TOP_FINAL_VARS = $(TOP_REPAIR_VARS) RCX_RULES FILL_CELLS
 
-$(TOP_FINAL_DIR)/inputs.sha: FORCE | $(TOP_ROUTE_DIR)/checks.rpt
-	$(call stamp,$(TOP_ROUTE_DIR)/$(TOP_DESIGN).odb flow/top/finish.tcl $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES) \
+$(TOP_FINAL_DIR)/inputs.sha: FORCE | $(TOP_ECO_DIR)/eco.rpt $(TOP_ECO_DIR)/checks.rpt
+	$(call stamp,$(TOP_ECO_DIR)/$(TOP_DESIGN).odb flow/top/finish.tcl $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES) \
 	  $(TOP_REPAIR_LIBS) $(RCX_RULES),$(TOP_LAYOUT_VARS) $(TOP_FINAL_VARS))
 
 $(TOP_FINAL_DIR)/$(TOP_DESIGN).odb: $(TOP_FINAL_DIR)/inputs.sha
-	$(call top_layout_run,finish,$(TOP_FINAL_VARS),STAGE_INPUT=$(TOP_ROUTE_DIR)/$(TOP_DESIGN).odb CLOCK_TREE_BUILT=1 \
+	$(call top_layout_run,finish,$(TOP_FINAL_VARS),STAGE_INPUT=$(TOP_ECO_DIR)/$(TOP_DESIGN).odb CLOCK_TREE_BUILT=1 \
 	  $(top_repair_env) RCX_RULES=$(RCX_RULES) FILL_CELLS='$(FILL_CELLS)')
 
 $(TOP_FINAL_DIR)/checks.rpt: $(TOP_FINAL_DIR)/$(TOP_DESIGN).odb flow/common/route_checks.py
@@ -386,7 +417,8 @@ ci-top-route:
 
 stages-top:
 	@printf '%-16s %8s %10s %6s\n' stage seconds peak_MiB exit
-	@for file in $(foreach dir,SYNTH FLOORPLAN GPLACE PLACE CTS GROUTE ROUTE FINAL IR,$(TOP_$(dir)_DIR)/stage.txt) \
+	@for file in $(foreach dir,SYNTH FLOORPLAN GPLACE PLACE CTS GROUTE ROUTE,$(TOP_$(dir)_DIR)/stage.txt) \
+	  $(TOP_ECO_DIR)/stage_report.txt $(foreach dir,ECO FINAL IR,$(TOP_$(dir)_DIR)/stage.txt) \
 	  $(TOP_FINAL_DIR)/stage_gds.txt $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP_VIEWS_DIR)/stage_$(corner).txt); do \
 	  if [ -f $$file ]; then \
 	    awk '{value[$$1] = $$2} END {printf "%-16s %8s %10s %6s\n", value["stage"], value["seconds"], value["peak_mib"], value["status"]}' $$file; \
@@ -395,7 +427,7 @@ stages-top:
 
 clean-top:
 	rm -rf $(TOP_SYNTH_DIR) $(TOP_FLOORPLAN_DIR) $(TOP_GPLACE_DIR) $(TOP_SCAN_DIR) $(TOP_PLACE_DIR) $(TOP_CTS_DIR) \
-	  $(TOP_GROUTE_DIR) $(TOP_ROUTE_DIR) $(TOP_FINAL_DIR) $(TOP_VIEWS_DIR) $(TOP_IR_DIR)
+	  $(TOP_GROUTE_DIR) $(TOP_ROUTE_DIR) $(TOP_ECO_DIR) $(TOP_FINAL_DIR) $(TOP_VIEWS_DIR) $(TOP_IR_DIR)
 
 # BUMP SOURCES FOR SIGN-OFF
 # The sign-off configuration reads the bumps' feed points from a committed
