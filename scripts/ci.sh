@@ -81,7 +81,9 @@ step sim-port make scan-port reset-x-port bist-port start-port
 step sim-port-fault make scan-port-fault reset-x-port-fault bist-port-fault start-port-fault
 step early-port signoff run signoff/fch_port.toml --early build/fch_port/place/fch_port.def --out $OUT/early-port
 step slack-port-place stage_slack fch_port place
+step slack-port-eco stage_slack fch_port eco
 step slack-port-final stage_slack fch_port final
+step eco-check-fault make eco-check-fault
 step plan-port python3 scripts/check_plan.py fch_port build/fch_port/place/fch_port.def "${PORT_PLAN_ARGS[@]}"
 step plan-fault plan_check_fault
 
@@ -96,6 +98,7 @@ step early-top signoff run signoff/fch_top.toml --early build/fch_top/place/fch_
 step slack-top-place stage_slack fch_top place
 step slack-top-groute stage_slack fch_top groute
 step slack-top-route stage_slack fch_top route
+step slack-top-eco stage_slack fch_top eco
 step plan-top python3 scripts/check_plan.py fch_top build/fch_top/place/fch_top.def "${TOP_PLAN_ARGS[@]}"
 step checks-top make checks-top
 step checks-faults make checks-faults
