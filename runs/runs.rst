@@ -139,3 +139,4 @@ Records of the runs that decided something, by title:
 * Coverage
 * Equivalence
 * Stage run times
+* ECO after detailed route
