@@ -7,14 +7,10 @@ if {[info exists ::env(VIEW_SPEF)]} {
 }
 
 # TIMING MODEL
-# The top derates every arc of the model by its own 5%, so the model is
-# written without the partition's derates, which would otherwise count twice
-# (10 to 20 ps on the ready paths across the spine). The SRAM's own derate
-# stays, because the top does not see the macro.
-set_timing_derate -early 1.0 -cell_delay
-set_timing_derate -late 1.0 -cell_delay
-set_timing_derate -early 1.0 -net_delay
-set_timing_derate -late 1.0 -net_delay
+# Written with the partition's own derates. They go only into the model's
+# setup and hold arcs, whose clock and data paths inside the partition the
+# top cannot derate; its delay arcs come out underated either way, and the
+# top derates those itself.
 set corner $::env(VIEW_CORNER)
 write_timing_model -library_name $::env(PORT_DESIGN)_$corner -cell_name $::env(PORT_DESIGN) \
     $::env(STAGE_DIR)/$::env(PORT_DESIGN)_$corner.lib
