@@ -336,19 +336,12 @@ Top behaviour at the ports
   after two spine stages, and leaves on ``devp_grant_*`` under the
   partition's rules, by cycle *a* + 7 without contention.
 * ``host_req_ready`` of both lanes of partition *p* comes from a flop at
-  the west edge. Outside reset it is 1 in a cycle exactly when that
-  partition's west-column stage has its skid register free, so a pair
-  offered while it is 1 is always taken. While the partition's own ready is 1 in every cycle
-  it stays 1 (two headers a cycle at full load). After the partition's ready
-  falls, the hosts can hand over at most two more pairs, which wait in the
-  spine in order with the pair already next to the partition; it rises one
-  cycle after the partition's ready rises again. No header is lost,
-  duplicated or reordered however long the partition stalls.
-* A BISnp from partition *p* reaches host *h* (its host field) once, with
-  the partition's tag. A BIRsp from host *h* goes to the partition named
-  by its tag bits [11:9].
-* Credit returns of all partitions are summed per host and class, and
-  each appears in ``host_crd_read`` or ``host_crd_other`` exactly once.
+  the west edge, so a pair offered while it is 1 is always taken. While the
+  partition's own ready is 1 in every cycle it stays 1 (two headers a cycle
+  at full load). Up to three pairs wait in the spine next to a partition
+  whose ready is 0, and the host ready is 0 while they and the pairs on
+  their way would fill those places. No header is lost, duplicated or
+  reordered however long the partition stalls.
 * The host readys of a partition are 0 in every cycle after an edge that
   sees the synchronized reset of that partition or of its spine stages at 0,
   and no valid output rises while it is asserted.

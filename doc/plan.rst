@@ -327,8 +327,8 @@ unit               work
 top_spine          two register stages each way per partition, one in the
                    west column and one in the spine region next to the
                    partition, gated per partition lane by valid; the
-                   request lanes' west-column stage holds a main and a
-                   skid pair behind a registered host ready
+                   request lanes wait in a queue of three pairs next to
+                   the partition behind a registered host ready
 top_cfg            takes one FM request at a time, drives the shared
                    configuration bus and ORs the partitions' read data
 top_bisnp_merge    eight partitions to 16 hosts, round-robin per host, with
@@ -349,68 +349,67 @@ nothing waits ahead of it. The grant is then seen in cycle *a* + 6
 (planned) against the 7 allowed.
 
 ``host_req_ready`` of both lanes of partition *p* comes from one flop in the
-west column, the host ready. The west-column stage of each partition holds
-two pairs of headers: a main register and a skid register, each with a valid
-bit per lane. The stage next to the partition moves in step with the
-partition's registered ``req_ready`` as before. The partition's ready now
-ends at the host ready flop and at the clock-gate enables of both stages,
-and no longer reaches the hosts. The gate enables are clock-gating checks,
-which lose the gated branch's insertion delay, as they did before.
+west column, the host ready. The west-column stage *W* takes the pair offered
+by the hosts in every cycle in which the host ready is 1 and passes it on at
+the next edge, whatever the partition does. Next to the partition a queue
+of three pairs waits for the partition: the stage *P*, whose flops drive the
+partition's pins as before, and two skid places *S1* and *S2* behind it.
+Each place has a valid bit per lane, and a place is full when either bit is
+1. Pairs move whole: one select and every load decision serve both lanes.
 
-In each cycle, with *go* the partition's ``req_ready``, *take* the host
-ready and any lane valid, *M* and *S* the main and skid registers:
+In each cycle, with *go* the partition's registered ``req_ready``, *take*
+the host ready and any lane valid, *A* the pair in *W*, and *k* the number
+of full places in the queue (filled from *P* on):
 
-* *go* = 1: the stage next to the partition takes *M* (or a bubble if *M*
-  is empty). *M* takes *S* if *S* is full, else the pair taken from the
-  hosts if *take*, else becomes empty. *S* becomes empty.
-* *go* = 0: the stage next to the partition holds. If *take*, the pair
-  goes to *M* if *M* is empty, else to *S*. Otherwise both hold.
-* The host ready is 1 in the next cycle exactly when *S* is empty in it,
-  and 0 in every cycle after an edge that sees the west column's reset
-  at 0.
+* The partition takes *P* when *go* is 1 and *P* is full (a dequeue). The
+  queue then moves up one place, *S1* to *P* and *S2* to *S1*.
+* *A*, if any lane of it is valid, goes into the first place left empty.
+  *W* takes the offered pair if *take*, and is empty otherwise.
+* The host ready is 1 in the next cycle exactly when *k* + *W* + *take* -
+  *dequeue* is at most 2, counting *W* and *take* as 1 when they hold a pair.
+  It is 0 in every cycle after an edge that sees the west column's reset at 0.
 
-So the host ready is 1 only while *S* is empty, and *S* is the place for
-the one pair that can be taken in a cycle in which *go* is 0 and *M* is
-full: no pair is refused, overwritten or lost. *S* is full only after such
-a cycle, and empties at the next edge with *go* = 1, at which *M* takes it,
-so the order is always stage next to the partition, *M*, *S*, oldest first,
-and both lanes of a pair stay together. While the partition's ready is 1 in
-every cycle, *S* stays empty and the host ready stays 1: two headers a cycle
-flow at full load. After the partition's ready falls, the hosts can hand over
-at most two more pairs (one if *M* was full), which wait in *M* and *S* while
-the stage next to the partition holds a third. When the ready rises again,
-the three pairs go on in three cycles without a bubble, and the host ready
-rises one cycle after the ready. If the partition's ready toggles every
-cycle, the hosts get one pair in two cycles, the partition's rate. A pair
-with no valid lane is not stored. Both pairs move whole: *M* and *S* are
-full when either lane's valid bit is 1, one select and every load decision
-serve both lanes, and *M* takes all of *S* (valid bits included) or all of
-the pair taken from the hosts.
+The host ready is computed as if the partition took nothing from now on:
+the pair in *W*, the pair taken at this edge and the pair that the next
+host ready lets in must all find a place. So the queue never overflows and
+no pair is refused, overwritten or lost. At full load *k* is 1 in every
+cycle (the pair that the partition takes), so the host ready stays 1 and two
+headers a cycle flow. After the partition's ready falls, the hosts can hand
+over pairs only until the three places are spoken for, one more pair at full
+load and at most three from an empty queue. When the ready rises again the
+waiting pairs go on in consecutive cycles and the host ready rises a cycle
+later. If the partition's ready toggles every cycle, the hosts get one pair
+in two cycles, the partition's rate. A pair with no valid lane is not stored.
 
-The multiplexer in front of *M* selects *S* by *S*'s own valid bits, a
-register, so the partition's ready drives only the stage's clock-gate
-enables and the host ready's next state, not the 224 data selects. The
-skid registers add 226 flops per partition and a host ready flop, 1,816 in
-all, and 224 two-input multiplexers per partition in front of *M*. A ready registered at the partition's boundary and computed a cycle
-ahead from its free slots was the other way: it changes the partition (its
-P0 queue deepened to the round trip across the spine, about 400 flops in
-each of the eight partitions inside the frozen outline) and every partition's
-sign-off with it, where this change stays at the top.
+The multiplexers in front of *P* and *S1* select by the valid bits of the
+place behind them, which are registers, so the partition's ready drives only
+clock-gate enables, the valid bits' next state and the host ready's next
+state. The partition's ready and the queue's count reach the host ready
+flop across the spine, a path from flop to flop of a whole cycle. The two
+skid places add 452 flops and 448 two-input multiplexers per partition,
+3,616 flops in all, next to the partitions in the spine region, where the
+stages have room. The top's synthesized netlist grew from 29,783 cells and
+61,528 um2 to 40,949 cells and 63,486 um2 with them (9,911 to 13,535
+registers). The west column keeps one pair per partition as before. A
+main and a skid pair in the west column were tried first: with 3,584 header
+flops and 1,792 multiplexers there, the global route overflowed at the mouth
+of the west column and setup missed by 170 ps on the host inputs (top route
+4). A ready registered at the partition's boundary and computed a cycle
+ahead would have changed the partition and every partition's sign-off.
 
-The host ready is cleared by the west column's reset leaf directly, and the
-main and skid registers a cycle later, as the partition and the stage next
-to it are. The host ready flop is not gated (eight flops in all). The gates
-of the main and skid registers and of the stage next to the partition are
+The host ready is cleared directly by the west column's reset leaf and by
+the partition's, and *W* and the queue a cycle later, as the partition is. The host ready flop
+is not gated (eight flops in all). The gates of *W* and of the queue are
 held open while either the reset leaf or its registered copy is 0, and by
-``test_mode``, so every stage is reset and the host ready rises at the first
-edge after reset. A pair taken at the first edge that sees the reset at 0 is dropped
-with everything else in flight. After reset the host ready rises together
-with the partition's ready, so a pair offered in the first cycle after reset
-is taken at once and goes on through the empty stages. While the partition
-runs BIST its ready is 0, so at most two pairs taken after the start wait
-in the west column and the stage next to the partition holds a third; they
-enter the partition when BIST ends and its ready rises again, after the
-retry pointers are cleared, and are not lost.
+``test_mode``, so every place is reset and the host ready rises at the first
+edge after reset. A pair taken at the first edge that sees the reset at 0 is
+dropped with everything else in flight. After reset the host ready rises
+together with the partition's ready, in the cycle after the first edge that
+sees both leaves at 1, so a pair offered then is taken at once and goes on
+through the empty stages. While the
+partition runs BIST its ready is 0, so pairs taken around the start wait in
+the queue, at most three, and enter the partition when BIST ends, after the
+retry pointers are cleared.
 
 The partition's ready originally drove ``host_req_ready`` directly, with
 every spine stage held in step by it. That path, from the partition's
@@ -704,8 +703,10 @@ Test
 BISnp tracker and its queue about 1,100, the write buffers about 880, the
 pipeline about 1,300, and counters, pointers and registers the rest). Twelve
 chains of at most about 600 flops hold them with room for a depth of 28. The
-top has 9,959 flops after synthesis, so it has 18 chains of its own, about
-550 flops each. Shift at 10 ns then takes about 6 us per load. Chains are
+top has 13,535 flops after synthesis with the request queues next to the
+partitions (9,911 before them), so its 18 chains of its own hold 752 flops
+each, the longest chains of the block. Shift at 10 ns then takes about
+7.5 us per load. Chains are
 stitched by location after global placement. Each partition chain has its
 own top-level port pair, so 114 chains shift in parallel. ``test_mode`` forces every clock gate open, and ``scan_en`` gets a
 buffer tree at both levels. No chain ends on the first flop of a

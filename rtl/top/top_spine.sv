@@ -61,11 +61,13 @@ module top_spine #(
   localparam int RESPONSE_INDEX = $clog2(RESPONSE_SLOTS);
 
   // REQUEST LANES
-  // The west column holds two pairs, main and skid, behind a registered host
-  // ready, so the partition's ready ends in this module's own flops and gate
-  // enables and never reaches a host pin. The stage next to the partition
-  // still moves in step with the partition's ready. Both pairs move whole:
-  // one select and one valid test serve both lanes, so the lanes stay in step.
+  // The west stage passes every pair on at the next edge, and a queue of
+  // three pairs next to the partition waits for it. The host ready flop counts
+  // the queue's places, so the partition's ready ends in this module's flops
+  // and gate enables and never reaches a host pin. Pairs move whole: one
+  // select and one valid test serve both lanes, so the lanes stay in step.
+  localparam int QUEUE_PLACES = 3;
+
   logic advance;
   logic lane_west_rst_n;
   logic lane_port_rst_n;
@@ -74,7 +76,7 @@ module top_spine #(
 
   assign advance = req_ready;
 
-  // The lanes are reset a cycle after the ready flops, so a header that the
+  // The stages are reset a cycle after the ready flops, so a header that the
   // hosts hand over as reset begins is never taken by a stage that resets at
   // that edge. Their gates stay open while either copy of the reset is low.
   always_ff @(posedge clk) begin
@@ -85,93 +87,124 @@ module top_spine #(
   assign west_gate_rst_n = rst_west_n & lane_west_rst_n;
   assign port_gate_rst_n = rst_port_n & lane_port_rst_n;
 
-  // West-column pairs
-  logic       head_ready;        // host ready
+  // West stage
+  logic       head_ready;          // host ready
   logic       head_take;
-  logic [1:0] head_main_valid;
-  logic [1:0] head_skid_valid;
-  logic       head_main_full;
-  logic       head_skid_full;
-  logic       head_main_move;
-  logic       head_skid_move;
+  logic [1:0] head_valid;
+  logic       head_full;
   logic       head_clk;
 
-  assign head_take      = head_ready & |west_req_valid;
-  assign head_main_full = |head_main_valid;
-  assign head_skid_full = |head_skid_valid;
-
-  // The skid pair is only ever filled behind a full main pair.
-  assign head_main_move = advance ? (head_main_full | head_take) : (head_take & !head_main_full);
-  assign head_skid_move = advance ? head_skid_full : (head_take & head_main_full);
-
-  // Not gated, so that it clears at the first edge of a reset and rises at
-  // the first edge after one.
-  always_ff @(posedge clk) begin
-    head_ready <= rst_west_n & (advance | !(head_skid_full | (head_take & head_main_full)));
-  end
-
-  assign west_req_ready = {2{head_ready}};
+  assign head_take = head_ready & |west_req_valid;
+  assign head_full = |head_valid;
 
   fch_clkgate u_head_gate (
     .clk         (clk),
     .rst_n       (west_gate_rst_n),
-    .enable      (head_main_move | head_skid_move),
+    .enable      (head_take | head_full),
     .test_mode   (test_mode),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
     if (!lane_west_rst_n) begin
-      head_main_valid <= '0;
-      head_skid_valid <= '0;
+      head_valid <= '0;
     end else begin
-      if (head_main_move) head_main_valid <= head_skid_full ? head_skid_valid : (head_take ? west_req_valid : 2'b00);
-      if (head_skid_move) head_skid_valid <= advance ? 2'b00 : west_req_valid;
+      head_valid <= head_take ? west_req_valid : 2'b00;
     end
   end
 
+  // Queue next to the partition, filled from the port place on
+  logic [1:0] port_valid;
+  logic [1:0] next_valid;
+  logic [1:0] last_valid;
+  logic       port_full;
+  logic       next_full;
+  logic       last_full;
+  logic       dequeue;
+  logic       queue_move;
+  logic       queue_clk;
+  logic [1:0] queued;              // full places, 0 to 3
+
+  assign port_full  = |port_valid;
+  assign next_full  = |next_valid;
+  assign last_full  = |last_valid;
+  assign dequeue    = advance & port_full;
+  assign queue_move = dequeue | head_full;
+  assign queued     = 2'(port_full) + 2'(next_full) + 2'(last_full);
+
+  fch_clkgate u_queue_gate (
+    .clk         (clk),
+    .rst_n       (port_gate_rst_n),
+    .enable      (queue_move),
+    .test_mode   (test_mode),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
+    if (!lane_port_rst_n) begin
+      port_valid <= '0;
+      next_valid <= '0;
+      last_valid <= '0;
+    end else if (dequeue) begin
+      port_valid <= next_full ? next_valid : head_valid;
+      next_valid <= last_full ? last_valid : (next_full ? head_valid : 2'b00);
+      last_valid <= last_full ? head_valid : 2'b00;
+    end else begin
+      if (!port_full)                 port_valid <= head_valid;
+      if (port_full && !next_full)    next_valid <= head_valid;
+      if (next_full && !last_full)    last_valid <= head_valid;
+    end
+  end
+
+  // Host ready
+  // Counted as if the partition took nothing more: the queue, the pair in the
+  // west stage, the pair taken at this edge and the next one must all fit.
+  // Not gated, so that it clears at the first edge of either reset and rises
+  // at the first edge after both.
+  logic [2:0] promised;
+
+  assign promised = 3'(queued) + 3'(head_full) + 3'(head_take) - 3'(dequeue);
+
+  always_ff @(posedge clk) begin
+    head_ready <= rst_west_n & rst_port_n & (promised < 3'(QUEUE_PLACES));
+  end
+
+  assign west_req_ready = {2{head_ready}};
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
-    logic         west_main_enable;
-    logic         west_main_clk;
-    logic [111:0] west_main_hdr;
-    logic         west_skid_enable;
-    logic         west_skid_clk;
-    logic [111:0] west_skid_hdr;
+    logic         west_enable;
+    logic         west_clk;
+    logic [111:0] west_hdr;
     logic         port_enable;
     logic         port_clk;
-    logic         port_valid;
     logic [111:0] port_hdr;
+    logic         next_enable;
+    logic         next_clk;
+    logic [111:0] next_hdr;
+    logic         last_enable;
+    logic         last_clk;
+    logic [111:0] last_hdr;
 
-    // West column
-    assign west_main_enable = head_main_move & (head_skid_full ? head_skid_valid[lane] : head_take & west_req_valid[lane]);
-    assign west_skid_enable = !advance & head_take & head_main_full & west_req_valid[lane];
+    // West stage
+    assign west_enable = head_take & west_req_valid[lane];
 
-    fch_clkgate u_west_main_gate (
+    fch_clkgate u_west_gate (
       .clk         (clk),
       .rst_n       (west_gate_rst_n),
-      .enable      (west_main_enable),
+      .enable      (west_enable),
       .test_mode   (test_mode),
-      .gated_clk   (west_main_clk)
+      .gated_clk   (west_clk)
     );
 
-    always_ff @(posedge west_main_clk) begin
-      west_main_hdr <= head_skid_full ? west_skid_hdr : west_req_hdr[112*lane +: 112];
+    always_ff @(posedge west_clk) begin
+      west_hdr <= west_req_hdr[112*lane +: 112];
     end
 
-    fch_clkgate u_west_skid_gate (
-      .clk         (clk),
-      .rst_n       (west_gate_rst_n),
-      .enable      (west_skid_enable),
-      .test_mode   (test_mode),
-      .gated_clk   (west_skid_clk)
-    );
-
-    always_ff @(posedge west_skid_clk) begin
-      west_skid_hdr <= west_req_hdr[112*lane +: 112];
-    end
-
-    // Stage next to the partition
-    assign port_enable = advance & (head_main_valid[lane] | port_valid);
+    // Queue places
+    assign port_enable = (dequeue | !port_full) & (next_full ? next_valid[lane] : head_valid[lane]);
+    assign next_enable = dequeue ? (last_full ? last_valid[lane] : next_full & head_valid[lane])
+                                 : port_full & !next_full & head_valid[lane];
+    assign last_enable = head_valid[lane] & (dequeue ? last_full : next_full & !last_full);
 
     fch_clkgate u_port_gate (
       .clk         (clk),
@@ -182,18 +215,34 @@ module top_spine #(
     );
 
     always_ff @(posedge port_clk) begin
-      if (!lane_port_rst_n) begin
-        port_valid <= 1'b0;
-      end else begin
-        port_valid <= head_main_valid[lane];
-      end
+      port_hdr <= next_full ? next_hdr : west_hdr;
     end
 
-    always_ff @(posedge port_clk) begin
-      port_hdr <= west_main_hdr;
+    fch_clkgate u_next_gate (
+      .clk         (clk),
+      .rst_n       (port_gate_rst_n),
+      .enable      (next_enable),
+      .test_mode   (test_mode),
+      .gated_clk   (next_clk)
+    );
+
+    always_ff @(posedge next_clk) begin
+      next_hdr <= last_full ? last_hdr : west_hdr;
     end
 
-    assign req_valid[lane]          = port_valid;
+    fch_clkgate u_last_gate (
+      .clk         (clk),
+      .rst_n       (port_gate_rst_n),
+      .enable      (last_enable),
+      .test_mode   (test_mode),
+      .gated_clk   (last_clk)
+    );
+
+    always_ff @(posedge last_clk) begin
+      last_hdr <= west_hdr;
+    end
+
+    assign req_valid[lane]          = port_valid[lane];
     assign req_hdr[112*lane +: 112] = port_hdr;
   end
 
