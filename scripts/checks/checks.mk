@@ -156,26 +156,48 @@ check-clock-fault:
 # FLAT TIMING
 # Setup at the slow corner and hold at the fast one, each flat (every
 # partition by its netlist and parasitics) and on the partitions' timing
-# views; the typical session gives the clock figures only.
+# views; the typical session gives the clock figures only. Hold is also
+# timed in the shift mode, where the scan ports and chains are live.
 flat_session = env CHECK_SESSION=$(1) CHECK_CORNER=$(2) CHECK_SIDE=$(3) \
   CHECK_LIBS='$(CORNER_LIBS_$(2)) $(if $(filter views,$(1)),$(VIEWS_DIR)/$(PORT_DESIGN)_$(2).lib)' \
   CHECK_TOP=$(TOP_DESIGN) CHECK_TOP_NETLIST=$(5)/$(TOP_DESIGN).v CHECK_TOP_SPEF=$(5)/$(TOP_DESIGN).spef \
   CHECK_PARTITION_NETLIST=$(PORT_CHECK_NETLIST) CHECK_PARTITION_SPEF=$(4) CHECK_PARTITIONS='$(PARTITIONS)' \
-  CHECK_SDC=$(TOP_SDC) CHECK_CLOCK_TREE=$(6) $(session_tool) $(CHECKS)/flat_timing.tcl
-FLAT_SESSIONS    = flat:slow:max views:slow:max flat:fast:min views:fast:min flat:typical:none
+  CHECK_SDC=$(if $(7),constraints/$(TOP_DESIGN)/$(7).sdc,$(TOP_SDC)) CHECK_CLOCK_TREE=$(6) $(session_tool) \
+  $(CHECKS)/flat_timing.tcl
+FLAT_SESSIONS    = flat:slow:max views:slow:max flat:fast:min views:fast:min flat:typical:none \
+                   flat:fast:min:scan_shift views:fast:min:scan_shift
 
 define flat_rule
-$(CHECK_TOP_DIR)/$(1)_$(2)_$(3).rpt: FORCE
+$(CHECK_TOP_DIR)/$(1)_$(2)_$(3)$(if $(4),_$(4)).rpt: FORCE
 	@mkdir -p $$(@D)
-	$$(call flat_session,$(1),$(2),$(3),$$(PORT_CHECK_SPEF),$$(TOP_CHECK_DIR),$$(TOP_CLOCK_TREE)) > $$@ 2>&1 || { tail -n 5 $$@; exit 1; }
+	$$(call flat_session,$(1),$(2),$(3),$$(PORT_CHECK_SPEF),$$(TOP_CHECK_DIR),$$(TOP_CLOCK_TREE),$(4)) > $$@ 2>&1 || { tail -n 5 $$@; exit 1; }
 endef
 session_part = $(word $(1),$(subst :, ,$(2)))
-$(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_rule,$(call session_part,1,$(session)),$(call session_part,2,$(session)),$(call session_part,3,$(session)))))
+$(foreach session,$(FLAT_SESSIONS),$(eval $(call flat_rule,$(call session_part,1,$(session)),$(call session_part,2,$(session)),$(call session_part,3,$(session)),$(call session_part,4,$(session)))))
 
 check-flat-top: $(foreach session,$(filter-out %:none,$(FLAT_SESSIONS)),$(CHECK_TOP_DIR)/$(subst :,_,$(session)).rpt)
 	$(PYTHON) $(CHECKS)/flat_timing.py --setup $(CHECK_TOP_DIR)/flat_slow_max.rpt $(CHECK_TOP_DIR)/views_slow_max.rpt \
-	  --hold $(CHECK_TOP_DIR)/flat_fast_min.rpt $(CHECK_TOP_DIR)/views_fast_min.rpt --partitions $(PARTITIONS) \
+	  --hold $(CHECK_TOP_DIR)/flat_fast_min.rpt $(CHECK_TOP_DIR)/views_fast_min.rpt \
+	  --shift-hold $(CHECK_TOP_DIR)/flat_fast_min_scan_shift.rpt $(CHECK_TOP_DIR)/views_fast_min_scan_shift.rpt \
+	  --partitions $(PARTITIONS) \
 	  --pending signoff/pending --key $(TOP_DESIGN)_flat | tee $(CHECK_TOP_DIR)/flat_timing.rpt
+
+# PARTITION PORT BUDGETS
+# Each partition pin's arrival and required time on the routed top, flat,
+# counted from the copy's own reference register: the one that the
+# partition's constraints take as its mean clock arrival.
+PORT_REFERENCE = $(shell grep -m 1 -o 'reference_pin \[get_pins {[^}]*}' $(FINAL_DIR)/$(PORT_DESIGN).sdc | sed 's/.*{//; s/}$$//')
+budget_session = env CHECK_REFERENCE='$(PORT_REFERENCE)' \
+  $(subst flat_timing.tcl,budgets.tcl,$(call flat_session,flat,$(1),$(2),$(PORT_CHECK_SPEF),$(TOP_CHECK_DIR),$(TOP_CLOCK_TREE)))
+
+$(CHECK_TOP_DIR)/budgets_%.rpt: FORCE
+	@mkdir -p $(@D)
+	@[ -n '$(PORT_REFERENCE)' ] || { echo "no reference register in $(FINAL_DIR)/$(PORT_DESIGN).sdc"; exit 1; }
+	$(call budget_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) > $@ 2>&1 || { tail -n 5 $@; exit 1; }
+
+budgets-top: $(CHECK_TOP_DIR)/budgets_slow_max.rpt $(CHECK_TOP_DIR)/budgets_fast_min.rpt
+	$(PYTHON) $(CHECKS)/budgets.py --setup $(CHECK_TOP_DIR)/budgets_slow_max.rpt \
+	  --hold $(CHECK_TOP_DIR)/budgets_fast_min.rpt | tee $(CHECK_TOP_DIR)/budgets.rpt
 
 # The partition's clock tree nets are taken out of a copy of its SPEF. The
 # global-routed top serves as the good copy, since it exists from the first run.
@@ -206,7 +228,7 @@ $(CHECKS_DIR)/top_groute/$(TOP_DESIGN).spef: FORCE
 # at SS on the routed top (same netlist, parasitics and constraints), to show
 # how each takes the reference register of the port budgets on the ready
 # paths. The record "Top sign-off run" in runs/ quotes it.
-.PHONY: trace-budget-top
+.PHONY: trace-budget-top budgets-top
 OPEN_TIMER       = timeout $(SESSION_LIMIT) sta -no_splash -exit
 # TRACE_SPEF can name other parasitics of the same layout, such as those that
 # the sign-off command extracts (build/signoff/fch_top/parasitics/SS.spef),

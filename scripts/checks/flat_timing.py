@@ -58,6 +58,7 @@ def main():
     parser.add_argument("--setup", nargs=2, required=True, metavar=("FLAT", "VIEWS"),
                         help="reports of the setup sessions, flat and on the views")
     parser.add_argument("--hold", nargs=2, metavar=("FLAT", "VIEWS"))
+    parser.add_argument("--shift-hold", nargs=2, metavar=("FLAT", "VIEWS"), help="hold in the shift mode")
     parser.add_argument("--partitions", nargs="+", required=True)
     parser.add_argument("--show", type=int, default=5, help="worst crossing paths listed for each kind")
     parser.add_argument("--pending", help="list of open items, a key and its figure a line")
@@ -72,7 +73,8 @@ def main():
         failures += not ok
         print(f"{'pass' if ok else 'FAIL'}  {text}")
 
-    sides = [("setup", args.setup)] + ([("hold", args.hold)] if args.hold else [])
+    sides = [("setup", args.setup)] + ([("hold", args.hold)] if args.hold else []) \
+        + ([("shift_hold", args.shift_hold)] if args.shift_hold else [])
     for side, (flat_path, views_path) in sides:
         flat, views = read_session(flat_path), read_session(views_path)
         for problem in flat["problems"] + views["problems"]:
