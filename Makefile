@@ -11,7 +11,7 @@ include flow/port/config.mk
 PYTHON ?= python3
 RUN_STAGE = $(PYTHON) flow/common/run_stage.py
 
-.PHONY: all ci pictures ci-port synth-port floorplan-port place-port cts-port groute-port route-port eco-port gds-port \
+.PHONY: all ci signoff pictures ci-port synth-port floorplan-port place-port cts-port groute-port route-port eco-port gds-port \
         final-port views-port early-port stages-port clean-port model eco-check-fault abstract-fault FORCE
 
 all: views-port
@@ -321,6 +321,11 @@ stages-port:
 ci:
 	bash scripts/ci.sh
 
+# Both levels from their sources to GDS, each level's sign-off and the
+# project's own checks. SIGNOFF_RECORD=--record adds the figures to
+# runs/signoff.csv.
+signoff:
+	bash scripts/signoff.sh
 
 # LAYOUT PICTURES
 # Written from the routed partition and the routed top, and committed under

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS, signs each off (partition first) and runs the
+# project's own checks; ends with every step's verdict and time.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+OUT=build/signoff_run
+mkdir -p "$OUT"
+RECORD=${SIGNOFF_RECORD:-}
+failures=()
+: > "$OUT/steps.tsv"
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name ($(date -u +%H:%M:%S))"
+    if "$@" > "$OUT/$name.log" 2>&1; then
+        printf '%s\tpass\t%s\n' "$name" $((SECONDS - start)) >> "$OUT/steps.tsv"
+        echo "pass  $name ($((SECONDS - start)) s)"
+    else
+        printf '%s\tFAIL\t%s\n' "$name" $((SECONDS - start)) >> "$OUT/steps.tsv"
+        failures+=("$name")
+        echo "FAIL  $name ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
+        tail -n 25 "$OUT/$name.log"
+    fi
+}
+
+# Only SIGNOFF PASS counts, as the command's report gives it.
+verdict() {
+    local config=$1
+    shift
+    signoff run "$config" "$@" $RECORD
+    python3 - "$config" <<'PY'
+import json, pathlib, sys
+name = pathlib.Path(sys.argv[1]).stem
+report = json.loads(pathlib.Path(f"build/signoff/{name}/report.json").read_text())
+verdict = report.get("verdict")
+print(f"{name}: SIGNOFF {verdict}")
+sys.exit(0 if verdict == "PASS" else 1)
+PY
+}
+
+# PARTITION
+step layout-port make ci-port views-port
+step signoff-port verdict signoff/fch_port.toml -j 6
+
+# TOP
+step layout-top make ci-top-route final-top gds-top views-top
+step signoff-top verdict signoff/fch_top.toml -j 10
+
+# OWN CHECKS
+step netlist-sim make netlist-sim
+step checks make checks-port checks-top
+step budgets make budgets-top
+step power make power
+step ir make ir-top
+
+echo
+column -t "$OUT/steps.tsv"
+[ ${#failures[@]} -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }
+echo "every step passed"
