@@ -4,6 +4,9 @@ SIM_TOOL       = poppy
 # Netlists run in four states with no delay: the kit's cell models lose their
 # timing blocks, and every flop, latch and SRAM word starts unknown.
 NETLIST_SIM    = $(SIM_TOOL) sim -nospecify --threads $(THREADS) --timescale 1ns/1ps
+
+# RTL SIMULATION
+RTL_SIM        = $(SIM_TOOL) sim --threads $(THREADS) --timescale 1ns/1ps
 SIM_FILES      = -f
 SIM_TOP        = --top
 SIM_DEFINE     = -D
