@@ -354,3 +354,4 @@ include tools/equivalence.mk
 include power/power.mk
 include scripts/checks/checks.mk
 include tb/netlist.mk
+include tb/bench.mk

@@ -103,6 +103,7 @@ step plan-top python3 scripts/check_plan.py fch_top build/fch_top/place/fch_top.
 step checks-top make checks-top
 step checks-faults make checks-faults
 step sim-top make scan-top reset-x-top bist-top start-top
+step ready-toggle make ready-toggle
 step sim-top-fault make scan-top-fault reset-x-top-fault bist-top-fault start-top-fault
 
 echo

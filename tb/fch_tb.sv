@@ -14,6 +14,8 @@ module fch_tb;
   localparam int RESET_CYCLES = 24;
   localparam int RESET_QUIET = 12;          // last cycles of a reset pulse in which every ready and valid must be 0
   localparam int GRANT_LATENCY = 7;
+  localparam int READY_RESET_EDGES = 5;     // synchronizer, root and leaf, then the host ready flop
+  localparam int QUEUE_PLACES = 3;          // pairs that wait in the spine next to a partition
   localparam int FM_LATENCY = 8;
   localparam int BIST_CYCLES = 5120;
   localparam int BIST_SLACK = 24;           // 16 of the partition plus the top's start pulse and done gathering
@@ -300,7 +302,12 @@ module fch_tb;
   logic [PARTS-1:0] stray_now = '0;
   logic [15:0] stray_host [PARTS];
   logic [15:0] stray_tag [PARTS];
-  logic [PARTS-1:0] bist_quiet = '0;       // partitions whose req_ready must be 0
+  logic [PARTS-1:0] bist_quiet = '0;       // partitions whose BIST runs
+  int          quiet_pairs [PARTS];        // pairs taken while bist_quiet is set
+  int          reset_released = -1;        // edge at which the bench let rst_n rise
+  int          ready_rose = -1;            // first cycle after it with a host ready at 1
+  bit          offer_after_reset = 1'b0;   // every lane offers a request in the first cycle after reset
+  int          pairs_taken [PARTS];
   logic [HOSTS-1:0] stale_now = '0;        // answers to BISnps that a reset dropped
   logic [HOSTS-1:0] stale_pending = '0;
   logic [19:0] stale_birsp [HOSTS];
@@ -877,6 +884,211 @@ module fch_tb;
     report_error($sformatf("partition %0d forwarded BIRsp %h for no answered BISnp of its device", p, data));
   endfunction
 
+`ifdef FCH_TB_FORCE
+  // PARTITION READY
+  // Runs that steer a partition's ready force the flop in its ingress, which both the partition
+  // and the spine read. The force starts just after an edge and is released at the falling
+  // edge, so the flop still reads 0 at the next edge and reloads there. This build reaches
+  // inside the design, so it serves RTL runs only.
+  logic [PARTS-1:0]        ready_low = '0;       // forced to 0 in every cycle
+  logic [PARTS-1:0]        ready_toggle = '0;    // forced to 0 in every other cycle
+  wire  [PARTS-1:0]        port_ready;
+  wire  [PARTS-1:0][1:0]   port_valid;
+  wire  [PARTS-1:0][223:0] port_hdr;
+  wire                     leaf_west_n;
+  wire  [PARTS-1:0]        leaf_port_n;
+
+  assign leaf_west_n = dut.rst_west_n;
+  assign leaf_port_n = dut.rst_port_n;
+
+`define FCH_TB_PORT(N) \
+  assign port_ready[N] = dut.u_port``N.req_ready; \
+  assign port_valid[N] = dut.u_port``N.req_valid; \
+  assign port_hdr[N] = dut.u_port``N.req_hdr; \
+  always @(posedge clk) begin \
+    #(period_ns * 0.1); \
+    if (ready_low[N] || (ready_toggle[N] && cycle % 2 == 0)) \
+      force dut.u_port``N.u_ingress.req_ready = 1'b0; \
+  end \
+  always @(negedge clk) \
+    release dut.u_port``N.u_ingress.req_ready;
+
+  /* verilator lint_off ZERODLY */
+  `FCH_TB_PORT(0)
+  `FCH_TB_PORT(1)
+  `FCH_TB_PORT(2)
+  `FCH_TB_PORT(3)
+  `FCH_TB_PORT(4)
+  `FCH_TB_PORT(5)
+  `FCH_TB_PORT(6)
+  `FCH_TB_PORT(7)
+  /* verilator lint_on ZERODLY */
+
+  // SPINE MODEL
+  // Place 0 of the queue is P, whose flops drive the partition's pins. The model starts in
+  // the first cycle with every host ready at 1 after the bench's first reset, when nothing
+  // can have been taken yet, and runs through later resets.
+  bit               spine_check = 1'b0;
+  bit               spine_started = 1'b0;
+  logic [PARTS-1:0] spine_ready = '0;          // host ready expected in this cycle
+  logic [PARTS-1:0] spine_leaf_n = '0;         // both reset leaves as the last edge saw them
+  logic [1:0]       west_valid [PARTS];
+  logic [223:0]     west_hdr [PARTS];
+  logic [1:0]       place_valid [PARTS][QUEUE_PLACES];
+  logic [223:0]     place_hdr [PARTS][QUEUE_PLACES];
+  logic [111:0]     lane_queue [LANES][$];     // headers taken at the west edge, not yet in the partition
+  int               lane_passed [LANES];
+
+  // Ready episodes of each partition
+  logic [PARTS-1:0] port_was_ready = '0;
+  logic [PARTS-1:0] host_was_ready = '0;
+  int               low_pairs [PARTS];         // pairs taken since the partition's ready last fell
+  int               port_rose [PARTS];
+  int               host_rose [PARTS];
+
+  // Start from an empty spine with the host readys as they are
+  function automatic void spine_start();
+    for (int p = 0; p < PARTS; p++) begin
+      west_valid[p] = 2'b00;
+      for (int place = 0; place < QUEUE_PLACES; place++)
+        place_valid[p][place] = 2'b00;
+      spine_ready[p] = host_req_ready[2 * p];
+      spine_leaf_n[p] = 1'b1;
+      port_was_ready[p] = port_ready[p];
+      host_was_ready[p] = host_req_ready[2 * p];
+      low_pairs[p] = 0;
+      port_rose[p] = -1;
+      host_rose[p] = -1;
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_queue[lane].delete();
+      lane_passed[lane] = 0;
+    end
+    spine_check = 1'b1;
+    spine_started = 1'b1;
+  endfunction
+
+  function automatic void lane_check(int lane, logic [111:0] hdr);
+    int found;
+    found = -1;
+    for (int i = 0; i < lane_queue[lane].size() && found < 0; i++)
+      if (lane_queue[lane][i] == hdr)
+        found = i;
+    if (found < 0)
+      report_error($sformatf("lane %0d passed header %h, which the hosts never handed over or which passed before",
+                             lane, hdr));
+    else begin
+      if (found > 0)
+        report_error($sformatf("lane %0d passed header %h ahead of %0d older ones, lost or reordered (next was %h)",
+                               lane, hdr, found, lane_queue[lane][0]));
+      for (int i = 0; i <= found; i++)
+        void'(lane_queue[lane].pop_front());
+      lane_passed[lane]++;
+    end
+  endfunction
+
+  function automatic void spine_step();
+    for (int p = 0; p < PARTS; p++) begin
+      bit take;
+      bit go;
+      bit dequeue;
+      int places;
+      int promised;
+      int free;
+
+      // Host ready from the last edge, and the pair in P
+      places = 0;
+      for (int place = 0; place < QUEUE_PLACES; place++)
+        places += (place_valid[p][place] != 2'b00);
+      if (host_req_ready[2 * p +: 2] !== {2{spine_ready[p]}})
+        report_error($sformatf("partition %0d host ready is %b, expected %b (%0d places full, west stage %s)", p,
+                               host_req_ready[2 * p +: 2], spine_ready[p], places,
+                               west_valid[p] != 2'b00 ? "full" : "empty"));
+      // The gates of the header flops open in reset, so P holds any header in the cycle after
+      // an edge that saw a leaf at 0. The partition is in reset in that cycle and takes nothing.
+      if (!spine_leaf_n[p])
+        ;
+      else if (port_valid[p] !== place_valid[p][0])
+        report_error($sformatf("partition %0d sees request valid %b, the model has %b in P", p, port_valid[p],
+                               place_valid[p][0]));
+      else
+        for (int lane = 0; lane < 2; lane++)
+          if (port_valid[p][lane] && port_hdr[p][112 * lane +: 112] !== place_hdr[p][0][112 * lane +: 112])
+            report_error($sformatf("partition %0d lane %0d sees header %h in P, the model has %h", p, lane,
+                                   port_hdr[p][112 * lane +: 112], place_hdr[p][0][112 * lane +: 112]));
+
+      take = host_req_ready[2 * p] && host_req_valid[2 * p +: 2] != 2'b00;
+      go = port_ready[p];
+      dequeue = go && port_valid[p] != 2'b00;
+      promised = places + (west_valid[p] != 2'b00) + take - dequeue;
+
+      // Lane order, loss and duplication
+      if (dequeue)
+        for (int lane = 0; lane < 2; lane++)
+          if (port_valid[p][lane])
+            lane_check(2 * p + lane, port_hdr[p][112 * lane +: 112]);
+
+      // Places at this edge
+      if (!spine_leaf_n[p]) begin
+        west_valid[p] = 2'b00;
+        for (int place = 0; place < QUEUE_PLACES; place++)
+          place_valid[p][place] = 2'b00;
+        for (int lane = 2 * p; lane < 2 * p + 2; lane++)
+          lane_queue[lane].delete();
+      end else begin
+        if (dequeue) begin
+          for (int place = 0; place < QUEUE_PLACES - 1; place++) begin
+            place_valid[p][place] = place_valid[p][place + 1];
+            place_hdr[p][place] = place_hdr[p][place + 1];
+          end
+          place_valid[p][QUEUE_PLACES - 1] = 2'b00;
+        end
+        if (west_valid[p] != 2'b00) begin
+          free = -1;
+          for (int place = QUEUE_PLACES - 1; place >= 0; place--)
+            if (place_valid[p][place] == 2'b00)
+              free = place;
+          if (free < 0)
+            report_error($sformatf("partition %0d: the pair in the west stage finds no free place", p));
+          else begin
+            place_valid[p][free] = west_valid[p];
+            place_hdr[p][free] = west_hdr[p];
+          end
+        end
+        west_valid[p] = take ? host_req_valid[2 * p +: 2] : 2'b00;
+        west_hdr[p] = {host_req_hdr[2 * p + 1], host_req_hdr[2 * p]};
+        for (int lane = 2 * p; lane < 2 * p + 2; lane++)
+          if (take && host_req_valid[lane])
+            lane_queue[lane].push_back(host_req_hdr[lane]);
+      end
+      spine_ready[p] = leaf_west_n && leaf_port_n[p] && promised <= QUEUE_PLACES - 1;
+      spine_leaf_n[p] = leaf_west_n && leaf_port_n[p];
+
+      // Ready episodes
+      if (!go) begin
+        if (port_was_ready[p])
+          low_pairs[p] = 0;
+        if (take)
+          low_pairs[p]++;
+      end else if (!port_was_ready[p])
+        port_rose[p] = cycle;
+      if (host_req_ready[2 * p] && !host_was_ready[p])
+        host_rose[p] = cycle;
+      port_was_ready[p] = go;
+      host_was_ready[p] = host_req_ready[2 * p];
+    end
+  endfunction
+
+  // Every header handed over must have reached its partition
+  function automatic void spine_finish();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_queue[lane].size() != 0)
+        report_error($sformatf("lane %0d: %0d headers handed over never reached the partition, first %h", lane,
+                               lane_queue[lane].size(), lane_queue[lane][0]));
+    end
+  endfunction
+`endif
+
   // CHECKS ON EVERY CYCLE
   function automatic void check_unknown();
     if ($isunknown({host_req_ready, host_birsp_ready, host_bisnp_valid, host_crd_read, host_crd_other,
@@ -1005,6 +1217,9 @@ module fch_tb;
     if (in_reset) begin
       if (reset_count <= RESET_QUIET)
         check_quiet();
+      if (RESET_CYCLES - reset_count >= READY_RESET_EDGES && host_req_ready !== '0)
+        report_error($sformatf("host_req_ready is %b %0d edges after rst_n fell", host_req_ready,
+                               RESET_CYCLES - reset_count));
       reset_count--;
       drive_req_valid = '0;
       drive_birsp_valid = '0;
@@ -1029,8 +1244,30 @@ module fch_tb;
         report_error($sformatf("the two lanes of partition %0d have different ready", p));
       if (host_req_valid[2 * p] && !host_req_ready[2 * p])
         stall_cycles[p]++;
-      if (bist_quiet[p] && host_req_ready[2 * p])
-        report_error($sformatf("partition %0d takes requests while its BIST runs", p));
+      if (host_req_valid[2 * p +: 2] != 2'b00 && host_req_ready[2 * p])
+        pairs_taken[p]++;
+      if (bist_quiet[p] && host_req_valid[2 * p +: 2] != 2'b00 && host_req_ready[2 * p]) begin
+        quiet_pairs[p]++;
+        if (quiet_pairs[p] > QUEUE_PLACES)
+          report_error($sformatf("partition %0d took pair %0d while its BIST runs, at most %0d wait in the spine", p,
+                                 quiet_pairs[p], QUEUE_PLACES));
+      end
+      if (bist_quiet[p] && dev_grant_valid[p] != 2'b00)
+        report_error($sformatf("partition %0d granted %h while its BIST runs", p, dev_grant_rec[p]));
+    end
+
+    // First host ready after a reset
+    if (reset_released >= 0 && ready_rose < 0 && host_req_ready != '0) begin
+      ready_rose = cycle;
+      if (host_req_ready != '1)
+        report_error($sformatf("host readys %b did not rise together after the reset", host_req_ready));
+      if (cycle - reset_released != READY_RESET_EDGES + 1)
+        report_error($sformatf("host ready rose %0d cycles after the reset ended, expected %0d", cycle - reset_released,
+                               READY_RESET_EDGES + 1));
+      for (int lane = 0; lane < LANES; lane++)
+        if (offer_after_reset && !host_req_valid[lane])
+          report_error($sformatf("lane %0d had no request to offer when its ready rose after the reset", lane));
+      offer_after_reset = 1'b0;
     end
 
     // Grants, then completions of the same cycle
@@ -1212,6 +1449,12 @@ module fch_tb;
     drive_bisnp_valid = dev_bisnp_valid;
     drive_bisnp_data = dev_bisnp_data;
 
+`ifdef FCH_TB_FORCE
+    if (!spine_check && !spine_started && host_req_ready === '1)
+      spine_start();
+    if (spine_check)
+      spine_step();
+`endif
     reset_step();
     if (monitoring)
       monitor_step();
@@ -1222,6 +1465,8 @@ module fch_tb;
     if (in_reset && reset_count < 0) begin
       in_reset = 1'b0;
       reset_sync_n <= 1'b1;
+      reset_released = cycle;
+      ready_rose = -1;
       reset_models();
       monitoring = 1'b1;
     end else if (in_reset)
@@ -1765,6 +2010,7 @@ module fch_tb;
     int stalled;
     int snoops_before;
     int snoops_during;
+    int pairs_before;
     stalled = 2;
     for (int p = 0; p < PARTS; p++)
       full_load(p);
@@ -1773,7 +2019,11 @@ module fch_tb;
     snoops_on = 1'b1;
     wait_cycles(300);
     snoops_before = snoops_delivered[stalled];
+    pairs_before = pairs_taken[stalled];
     start_window(1000, 1'b0);
+    if (pairs_taken[stalled] != pairs_before)
+      report_error($sformatf("partition %0d took %0d pairs while it stalled", stalled,
+                             pairs_taken[stalled] - pairs_before));
     snoops_during = snoops_delivered[stalled] - snoops_before;
     $display("partition %0d: %0d headers taken, %0d granted, lanes stalled %0d cycles, %0d BISnps in the last 1000",
              stalled, accepted_count[stalled], granted_count[stalled], stall_cycles[stalled], snoops_during);
@@ -1789,8 +2039,15 @@ module fch_tb;
                              stall_cycles[stalled]));
     if (granted_count[stalled] > TRACKER_DEPTH)
       report_error($sformatf("partition %0d granted %0d with no completion", stalled, granted_count[stalled]));
+    // Two grants a cycle once the device completes again
     cpl_hold[stalled] = 1'b0;
-    wait_cycles(500);
+    wait_cycles(50);
+    start_window(50, 1'b0);
+    $display("partition %0d: %0d grants per 1000 cycles after the stall", stalled, window_rate(stalled));
+    if (window_rate(stalled) < 2000)
+      report_error($sformatf("partition %0d granted %0d per 1000 cycles after the stall, expected two a cycle", stalled,
+                             window_rate(stalled)));
+    wait_cycles(400);
     drain(3000);
     check_counters();
     for (int p = 0; p < PARTS; p++)
@@ -1946,6 +2203,7 @@ module fch_tb;
     if (err_counter[4] == 0)
       report_error("partition 4 saw no header error before the reset");
     bad_pct[4] = 0;
+    offer_after_reset = 1'b1;
     assert_reset();
 
     // First cycle after reset: requests on every lane, a completion of a dropped grant, a BISnp and an FM read
@@ -1993,6 +2251,7 @@ module fch_tb;
       report_error("an answer to a dropped BISnp was never taken");
     $display("%0d resets, first requests granted within %0d cycles, %0d answers to dropped BISnps", reset_total,
              max_latency, stale_offered);
+    test_reset_skid();
   endtask
 
   task automatic bist_pulse();
@@ -2103,6 +2362,7 @@ module fch_tb;
     check_top_bist(8'h00, 8'h00);
     for (int p = 0; p < PARTS; p++)
       reg_check_model(p, REG_STATUS);
+    test_bist_held();
   endtask
 
   // The fault text names one partition (u_port5) or, without a partition, every partition's
@@ -2163,6 +2423,203 @@ module fch_tb;
       end else
         reg_check(p, REG_BIST_RESULT, 32'h0);
     end
+  endtask
+
+  // Full load on every lane while the partitions' ready is held low, first behind a moving queue
+  // and then behind an empty one, and then toggles in every cycle. A reset ends the run with
+  // three partitions held low.
+  task automatic test_ready_toggle();
+`ifdef FCH_TB_FORCE
+    int taken_before [PARTS];
+    int taken;
+    for (int p = 0; p < PARTS; p++)
+      set_profile(p, 100, 16'hFFFF, 0, 0, 0, 0, 6, 6);
+    while (!spine_check && cycle < 100)
+      @(negedge clk);
+    if (!spine_check)
+      report_error("the spine model did not start after the first reset");
+    requests_on = 1'b1;
+    wait_cycles(100);
+
+    // Ready low at full load
+    ready_low = '1;
+    wait_cycles(30);
+    ready_low = '0;
+    for (int p = 0; p < PARTS; p++)
+      if (low_pairs[p] != 1)
+        report_error($sformatf("partition %0d: the hosts handed over %0d pairs after its ready fell at full load, expected 1",
+                               p, low_pairs[p]));
+    wait_cycles(10);
+    check_ready_rise("at full load");
+
+    // Ready low with the queue empty
+    requests_on = 1'b0;
+    wait_cycles(60);
+    if (host_req_valid !== '0 || host_req_ready !== '1)
+      report_error($sformatf("the spine did not empty before the ready fell, valid %b ready %b", host_req_valid,
+                             host_req_ready));
+    ready_low = '1;
+    wait_cycles(3);
+    requests_on = 1'b1;
+    wait_cycles(30);
+    ready_low = '0;
+    for (int p = 0; p < PARTS; p++)
+      if (low_pairs[p] != QUEUE_PLACES)
+        report_error($sformatf("partition %0d: the hosts handed over %0d pairs after its ready fell with the queue empty, expected %0d",
+                               p, low_pairs[p], QUEUE_PLACES));
+    wait_cycles(10);
+    check_ready_rise("from an empty queue");
+
+    // Ready toggling
+    wait_cycles(50);
+    ready_toggle = '1;
+    wait_cycles(20);
+    taken_before = pairs_taken;
+    wait_cycles(1000);
+    for (int p = 0; p < PARTS; p++) begin
+      taken = pairs_taken[p] - taken_before[p];
+      $display("partition %0d: %0d pairs in 1000 cycles with its ready toggling, lanes passed %0d and %0d", p, taken,
+               lane_passed[2 * p], lane_passed[2 * p + 1]);
+      if (taken < 499 || taken > 501)
+        report_error($sformatf("partition %0d: the hosts handed over %0d pairs in 1000 cycles, expected 500", p, taken));
+    end
+
+    // Drain with the ready still toggling, so the last pairs leave from S1 and S2
+    requests_on = 1'b0;
+    wait_cycles(50);
+    ready_toggle = '0;
+    drain(2000);
+    spine_finish();
+
+    // Reset in mid-traffic
+    requests_on = 1'b1;
+    wait_cycles(50);
+    ready_low = 8'b0010_0101;
+    wait_cycles(10);
+    assert_reset();
+    ready_low = '0;
+    wait_out_of_reset();
+    wait_cycles(100);
+    drain(2000);
+    check_counters();
+    spine_finish();
+`else
+    report_error("ready_toggle forces the partitions' ready flops, so it needs the define FCH_TB_FORCE");
+`endif
+  endtask
+
+`ifdef FCH_TB_FORCE
+  function automatic void check_ready_rise(string phase);
+    for (int p = 0; p < PARTS; p++)
+      if (port_rose[p] < 0 || host_rose[p] - port_rose[p] != 1)
+        report_error($sformatf("partition %0d %s: host ready rose in cycle %0d, its own ready in cycle %0d, expected one later",
+                               p, phase, host_rose[p], port_rose[p]));
+  endfunction
+`endif
+
+  // Partitions 1 and 6 stall behind withheld completions until their hosts see ready at 0, so
+  // their queues are full. Then a reset comes in mid-traffic and every lane offers a request
+  // in the first cycle after it.
+  task automatic test_reset_skid();
+    logic [PARTS-1:0] stalled;
+    stalled = 8'b0100_0010;
+    for (int p = 0; p < PARTS; p++)
+      set_profile(p, 100, 16'hFFFF, 0, 0, 0, 0, 6, 20);
+    for (int p = 0; p < PARTS; p++)
+      cpl_hold[p] = stalled[p];
+`ifdef FCH_TB_FORCE
+    stalled[3] = 1'b1;
+    ready_low[3] = 1'b1;
+`endif
+    requests_on = 1'b1;
+    wait_cycles(400);
+    for (int p = 0; p < PARTS; p++)
+      if (stalled[p] && (host_req_ready[2 * p] !== 1'b0 || host_req_valid[2 * p +: 2] == 2'b00))
+        report_error($sformatf("partition %0d: its queue is not full before the reset", p));
+
+    offer_after_reset = 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      time_next[lane] = 1'b1;
+    max_latency = 0;
+    assert_reset();
+`ifdef FCH_TB_FORCE
+    ready_low = '0;
+`endif
+    for (int p = 0; p < PARTS; p++)
+      cpl_hold[p] = 1'b0;
+    wait_out_of_reset();
+    wait_cycles(40);
+    if (ready_rose < 0 || offer_after_reset)
+      report_error("the host readys never rose after the reset");
+    if (max_latency == 0)
+      report_error("no request offered in the first cycle after the reset was timed");
+    $display("host ready rose %0d cycles after the reset ended, first requests granted within %0d cycles",
+             ready_rose - reset_released, max_latency);
+    wait_cycles(200);
+    drain(2000);
+    check_counters();
+`ifdef FCH_TB_FORCE
+    spine_finish();
+`endif
+  endtask
+
+  // Pairs reach partitions 1, 4, 6, 0 and 7 from three, two and one cycles before the edge at
+  // which they take the BIST start, at that edge and one after it, and keep coming at full rate
+  // while BIST runs. Partition 1's first pair thus enters P0 in the cycle before the start.
+  task automatic test_bist_held();
+    localparam int START_EDGES = 4;          // edges from the pin's rise to the partition taking the start
+    int first_edge [5] = '{-3, -2, -1, 0, 1};
+    int held [5] = '{1, 4, 6, 0, 7};
+    int raise;
+    int start;
+    int target [PARTS];
+    for (int p = 0; p < PARTS; p++) begin
+      set_profile(p, 0, 16'hFFFF, 0, 0, 0, 0, 6, 6);
+      target[p] = granted_count[p];
+    end
+    for (int index = 0; index < 5; index++)
+      target[held[index]] += 16;
+    bist_start = 1'b0;
+    wait_cycles(4);
+    raise = cycle + 10;
+    start = raise + START_EDGES;
+    for (int index = 0; index < 5; index++)
+      for (int pair = 0; pair < 8; pair++)
+        for (int lane = 0; lane < 2; lane++)
+          offer(held[index], lane, directed_header(held[index], 2 * pair + lane, request_line(held[index]),
+                                                   valid_opcode()), 1'b0, start + first_edge[index]);
+    while (cycle < raise)
+      @(negedge clk);
+    bist_start = 1'b1;
+    while (cycle < start)
+      @(negedge clk);
+    quiet_pairs = '{default: 0};
+    bist_quiet = '1;
+    wait_cycles(20);
+    for (int p = 0; p < PARTS; p++)
+      reg_check_masked(p, REG_STATUS, {21'd0, 3'(p), 8'h02}, 32'h0000_071E);
+    for (int index = 0; index < 5; index++)
+      $display("partition %0d: %0d pairs taken after its ready fell, host ready %b", held[index],
+               quiet_pairs[held[index]], host_req_ready[2 * held[index]]);
+    if (quiet_pairs[7] != QUEUE_PLACES)
+      report_error($sformatf("partition 7 took %0d pairs after its ready fell with the spine empty, expected %0d",
+                             quiet_pairs[7], QUEUE_PLACES));
+    while (cycle < start + BIST_CYCLES - 1)
+      @(negedge clk);
+    bist_quiet = '0;
+    while (bist_done !== 1'b1 && cycle < start + BIST_CYCLES + BIST_SLACK)
+      @(negedge clk);
+    if (bist_done !== 1'b1)
+      report_error("bist_done never rose with pairs held in the spine");
+    bist_start = 1'b0;
+    for (int p = 0; p < PARTS; p++)
+      bist_done_model[p] = 1'b1;
+    wait_grants(target, 200, "the pairs held while BIST ran");
+    drain(1000);
+    check_counters();
+`ifdef FCH_TB_FORCE
+    spine_finish();
+`endif
   endtask
 
   // Seed 1 runs short of credit, seed 2 has a slow device and many BISnps, seed 3 has few hosts and long replays.
@@ -2262,7 +2719,9 @@ module fch_tb;
     end
     reset_models();
 
-    if (test == "bist" || test == "bist_fault")
+    if (test == "bist")
+      watchdog_limit = 40000;
+    else if (test == "bist_fault" || test == "bist_held")
       watchdog_limit = 30000;
     else
       watchdog_limit = 12000;
@@ -2290,6 +2749,12 @@ module fch_tb;
       test_bist_fault();
     else if (test == "mixed")
       test_mixed(seed);
+    else if (test == "ready_toggle")
+      test_ready_toggle();
+    else if (test == "reset_skid")
+      test_reset_skid();
+    else if (test == "bist_held")
+      test_bist_held();
     else
       report_error($sformatf("unknown test %s", test));
     wait_cycles(5);

@@ -1828,6 +1828,46 @@ module port_tb;
         drain();
       end
     end
+    bist_edge_pair();
+  endtask
+
+  // A pair enters P0 at the edge before the one that takes the start. Its lanes share a line, so
+  // lane 1 becomes a record behind lane 0. Both must wait out the run and be granted after it.
+  task automatic bist_edge_pair();
+    header_t first;
+    header_t second;
+    line_t   line;
+    longint  ended;
+    int      id;
+    phase = "pair entering as BIST starts";
+    expect_reg(STATUS, status_value(1'b1), "STATUS before BIST");
+    line = fresh_line();
+    first = new_request(5, line, random_opcode(-1));
+    second = new_request(9, line, random_opcode(-1));
+    id = offer_pair(first, 1'b1, second, 1'b1);
+    tick();
+    bist_expect_accept = 1'b1;
+    bist_pulse = 1'b1;
+    tick(2);
+    if (!bist_running)
+      model.fail("BIST start refused with a pair entering the idle port");
+    else if (!pair_accepted.exists(id) || pair_accepted[id] != bist_started - 1)
+      model.fail($sformatf("pair taken in cycle %0d, BIST start in cycle %0d, so the case was missed",
+                           pair_accepted.exists(id) ? pair_accepted[id] : -1, bist_started));
+    while (bist_running && cycle < bist_started + BIST_CYCLES + 100)
+      tick();
+    ended = cycle;
+    if (grant_cycle(first) != NEVER || grant_cycle(second) != NEVER)
+      model.fail($sformatf("pair granted in cycles %0d and %0d, while BIST ran from cycle %0d to %0d",
+                           grant_cycle(first), grant_cycle(second), bist_started, ended));
+    wait_granted(first, 100);
+    wait_granted(second, 400);
+    drain();
+  endtask
+
+  task automatic test_bist_edge();
+    bist_edge_pair();
+    expect_reg(STATUS, status_value(1'b1), "STATUS after the run");
   endtask
 
   // REVIEW CASES
@@ -2337,7 +2377,8 @@ module port_tb;
       "errors":     begin start_run(3'd0, 8000);   test_errors();     end
       "reset":      begin start_run(3'd6, 12000);  test_reset();      end
       "bist_fault": begin start_run(3'd2, 16000);  test_bist_fault(); end
-      "bist":       begin start_run(3'd1, 14000);  test_bist();       end
+      "bist":       begin start_run(3'd1, 20000);  test_bist();       end
+      "bist_edge":  begin start_run(3'd3, 8000);   test_bist_edge();  end
       "review":     begin start_run(3'd4, 20000);  test_review();     end
       default:      model.fail($sformatf("testbench: unknown test %s", test_name));
     endcase
