@@ -12,7 +12,7 @@ PYTHON ?= python3
 RUN_STAGE = $(PYTHON) flow/common/run_stage.py
 
 .PHONY: all ci signoff pictures ci-port synth-port floorplan-port place-port cts-port groute-port route-port eco-port gds-port \
-        final-port views-port early-port stages-port clean-port model eco-check-fault abstract-fault FORCE
+        final-port views-port early-port stages-port clean-port model eco-check-fault FORCE
 
 all: views-port
 
@@ -273,26 +273,7 @@ $(VIEWS_DIR)/$(PORT_DESIGN)_%.lib: $(VIEWS_DIR)/inputs.sha
 	  SYNTH_SDC=$(SYNTH_SDC) STAGE_DIR=$(@D) \
 	  $(RUN_STAGE) --stage views_$* --log $(@D)/views_$*.log --summary $(@D)/stage_$*.txt -- $(PNR) flow/port/views.tcl
 
-# The abstract merges the partition's M5 shapes into one obstruction that
-# reaches over the edge pins' neighbours, where the layout keeps the top's
-# wires their spacing. It is opened there, by the pin's width and the
-# layer's spacing on each side and to the end-to-end spacing beyond the pin,
-# after the final DEF is read to show that only the pin's own net lies in
-# each opening.
-ABSTRACT_SPACING = 0.024
-ABSTRACT_DEPTH   = 0.15
-open_abstract = $(PYTHON) flow/port/abstract.py --lef $(VIEWS_DIR)/$(PORT_DESIGN)_written.lef --def $(1) \
-  --tech-lef $(TECH_LEF) --spacing $(ABSTRACT_SPACING) --depth $(ABSTRACT_DEPTH) --out $(2)
-
-$(VIEWS_DIR)/$(PORT_DESIGN).lef: $(VIEWS_DIR)/$(PORT_DESIGN)_slow.lib flow/port/abstract.py flow/common/route_checks.py
-	$(call open_abstract,$(FINAL_DIR)/$(PORT_DESIGN).def,$@)
-
-# Fault run: a wire of another net laid into a pin's opening must fail it.
-abstract-fault: $(VIEWS_DIR)/$(PORT_DESIGN).lef
-	@mkdir -p $(CHECK_FAULT_DIR)
-	sed 's/^END NETS/- abstract_fault + ROUTED M5 ( 42156 0 ) ( 42156 120 ) ;\nEND NETS/' $(FINAL_DIR)/$(PORT_DESIGN).def \
-	  > $(CHECK_FAULT_DIR)/abstract.def
-	$(call check_fault,$(call open_abstract,$(CHECK_FAULT_DIR)/abstract.def,$(CHECK_FAULT_DIR)/abstract.lef),abstract,with a foreign wire in the opening of req_ready,lies in the opening of pin req_ready)
+$(VIEWS_DIR)/$(PORT_DESIGN).lef: $(VIEWS_DIR)/$(PORT_DESIGN)_slow.lib
 
 views-port: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(PORT_DESIGN)_$(corner).lib) $(VIEWS_DIR)/$(PORT_DESIGN).lef
 

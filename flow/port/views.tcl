@@ -25,7 +25,6 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 
 # ABSTRACT
 # Written once, from the slow session; the layout is the same in every corner.
-# Its obstruction is opened around the edge pins afterwards.
 if {$corner eq "slow"} {
-    write_abstract_lef $::env(STAGE_DIR)/$::env(PORT_DESIGN)_written.lef
+    write_abstract_lef $::env(STAGE_DIR)/$::env(PORT_DESIGN).lef
 }
