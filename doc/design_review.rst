@@ -4,7 +4,11 @@ Maribor-FCH design review
 The plan was reviewed before design work by engineers who had no part in it
 and had only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. The first review found
-R1 to R14. A second review of the refined pipeline found C1 to C5. Every
+R1 to R14. A second review of the refined pipeline found C1 to C5. The
+change after freeze that registers ``host_req_ready`` at the west edge was
+reviewed twice before its RTL, in its first form (a main and a skid pair in
+the west column) and in its final form (a queue of three pairs next to each
+partition); their cases are Q1 to Q9. Every
 fix below is in "Maribor-FCH plan", and rule numbers refer to its section
 Ordering and replay rules. A status names the run that covers the case and
 what it gave. Bench runs are the sign-off command's, both benches with
@@ -227,3 +231,88 @@ every item has run.
      - Partition bench directed case, a device pause and recovery, with the
        grant rate after recovery printed.
      - passed: partition bench ``review``, case 5 (2,000, 1,920 and 2,000 per 1,000 cycles before, just after and after recovery)
+   * - Q1
+     - A partition's ready falls in a cycle in which both lanes of its hosts
+       are valid, with the stages before it full or empty.
+     - high
+     - Holds in both forms. In the queue, the host ready lets a pair in only
+       while the queue, the pair in the west stage and the pairs being taken
+       fit in three places, so one more pair is taken at full load and at
+       most three from an empty queue, and none is refused or overwritten.
+     - Top bench ``ready_toggle`` (forced readys, model of the queue checked
+       every cycle, order, loss and duplication per lane), ``stall``.
+     - passed: ``make ready-toggle`` (500 pairs per partition in 1,000 cycles, one more pair at full load, three from an empty queue) and the bench runs at the RTL, commit 077d3ca
+   * - Q2
+     - A pair with only lane 1 valid, read lane by lane, lets lane 0 of the
+       main register take a header that the hosts never handed over, and
+       the lanes fall out of step.
+     - high
+     - Pairs move whole: a place is full when either lane is valid, and one
+       select and one load decision serve both lanes.
+     - Top bench spine model in the forced build, whose scoreboard catches
+       a header that was never handed over.
+     - passed: forced build of every top run; planted fault F6 (a place kept on dequeue) caught as a header never handed over
+   * - Q3
+     - The stage gates open only under the registered reset copy: a header
+       taken at the edge that resets the stage is lost. Opened only under
+       the leaf, the host ready rises a cycle late after reset.
+     - high
+     - The host ready flop is not gated and clears under either reset leaf;
+       the stage gates open while either the leaf or its copy is 0.
+     - Top bench ``reset`` (queues full, reset in mid-traffic, host ready 0
+       from the fifth edge after ``rst_n`` falls and rising exactly six
+       cycles after release, first access granted).
+     - passed: ``reset`` at the RTL; planted fault F1 (host ready on the lane copies) caught
+   * - Q4
+     - A top reset in mid-traffic with the queue full, and an access offered
+       in the first cycle after reset.
+     - high
+     - Holds: pairs in flight are dropped with the rest, and the host ready
+       rises together with the partition's ready.
+     - Top bench ``reset``.
+     - passed: ``reset`` at the RTL, commit 077d3ca
+   * - Q5
+     - A pair enters an idle partition in the cycle before a BIST start is
+       taken. ``STATUS.idle`` shows the cycle before, so the pair moved on
+       towards the macros; a lane rejected then had its record cleared at
+       the end of BIST and was lost. This predates the change.
+     - high
+     - P0 holds its pair in the cycle in which a start is taken as well
+       (``port_ingress``), so the pair waits out the run.
+     - Partition bench ``bist`` with the ``bist_edge`` case (a conflicting
+       pair taken the cycle before the start, both headers granted after
+       BIST).
+     - passed: ``bist`` at the RTL; the ingress before the change fails it (lane 1 lost)
+   * - Q6
+     - BIST is started while pairs wait in the spine.
+     - medium
+     - Holds: they wait in the queue, at most three a partition, none is
+       granted during BIST, and all enter after it.
+     - Top bench ``bist`` with the ``bist_held`` case.
+     - passed: ``bist`` at the RTL, commit 077d3ca
+   * - Q7
+     - A partition stalled for 1,000 cycles at full input rate (as R12),
+       then released.
+     - medium
+     - Holds: three pairs wait, nothing is lost, and two headers a cycle
+       flow again.
+     - Top bench ``stall`` (1,000 stalled cycles at full load).
+     - passed: ``stall`` at the RTL; 2,000 grants per 1,000 cycles in cycles 50 to 100 after release, with dips to 1,540 around cycles 150 to 250 while the partition replays its backlog (measured, not held by the check)
+   * - Q8
+     - The main and skid pair in the west column (the first form) put 3,584
+       header flops and 1,792 multiplexers into the column's middle third.
+     - high
+     - Found by the layout, not the review: top route 4 overflowed on 12,433
+       gcell edges and missed setup by 170 ps. The skid places moved next
+       to the partitions, where the stages have room.
+     - Top route 5 and later.
+     - passed: top route 6 after detailed route, setup met, 58 gcell edges over (see R14)
+   * - Q9
+     - The change's area and scan figures are not stated, and the
+       partition's ready budget keeps its old reason.
+     - low
+     - The plan states the added flops and cells (29,783 to 40,949 top
+       cells, 752 flops a top chain); the ready's budget is measured again
+       on the routed top (Port budgets).
+     - Plan; ``make budgets-top``.
+     - open: the budgets are measured (req_ready takes 562 ps of its 600 outside on top route 6) but not yet set again

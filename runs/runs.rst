@@ -122,6 +122,46 @@ router's, in tracks, and DRC the router's own markers.
      - 22 edges over adjusted capacity, none short
      - 96 (sign-off 0)
      - 95,618 (62.4%)
+   * - top route 4
+     - b031d8a
+     - fch_top
+     - detailed route (stopped)
+     - -170.2 global route
+     - -30,391 global route
+     - -0.4 global route
+     - 15,267 tracks on 12,433 edges
+     - 3,316, extraction refused
+     - not reached
+   * - top route 5
+     - 898a173 without the queue's reset term
+     - fch_top
+     - detailed route
+     - -1.7
+     - -1.7
+     - +4.2 FF
+     - 29 edges
+     - 104
+     - 98,383 (64.2%)
+   * - top route 6
+     - 898a173
+     - fch_top
+     - detailed route, ECO, fill, GDS, views
+     - 0.0 (+2.2 in the final report)
+     - 0
+     - +0.8 FF
+     - 58 edges
+     - 104
+     - 98,441 (64.2%)
+   * - top route 7
+     - 0ff6afd
+     - fch_top
+     - detailed route (stopped)
+     - -20.2 global route
+     - -773 global route
+     - +8.3 global route
+     - 28 edges
+     - 20,740, extraction refused
+     - not reached
 
 Records of the runs that decided something, by title:
 
@@ -140,3 +180,4 @@ Records of the runs that decided something, by title:
 * Equivalence
 * Stage run times
 * ECO after detailed route
+* Top ready registered at the west edge
