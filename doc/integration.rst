@@ -244,9 +244,10 @@ Physical
 * The block routes signals up to M7. M8 and M9 carry power from bumps on a
   50 um pitch with VDD and VSS alternating, and the chip's bump array over
   the block must follow that pattern. M9 straps run north to south, 2 um
-  wide on a 10 um pitch a rail; under each 16 um bump pad lie one whole
-  strap of its rail for a VDD bump and two for a VSS bump, and the bump's
-  via stack must land on those straps (the feed points of
+  wide on a 10 um pitch a rail, VDD's 2.5 um west and VSS's 2.5 um east of
+  each bump column's centre line. Under each 16 um bump pad lie two straps
+  of its rail, one whole and 1.5 um of the other's 2 um, and the bump's via
+  stack must land on both (the feed points of
   ``signoff/fch_top_sources.toml``).
 * The static drop inside the block is budgeted at 2.4% of the supply at
   full-load power, 2.0% from bump to partition pin and 0.4% inside the

@@ -688,6 +688,28 @@ bumps are 100 um apart along a row and 71 um diagonally, and the point
 farthest from a rail's bumps (over a bump of the other rail) is 50 um from
 the nearest one.
 
+Each rail has M8 and M9 straps 2 um wide on a 10 um pitch, so the two rails
+alternate every 5 um. The M9 straps of VDD lie a quarter pitch (2.5 um) west
+of each bump column's centre line and those of VSS 2.5 um east of it. On M8,
+VDD lies 2.5 um south of each bump row's centre line and VSS 2.5 um north. A
+16 um pad then covers the centre lines of two straps of its own rail on each
+layer, the near one (2.5 um from the bump's centre) wholly and the far one
+(7.5 um) over 1.5 of its 2 um. The bump array starts at x = 12.056 um and
+y = 31.685 um, so the straps are centred at:
+
+=====  ===========================  ===========================
+layer  VDD                          VSS
+=====  ===========================  ===========================
+M9     x = 9.556 + 10 *k* um        x = 4.556 + 10 *k* um
+M8     y = 9.185 + 10 *k* um        y = 4.185 + 10 *k* um
+=====  ===========================  ===========================
+
+The grid generator counts a strap offset from the core's corner (0.864,
+0.81 um) to the centre line of the first strap, and starts with VSS unless
+told otherwise. The offsets are therefore taken from these centre lines, with
+the first rail named. The sign-off feed points lie on the centre lines of
+both straps of a bump's rail under its pad, every 2 um along them.
+
 The limit is a 3% static drop per rail at 1.25 times full-load power. The
 drop scales with current, so at the workload's power it is 2.4%, which we
 share as 2.0% at the top (bump to partition pin) and 0.4% in the partition

@@ -16,8 +16,8 @@ def main():
     args = parser.parse_args()
     if args.pitch % args.mesh_pitch > 1e-6:
         raise SystemExit("the mesh pitch must divide the bump pitch, so that every bump sits alike on the mesh")
-    if args.mesh_pitch / 4 > args.pad / 2:
-        raise SystemExit("at this mesh pitch a pad can miss every strap of its own rail")
+    if 3 * args.mesh_pitch / 4 > args.pad / 2:
+        raise SystemExit("at this mesh pitch a pad covers the centre line of only one strap of its own rail")
 
     plan = json.loads(Path(args.plan).read_text())
     die_width, die_height = plan["die"][2], plan["die"][3]
@@ -36,15 +36,19 @@ def main():
             bumps.append((net, round(first_x + column * args.pitch, 3), round(first_y + row * args.pitch, 3)))
 
     # MESH
-    # The settings mean each rail's straps to stand a quarter of the mesh pitch either side of a bump's centre line.
-    # As drawn (top route 3), the grid generator takes the offset as the first strap's centre line and draws VSS's
-    # strap there, so that a VDD pad covers one whole VDD strap and a VSS pad two whole VSS straps. feed_points.py
-    # takes the sign-off feed points from the straps as drawn.
+    # Each rail's straps stand a quarter of the mesh pitch either side of a bump's centre line, VDD's west and south,
+    # VSS's east and north, so that every pad covers two straps of its own rail on M8 and on M9. The grid generator
+    # takes an offset as the first strap's centre line, counted from the core's corner, and draws the rails in turn
+    # from there, so each layer starts with whichever rail comes first past the core's edge.
     quarter = args.mesh_pitch / 4
-    half_width = args.mesh_width / 2
-    m9_vdd = (first_x - quarter - half_width - core_x) % args.mesh_pitch
-    m8_vdd = (first_y - quarter - half_width - core_y) % args.mesh_pitch
     spacing = args.mesh_pitch / 2 - args.mesh_width
+    mesh = []
+    for layer, bump_line, core_edge in (("m9", first_x, core_x), ("m8", first_y, core_y)):
+        vdd = (bump_line - quarter - core_edge) % args.mesh_pitch
+        vss = (bump_line + quarter - core_edge) % args.mesh_pitch
+        offset, first = min((value, name) for value, name in ((vdd, "POWER"), (vss, "GROUND"))
+                            if value >= args.mesh_width / 2)
+        mesh += [f"set {layer}_offset {offset:.3f}", f"set {layer}_starts_with {first}"]
 
     # SUPPLY SOURCES OF THE FLOW'S IR STAGE
     # Each bump as a pad-sized source. The sign-off feed points are taken from the drawn straps by feed_points.py.
@@ -57,9 +61,7 @@ def main():
 
     tcl = [f"set mesh_width {args.mesh_width:.3f}",
            f"set mesh_spacing {spacing:.3f}",
-           f"set mesh_pitch {args.mesh_pitch:.3f}",
-           f"set m9_offset {m9_vdd:.3f}",
-           f"set m8_offset {m8_vdd:.3f}"]
+           f"set mesh_pitch {args.mesh_pitch:.3f}"] + mesh
     (out / "mesh.tcl").write_text("\n".join(tcl) + "\n")
     (out / "bumps.json").write_text(json.dumps({"pad": args.pad, "bumps": bumps}, indent=1) + "\n")
     print(f"{columns} x {rows} bumps, {sum(1 for b in bumps if b[0] == 'VDD')} VDD and {sum(1 for b in bumps if b[0] == 'VSS')} VSS")

@@ -4,8 +4,10 @@ Each bump feeds its rail where its pad covers that rail's M9 straps. The
 points are taken from the straps that the grid generator drew (the
 SPECIALNETS of the floorplan's DEF), not from where the mesh settings meant
 them to be: in the top's second whole sign-off run, points placed by the
-settings lay on no wire of their rail. A bump whose pad covers no strap of
-its own rail stops the script.
+settings lay on no wire of their rail. A pad covers a strap when the
+strap's centre line lies under it, since the bump's vias can then land on at
+least half the strap's width. A bump whose pad covers fewer straps of its own
+rail than the plan gives stops the script.
 """
 import argparse
 import json
@@ -54,6 +56,7 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="DEF with the power grid")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--feed-step", type=float, required=True, help="spacing of the points along a strap")
+    parser.add_argument("--straps", type=int, default=1, help="straps of its own rail that every pad must cover")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -69,10 +72,11 @@ def main():
             if name != rail:
                 continue
             found = 0
+            covered = 0
             for centre, low, high, width in straps[rail]:
-                # The strap's whole width lies under the pad.
-                if abs(centre - x) + width / 2 > pad / 2:
+                if abs(centre - x) > pad / 2:
                     continue
+                covered += 1
                 steps = int(round(pad / args.feed_step))
                 for index in range(steps + 1):
                     along = y - pad / 2 + index * args.feed_step
@@ -81,6 +85,9 @@ def main():
                         found += 1
             if not found:
                 raise SystemExit(f"the {rail} bump at ({x}, {y}) covers no {args.layer} strap of {rail}")
+            if covered < args.straps:
+                raise SystemExit(f"the {rail} bump at ({x}, {y}) covers {covered} of the {args.straps} {args.layer} "
+                                 f"straps of {rail} planned under a pad")
         toml.append(f"sources.{rail} = [\n  " + ",\n  ".join(points) + ",\n]")
     Path(args.out).write_text("\n".join(toml) + "\n")
     print(f"{args.out}: " + ", ".join(f"{rail} {sum(1 for _ in t.splitlines()) - 2} points"
