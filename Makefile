@@ -12,7 +12,7 @@ PYTHON ?= python3
 RUN_STAGE = $(PYTHON) flow/common/run_stage.py
 
 .PHONY: all ci pictures ci-port synth-port floorplan-port place-port cts-port groute-port route-port gds-port final-port \
-        views-port early-port stages-port clean-port model FORCE
+        views-port early-port ir-port ir-scaled ir-scaled-fault stages-port clean-port model FORCE
 
 all: views-port
 
@@ -227,6 +227,46 @@ $(VIEWS_DIR)/$(PORT_DESIGN).lef: $(VIEWS_DIR)/$(PORT_DESIGN)_slow.lib
 views-port: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(PORT_DESIGN)_$(corner).lib) $(VIEWS_DIR)/$(PORT_DESIGN).lef
 
 final-port: gds-port views-port
+
+# IR DROP AT A POWER SCALE
+# The requirement holds each rail to 3% at 1.25 times full-load power, the two
+# levels' drops added. Each instance takes its power at the workload from the
+# power table of a sign-off run (PORT_IR_RUN, TOP_IR_RUN), times IR_SCALE, and
+# the SRAMs their estimate. The partition's rails are fed over every node of
+# M6, where its supply pins are.
+IR_SCALE        = 1.25
+IR_SUPPLY_VOLTS = 0.70
+PORT_IR_RUN    ?= build/signoff/$(PORT_DESIGN)
+PORT_IR_DIR     = $(PORT_BUILD)/ir_scaled
+run_figure      = $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"][sys.argv[2]])' \
+                    $(1)/report.json $(2))
+
+$(PORT_IR_DIR)/VDD.voltage.csv: $(PORT_FINAL) $(PORT_IR_RUN)/power/instances.tsv flow/common/ir_scaled.tcl
+	@mkdir -p $(@D)
+	@env $(call stage_env,THREADS IR_SCALE IR_SUPPLY_VOLTS) LAYOUT_LIBS='$(LIBS_TYPICAL)' STAGE_INPUT=$(PORT_FINAL) \
+	  IR_POWER_TABLE=$(PORT_IR_RUN)/power/instances.tsv IR_BLOCK_POWER='$(SRAM_MASTER) $(POWER_SRAM_MW)e-3' \
+	  IR_SOURCES= STAGE_DIR=$(@D) \
+	  $(RUN_STAGE) --stage ir_scaled --log $(@D)/ir_scaled.log --summary $(@D)/stage.txt -- $(PNR) flow/common/ir_scaled.tcl
+
+ir-port: $(PORT_IR_DIR)/VDD.voltage.csv
+
+# Both levels: each rail's worst drops added and held to the requirement.
+IR_SUM_LIMIT_PCT = 3.0
+ir_sum = python3 flow/common/ir_sum.py --level partition=$(1) --level top=$(2) --supply $(IR_SUPPLY_VOLTS) \
+  --scale $(IR_SCALE) --limit $(IR_SUM_LIMIT_PCT) --out $(3)
+
+ir-scaled: $(PORT_IR_DIR)/VDD.voltage.csv $(TOP_IR_SCALED_DIR)/VDD.voltage.csv
+	$(call ir_sum,$(PORT_IR_DIR),$(TOP_IR_SCALED_DIR),$(TOP_IR_SCALED_DIR)/sum.rpt)
+
+# Fault run: the top's results with one pin of each rail 40 mV off its supply.
+TOP_IR_FAULT_DIR = $(TOP_IR_SCALED_DIR)/fault
+ir-scaled-fault: $(PORT_IR_DIR)/VDD.voltage.csv $(TOP_IR_SCALED_DIR)/VDD.voltage.csv
+	@mkdir -p $(TOP_IR_FAULT_DIR)
+	@for rail in VDD VSS; do \
+	  awk -F, -v OFS=, -v volts=$$([ $$rail = VDD ] && echo 0.66 || echo 0.04) 'NR == 2 {$$6 = volts} {print}' \
+	    $(TOP_IR_SCALED_DIR)/$$rail.voltage.csv > $(TOP_IR_FAULT_DIR)/$$rail.voltage.csv; \
+	done
+	$(call check_fault,$(call ir_sum,$(PORT_IR_DIR),$(TOP_IR_FAULT_DIR),$(TOP_IR_FAULT_DIR)/sum.rpt),ir_sum,with a pin 40 mV off,FAIL  VDD)
 
 # EARLY SIGN-OFF
 # Constraints and taps of the placed partition, with ideal clocks.

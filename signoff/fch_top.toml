@@ -2,6 +2,10 @@ include = ["signoff/fch_top.limits.toml", "signoff/fch_top_sources.toml"]
 design = "designs/fch_top.json"
 patience = 3
 
+# The partition's run whose power each copy takes (-D partition_run=FOLDER).
+[vars]
+partition_run = "build/signoff/fch_port"
+
 [files]
 synth = "build/fch_top/synth/fch_top.v"
 def = "build/fch_top/final/fch_top.def"
@@ -23,6 +27,7 @@ name = "fch_port"
 lef = "build/fch_port/views/fch_port.lef"
 gds = "build/fch_port/final/fch_port.gds"
 lib = { slow = "build/fch_port/views/fch_port_slow.lib", typical = "build/fch_port/views/fch_port_typical.lib", fast = "build/fch_port/views/fch_port_fast.lib" }
+report = "$partition_run/report.json"
 
 [[mode]]
 name = "func"

@@ -372,6 +372,22 @@ $(TOP_IR_DIR)/VDD.voltage.csv: $(TOP_IR_DIR)/inputs.sha
 
 ir-top: $(TOP_IR_DIR)/VDD.voltage.csv
 
+# IR DROP AT A POWER SCALE
+# The final top at IR_SCALE times the power table of a sign-off run, fed at
+# the bumps' pads as in the trial.
+# Each partition takes the power of the partition's own run, as in sign-off.
+TOP_IR_RUN       ?= build/signoff/$(TOP_DESIGN)
+TOP_IR_SCALED_DIR = $(TOP_BUILD)/ir_scaled
+
+$(TOP_IR_SCALED_DIR)/VDD.voltage.csv: $(TOP_FINAL_DIR)/$(TOP_DESIGN).odb $(TOP_IR_RUN)/power/instances.tsv \
+                                      flow/common/ir_scaled.tcl
+	@mkdir -p $(@D)
+	@env $(call stage_env,THREADS IR_SCALE IR_SUPPLY_VOLTS) LAYOUT_LIBS='$(TOP_TYPICAL_LIBS)' \
+	  STAGE_INPUT=$(TOP_FINAL_DIR)/$(TOP_DESIGN).odb IR_POWER_TABLE=$(TOP_IR_RUN)/power/instances.tsv \
+	  IR_BLOCK_POWER='$(PORT_DESIGN) $(call run_figure,$(PORT_IR_RUN),power_mw)e-3' IR_SOURCES=$(TOP_FLOORPLAN_DIR) \
+	  STAGE_DIR=$(@D) $(TOP_RUN) $(RUN_STAGE) --stage top_ir_scaled --log $(@D)/ir_scaled.log --summary $(@D)/stage.txt -- \
+	  $(PNR) flow/common/ir_scaled.tcl
+
 # CONTINUOUS INTEGRATION
 # The top needs the partition's abstract, which the partition's flow makes.
 # ci-top-route takes it through detailed routing and the router's checks.
