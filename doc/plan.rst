@@ -718,6 +718,31 @@ analysis feeds the grid over each bump's pad footprint, never over all its
 straps. A trial IR run on the first floorplan sets the M8 and M9 strap
 widths.
 
+The sign-off IR check judges each level at its own workload's power, and it
+takes no power scale. The requirement itself is checked by our own static
+analysis (``make ir-scaled``), which takes every instance of each level at
+1.25 times its power in that level's sign-off run and adds the two levels'
+worst drops per rail. The partition's workload is its own testbench's full
+load, and the top's is ``test=workload`` with each partition at its own
+run's power.
+
+=========  ========================  ===========  ==================  ==================
+level      workload                  power        sign-off at 1.0     own at 1.25
+                                                  (VDD, VSS)          (VDD, VSS)
+=========  ========================  ===========  ==================  ==================
+partition  own testbench, full load  28.2 mW      0.28%, 0.26%        0.39%, 0.42%
+top        ``test=workload``         260.4 mW     1.11%, 0.99% (*)    1.35%, 1.36%
+sum                                                                   1.74%, 1.78%
+=========  ========================  ===========  ==================  ==================
+
+Both sums are within the 3% ("Top power grid and IR at 1.25 times" in the
+runs). The top's own figures are those of top route 3 with its grid redrawn
+as planned, because the top at this RTL does not route yet. (*) The top's
+sign-off figure is whole run 3's, on the old straps.
+
+The sum adds the worst pin of each level wherever it lies. It leaves out the
+package and bumps, dynamic drop and every corner but typical.
+
 Test
 ----
 

@@ -80,10 +80,10 @@ Each miss stands in `signoff/pending` with its figure. In short:
 - Flat hold at FF is -1.1 ps on one scan input into `u_port0` (own checks run 3).
 - The SRAMs' 3 mW each in the IR power is an estimate, because the macro
   model is abstract.
-- The grid generator draws the top's M8 and M9 straps half a width and a
-  rail away from where the mesh settings mean them, so a VDD bump's pad
-  covers one whole VDD strap where two were planned. The feed points follow
-  the drawn straps; the mesh itself was not moved.
+- The top at HEAD does not route: detailed routing leaves 2,487 violations
+  at the west edge near y = 138 um, where the west-column ready registers
+  meet the request pins (runs, "Top power grid and IR at 1.25 times"). The M8 and M9 straps are
+  now drawn where the plan puts them, two under every pad.
 
 ## Building and testing
 
@@ -111,7 +111,9 @@ about 70 minutes beside a whole sign-off run.
 Other targets: `make synth-port place-port views-port` and
 `make synth-top place-top route-top final-top gds-top views-top` for the
 stages and hand-off views, `make power` for the power of the three
-workloads, `make trace-budget-top` for the port budget reference trace,
+workloads, `make ir-scaled` for both levels' static drop at 1.25 times the
+power of their sign-off runs (`PORT_IR_RUN` and `TOP_IR_RUN` name the runs'
+folders), `make trace-budget-top` for the port budget reference trace,
 `make model` for the protocol models (outside CI), and
 `make pictures` for the layout pictures in doc/images (generated from the
 routed DEFs and committed). The whole sign-off runs are
