@@ -86,14 +86,17 @@ workload, against 2.0% at the top and 0.4% in the partition:
 run                                     power       VDD                 VSS
 ======================================  ==========  ==================  ==================
 top, whole run 3 (before)               259.3 mW    1.11%               0.99%
-top route 3 redrawn, ``ir``             see below   not ended           not ended
+top route 3 redrawn, ``ir``             34.5 mW     0.86% (6.01 mV)     not ended
 partition at HEAD, ``port_ir``          28.2 mW     0.277% (1.94 mV)    0.259% (1.81 mV)
 ======================================  ==========  ==================  ==================
 
 The partition's worst pins are ``clkbuf_0__06216_`` (50.058, 62.91) on VDD
 and ``clkbuf_2_1_0__06216_`` (50.436, 91.26) on VSS. The top's run ``ir``
-(``--only ir -D partition_run=...``, folder ``ir`` of our sign-off runs) had
-not ended its VDD solve when this record was written.
+(``--only ir -D partition_run=...``, folder ``ir`` of our sign-off runs)
+solved VDD at 34.5 mW, the top's own cells alone (see below), where the same
+check on top route 3 with the old straps and 288 VDD points read 0.925%
+("Top sign-off runs", run 2). Its VSS solve had not ended when this record
+was written.
 
 IR at 1.25 times
 ----------------
