@@ -244,15 +244,20 @@ Physical
 * The block routes signals up to M7. M8 and M9 carry power from bumps on a
   50 um pitch with VDD and VSS alternating, and the chip's bump array over
   the block must follow that pattern. M9 straps run north to south, 2 um
-  wide on a 10 um pitch a rail; under each 16 um bump pad lie one whole
-  strap of its rail for a VDD bump and two for a VSS bump, and the bump's
-  via stack must land on those straps (the feed points of
+  wide on a 10 um pitch a rail, VDD's 2.5 um west and VSS's 2.5 um east of
+  each bump column's centre line. Under each 16 um bump pad lie two straps
+  of its rail, one whole and 1.5 um of the other's 2 um, and the bump's via
+  stack must land on both (the feed points of
   ``signoff/fch_top_sources.toml``).
 * The static drop inside the block is budgeted at 2.4% of the supply at
   full-load power, 2.0% from bump to partition pin and 0.4% inside the
   partition. The package and bumps are the chip's share. Fed at those
   straps, the top's static drop was 1.11% on VDD and 0.99% on VSS in the
-  top's whole sign-off run 3 on top route 3 ("Top sign-off runs").
+  top's whole sign-off run 3 on top route 3 ("Top sign-off runs"). At 1.25
+  times full-load power the two levels' drops add up to 1.74% on VDD and
+  1.78% on VSS against the 3% of the requirement, in our own analysis of
+  top route 3 with the straps as planned ("Top power grid and IR at 1.25
+  times").
 * Standard-cell power at the typical corner is 174.4 mW at full load,
   47.2 mW with two partitions busy and 3.4 mW idle, from gate-level
   activity on the final netlists (the runs' "Power of the three
