@@ -54,7 +54,7 @@ step netlist-sim make netlist-sim
 step checks make checks-port checks-top
 step budgets make budgets-top
 step power make power
-step ir make ir-top
+step ir make ir-scaled ir-scaled-fault
 
 echo
 column -t "$OUT/steps.tsv"
