@@ -181,3 +181,4 @@ Records of the runs that decided something, by title:
 * Stage run times
 * ECO after detailed route
 * Top ready registered at the west edge
+* Partition port budgets measured on the routed top

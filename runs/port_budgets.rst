@@ -1,0 +1,63 @@
+Partition port budgets measured on the routed top
+=================================================
+
+The partition's port budgets were set before the top was routed: 200 ps
+outside on the spine side and ``rst_n``, 370 ps on the device pins and
+600 ps on ``req_ready``, with 0 ps as the earliest arrival for hold (plan,
+Port budgets). ``make budgets-top`` now measures what the routed top takes.
+It times every pin of every partition copy flat (both netlists with their
+parasitics) at SS for setup and FF for hold, counted from the copy's own
+reference register, the one that the partition's constraints take as its
+mean clock arrival, midway between its early and late arrival. For an input
+the outside share is its arrival there; for an output it is the period less
+the setup uncertainty less the time required at the pin, so that a partition
+budget at least this large covers the top. For hold, an input's earliest
+arrival must not fall below the partition's minimum input delay.
+
+Top route 6 (commit 898a173), the worst pin of each group over the eight
+copies:
+
+=================  ===========  ==================  ============  ==================
+group              budget (ps)  setup outside (ps)  hold min (ps)  worst pin
+=================  ===========  ==================  ============  ==================
+``req_ready``      600          562.3               66.5          ``u_port7``
+``rst_n``          200          228.6               51.5          ``u_port4``
+spine inputs       200          208.2               7.4           ``birsp_data[1]``
+spine outputs      200          327.5               59.0          ``birsp_ready``
+test inputs        200          494.6               -13.2         ``scan_in[4]``
+test outputs       200          639.2               84.9          ``scan_out[10]``
+device inputs      370          412.9               -13.2         ``dev_cpl_valid[1]``
+device outputs     370          574.8               83.1          ``dev_grant_rec[48]``
+=================  ===========  ==================  ============  ==================
+
+Every crossing path still has positive slack flat (setup +11.4 ps, hold
++5.9 ps), because the partition's inside paths are shorter than their
+budgets allow. But the two levels' budgets do not add up: the top takes more
+than the partition leaves it on six groups, and two inputs arrive before the
+partition's earliest assumed time. Reading the paths:
+
+* The top's port budgets count from its reference register's late arrival
+  for setup and early arrival for hold, and at the top that register sits
+  about 510 ps down the tree, so the 5% derates put its late arrival about
+  25 ps past the mean. Inside the partition the reference is about 175 ps
+  down its own tree, 9 ps. The same nominal budget therefore means about
+  16 ps more at the top. On ``dev_cpl_valid[1]`` the top's reference
+  (a register in ``u_port5``) arrives 45 ps late against ``u_port3``'s own
+  mean: 25 ps of derate and 20 ps of skew between the copies.
+* The device outputs carry nine hold buffers at the top (about 200 ps at
+  SS) between the partition's pin and ``dev7_grant_rec[48]``, which the
+  top's hold repair added against its 0 ps minimum output delay. They take
+  the outside share to 575 ps.
+* The test pins are timed in the functional mode with the top's 425 ps
+  budget on the scan ports, where the partition gives them 200 ps. In the
+  shift mode both levels give 2 ns.
+
+Not done yet
+------------
+
+The budgets have not been set again. Doing so needs a margin that covers
+the derate difference above, the top's hold repair on the device outputs
+taken out or counted, and the partition closed against the new figures;
+its root clock gate's enable from the device valids (``dev_cpl_valid`` to
+``u_root_gate``, +22.0 ps flat) would not close against 413 ps outside
+without a change inside the partition. This stays open.
