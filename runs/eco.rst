@@ -100,6 +100,41 @@ nothing to fix and wrote the routed database unchanged:
 
 The report session took 4 s and the apply session 5 s.
 
+Top route 8
+-----------
+
+Top route 8 (layout of commit 35d8f26, the registered host ready with the mesh as
+planned) left four setup misses after detailed routing, all on host inputs
+into the west stage of partitions 4 and 6. The stage sized up the two input
+buffers that feed them and met all four in its own timing:
+
+.. code-block:: text
+
+    setup g_spine[4].u_spine.head_ready$_DFF_P_/D -13.27 ps at slow: needs 13.3 ps, edits gain about 23.1 ps (covered)
+    setup g_spine[6].u_spine.head_valid[0]$_DFF_P_/D -2.32 ps at slow: needs 2.3 ps, edits gain about 5.5 ps (covered)
+    replace_cell [get_cells {input_restore95095}] BUFx12f_ASAP7_75t_L
+    replace_cell [get_cells {input_restore95093}] BUFx10_ASAP7_75t_L
+
+=============================  ======================  =========
+figure                         after detailed route    after ECO
+=============================  ======================  =========
+setup at SS                    4 ends, -13.3 ps, -27.5 0
+hold at FF                     0 (+2.3 ps)             0 (+2.3 ps)
+slew, capacitance              0, 0                    0, 0
+router markers                 104                     104
+run time                                               11 s report, 69 s apply
+=============================  ======================  =========
+
+The finish stage then read +2.4 ps at SS and +2.3 ps at FF, and the sign-off
+command's slack check on the final layout (``--only slack,electrical``)
+passed at +0.3 ps setup and +1.3 ps hold. Our own single-corner session on
+the views still reads -8.6 ps at SS on ``host_req_valid[13]`` into
+``g_spine[6]``'s west stage, where nine hold buffers added before the tree
+was routed sit on the path; at FF that endpoint now has 68 ps of hold to
+spare, so the buffers are no longer needed there. The stage times both
+corners in one session, as the repair stages do, and does not see the
+difference; taking the buffers out is left for the next round.
+
 What was not checked
 --------------------
 

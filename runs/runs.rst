@@ -162,6 +162,16 @@ router's, in tracks, and DRC the router's own markers.
      - 28 edges
      - 20,740, extraction refused
      - not reached
+   * - top route 8
+     - 35d8f26
+     - fch_top
+     - detailed route, ECO, fill, GDS, views
+     - -13.3 routed, 0.0 after the ECO (+2.4 in the final report)
+     - -27.5 routed, 0 after the ECO
+     - +2.3 FF
+     - 47 edges
+     - 104
+     - 98,353 (64.1%)
 
 Records of the runs that decided something, by title:
 
