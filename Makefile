@@ -157,7 +157,7 @@ cts-port: $(PORT_CTS)
 GROUTE_VARS = $(REPAIR_VARS)
 
 $(GROUTE_DIR)/inputs.sha: FORCE | $(PORT_CTS)
-	$(call stamp,$(PORT_CTS) flow/port/groute.tcl $(REPAIR_SCRIPTS) $(PORT_SDC) $(REPAIR_LIBS),$(LAYOUT_VARS) $(GROUTE_VARS))
+	$(call stamp,$(PORT_CTS) flow/port/groute.tcl flow/common/input_buffers.tcl $(REPAIR_SCRIPTS) $(PORT_SDC) $(REPAIR_LIBS),$(LAYOUT_VARS) $(GROUTE_VARS))
 
 $(PORT_GROUTED): $(GROUTE_DIR)/inputs.sha
 	$(call layout_run,groute,$(GROUTE_VARS),STAGE_INPUT=$(PORT_CTS) CLOCK_TREE_BUILT=1)

@@ -253,7 +253,7 @@ cts-top: $(TOP_CTS_DIR)/$(TOP_DESIGN).odb
 # GLOBAL ROUTE
 # From here on the SDC is read with the tree built.
 $(TOP_GROUTE_DIR)/inputs.sha: FORCE | $(TOP_CTS_DIR)/$(TOP_DESIGN).odb
-	$(call stamp,$(TOP_CTS_DIR)/$(TOP_DESIGN).odb flow/top/groute.tcl $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES) \
+	$(call stamp,$(TOP_CTS_DIR)/$(TOP_DESIGN).odb flow/top/groute.tcl flow/common/input_buffers.tcl $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES) \
 	  $(TOP_REPAIR_LIBS),$(TOP_LAYOUT_VARS) $(TOP_REPAIR_VARS))
 
 $(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb: $(TOP_GROUTE_DIR)/inputs.sha
