@@ -614,8 +614,10 @@ clock arrival at each level's registers, and what is left inside is
      - 456 ps
    * - ``req_ready``
      - 600 ps
-     - the top's 425 ps at the west edge, plus about 175 ps for up to
-       370 um of buffered wire into every spine stage's enable
+     - up to 370 um of buffered wire to the host ready flop in the west
+       column and the queue's gate enables next to the partition (the ready
+       no longer reaches a host pin); measured 562 to 627 ps on top routes
+       6 and 8 ("Partition port budgets measured on the routed top")
      - 226 ps
    * - ``rst_n``
      - 200 ps
