@@ -14,24 +14,29 @@ the setup uncertainty less the time required at the pin, so that a partition
 budget at least this large covers the top. For hold, an input's earliest
 arrival must not fall below the partition's minimum input delay.
 
-Top route 6 (commit 898a173), the worst pin of each group over the eight
-copies:
+Top route 6 (commit 898a173) and top route 8 (layout of commit 35d8f26),
+the worst pin of each group over the eight copies:
 
-=================  ===========  ==================  ============  ==================
-group              budget (ps)  setup outside (ps)  hold min (ps)  worst pin
-=================  ===========  ==================  ============  ==================
-``req_ready``      600          562.3               66.5          ``u_port7``
-``rst_n``          200          228.6               51.5          ``u_port4``
-spine inputs       200          208.2               7.4           ``birsp_data[1]``
-spine outputs      200          327.5               59.0          ``birsp_ready``
-test inputs        200          494.6               -13.2         ``scan_in[4]``
-test outputs       200          639.2               84.9          ``scan_out[10]``
-device inputs      370          412.9               -13.2         ``dev_cpl_valid[1]``
-device outputs     370          574.8               83.1          ``dev_grant_rec[48]``
-=================  ===========  ==================  ============  ==================
+=================  ===========  ==============  ==============  ==============  ==============
+group              budget (ps)  setup, route 6  setup, route 8  hold, route 6   hold, route 8
+=================  ===========  ==============  ==============  ==============  ==============
+``req_ready``      600          562.3           626.9           66.5            71.4
+``rst_n``          200          228.6           256.3           51.5            60.0
+spine inputs       200          208.2           197.1           7.4             9.0
+spine outputs      200          327.5           322.6           59.0            37.1
+test inputs        200          494.6           517.8           -13.2           -13.9
+test outputs       200          639.2           515.2           84.9            27.4
+device inputs      370          412.9           433.0           -13.2           -14.0
+device outputs     370          574.8           460.4           83.1            42.7
+=================  ===========  ==============  ==============  ==============  ==============
 
-Every crossing path still has positive slack flat (setup +11.4 ps, hold
-+5.9 ps), because the partition's inside paths are shorter than their
+Setup figures are the outside share that the top takes (ps after the
+copy's reference); hold figures are the earliest arrival of an input, or
+for an output the earliest time that the top requires, both against the
+partition's assumed 0 ps.
+
+Every crossing path still has positive slack flat (setup +11.4 ps and hold
++5.9 ps on route 6, +14.0 ps and +12.5 ps on route 8), because the partition's inside paths are shorter than their
 budgets allow. But the two levels' budgets do not add up: the top takes more
 than the partition leaves it on six groups, and two inputs arrive before the
 partition's earliest assumed time. Reading the paths:
