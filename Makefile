@@ -154,7 +154,7 @@ cts-port: $(PORT_CTS)
 
 # GLOBAL ROUTE
 # From here on the SDC is read with the tree built.
-GROUTE_VARS = $(REPAIR_VARS)
+GROUTE_VARS = $(REPAIR_VARS) INPUT_BUFFER_CELL
 
 $(GROUTE_DIR)/inputs.sha: FORCE | $(PORT_CTS)
 	$(call stamp,$(PORT_CTS) flow/port/groute.tcl flow/common/input_buffers.tcl $(REPAIR_SCRIPTS) $(PORT_SDC) $(REPAIR_LIBS),$(LAYOUT_VARS) $(GROUTE_VARS))

@@ -3,7 +3,9 @@
 # sign-off run one input (host_req_valid[7]) and in the partition's fifth
 # one input (dev_cpl_valid[1]) were left meeting logic with no buffer
 # between. Each input that drives anything but a single buffer (or nothing,
-# as the reserved inputs) gets a buffer back beside its pin. This comes after
+# as the reserved inputs) gets a buffer back beside its pin, of the level's
+# INPUT_BUFFER_CELL: strong enough in the partition to drive the long way to
+# the root clock gate, which a BUFx2 made 16 ps too slow at the top. This comes after
 # the last repair, so that the repairs themselves run as before. scan_en and
 # test_mode are held by case analysis in every mode and keep their direct
 # loads, as the tree of scan_en needs.
@@ -18,7 +20,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [$net getName] -location [list $x $y] \
+    insert_buffer -buffer_cell $::env(INPUT_BUFFER_CELL) -net [$net getName] -location [list $x $y] \
         -buffer_name input_restore -net_name input_restore
     puts "input buffer restored on [$bterm getName]"
 }

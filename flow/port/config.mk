@@ -120,6 +120,10 @@ CTS_MAX_SKEW     = 30
 SETUP_MARGIN     = 0
 HOLD_MARGIN      = 10
 
+# An input buffer put back after the last repair drives the input's whole
+# net, up to the root clock gate in the middle of the partition.
+INPUT_BUFFER_CELL = BUFx6f_ASAP7_75t_L
+
 # ECO
 # Both levels: setup is judged at the slow corner and hold at the fast one,
 # as at sign-off. The report session times the cells of the 20 worst setup

@@ -132,6 +132,10 @@ TOP_CTS_ARGS      = $(CTS_ARGS)
 TOP_SETUP_MARGIN  = 0
 TOP_HOLD_MARGIN   = 5
 
+# An input buffer put back after the last repair sits beside its pin, with
+# the west-column or device-edge logic close by.
+TOP_INPUT_BUFFER_CELL = BUFx2_ASAP7_75t_L
+
 # STAGES
 TOP_SYNTH_DIR     = $(TOP_BUILD)/synth
 TOP_FLOORPLAN_DIR = $(TOP_BUILD)/floorplan
@@ -254,11 +258,11 @@ cts-top: $(TOP_CTS_DIR)/$(TOP_DESIGN).odb
 # From here on the SDC is read with the tree built.
 $(TOP_GROUTE_DIR)/inputs.sha: FORCE | $(TOP_CTS_DIR)/$(TOP_DESIGN).odb
 	$(call stamp,$(TOP_CTS_DIR)/$(TOP_DESIGN).odb flow/top/groute.tcl flow/common/input_buffers.tcl $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES) \
-	  $(TOP_REPAIR_LIBS),$(TOP_LAYOUT_VARS) $(TOP_REPAIR_VARS))
+	  $(TOP_REPAIR_LIBS),$(TOP_LAYOUT_VARS) $(TOP_REPAIR_VARS) TOP_INPUT_BUFFER_CELL)
 
 $(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb: $(TOP_GROUTE_DIR)/inputs.sha
 	$(call top_layout_run,groute,$(TOP_REPAIR_VARS),STAGE_INPUT=$(TOP_CTS_DIR)/$(TOP_DESIGN).odb CLOCK_TREE_BUILT=1 \
-	  $(top_repair_env))
+	  INPUT_BUFFER_CELL=$(TOP_INPUT_BUFFER_CELL) $(top_repair_env))
 
 groute-top: $(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb
 
