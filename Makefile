@@ -12,7 +12,7 @@ PYTHON ?= python3
 RUN_STAGE = $(PYTHON) flow/common/run_stage.py
 
 .PHONY: all ci signoff pictures ci-port synth-port floorplan-port place-port cts-port groute-port route-port eco-port gds-port \
-        final-port views-port early-port stages-port clean-port model eco-check-fault FORCE
+        final-port views-port early-port stages-port clean-port model eco-check-fault abstract-fault FORCE
 
 all: views-port
 
@@ -261,7 +261,7 @@ gds-port: $(FINAL_DIR)/$(PORT_DESIGN).gds
 # One session a corner, because a session with several corners loaded gives
 # the fast view the slow clock-to-output. The SDC drops its drivers here,
 # which the timing model would otherwise count into every arc.
-VIEW_VARS = VIEW_CORNERS SYNTH_SDC
+VIEW_VARS = VIEW_CORNERS SYNTH_SDC ABSTRACT_EDGE_DEPTH ABSTRACT_CLOSED_LAYERS
 
 $(VIEWS_DIR)/inputs.sha: FORCE | $(PORT_FINAL)
 	$(call stamp,$(PORT_FINAL) $(FINAL_DIR)/$(PORT_DESIGN).spef flow/port/views.tcl flow/port/summary.tcl $(LOAD_SCRIPTS) \
@@ -270,10 +270,22 @@ $(VIEWS_DIR)/inputs.sha: FORCE | $(PORT_FINAL)
 $(VIEWS_DIR)/$(PORT_DESIGN)_%.lib: $(VIEWS_DIR)/inputs.sha
 	@env $(call stage_env,$(LAYOUT_VARS)) LAYOUT_LIBS='$(CORNER_LIBS_$*)' VIEW_CORNER=$* \
 	  STAGE_INPUT=$(PORT_FINAL) VIEW_SPEF=$(FINAL_DIR)/$(PORT_DESIGN).spef CLOCK_TREE_BUILT=1 ABSTRACT_VIEW=1 \
-	  SYNTH_SDC=$(SYNTH_SDC) STAGE_DIR=$(@D) \
+	  SYNTH_SDC=$(SYNTH_SDC) ABSTRACT_EDGE_DEPTH=$(ABSTRACT_EDGE_DEPTH) STAGE_DIR=$(@D) \
 	  $(RUN_STAGE) --stage views_$* --log $(@D)/views_$*.log --summary $(@D)/stage_$*.txt -- $(PNR) flow/port/views.tcl
 
-$(VIEWS_DIR)/$(PORT_DESIGN).lef: $(VIEWS_DIR)/$(PORT_DESIGN)_slow.lib
+# The abstract's obstruction is the merged one, with the pin layer drawn as
+# laid out within ABSTRACT_EDGE_DEPTH of the pin edges and the layers next to
+# it closed over the pin rows. The script fails if an obstruction lies nearer
+# to a pin's landing than the pin layer's spacing.
+join_abstract = $(PYTHON) flow/port/abstract.py --merged $(1) --exact $(2) --tech-lef $(TECH_LEF) --layer $(PIN_LAYER) \
+  --depth $(ABSTRACT_EDGE_DEPTH) --close $(ABSTRACT_CLOSED_LAYERS) --out $(3)
+
+$(VIEWS_DIR)/$(PORT_DESIGN).lef: $(VIEWS_DIR)/$(PORT_DESIGN)_slow.lib flow/port/abstract.py
+	$(call join_abstract,$(VIEWS_DIR)/$(PORT_DESIGN)_merged.lef,$(VIEWS_DIR)/$(PORT_DESIGN)_edges.lef,$@)
+
+# Fault run: the merged abstract alone must fail the landing check.
+abstract-fault: $(VIEWS_DIR)/$(PORT_DESIGN).lef
+	$(call check_fault,$(call join_abstract,$(VIEWS_DIR)/$(PORT_DESIGN)_merged.lef,$(VIEWS_DIR)/$(PORT_DESIGN)_merged.lef,$(CHECK_FAULT_DIR)/abstract.lef),abstract,with the merged obstruction over the pin rows,of the landing of pin)
 
 views-port: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(PORT_DESIGN)_$(corner).lib) $(VIEWS_DIR)/$(PORT_DESIGN).lef
 

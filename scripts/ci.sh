@@ -84,6 +84,7 @@ step slack-port-place stage_slack fch_port place
 step slack-port-eco stage_slack fch_port eco
 step slack-port-final stage_slack fch_port final
 step eco-check-fault make eco-check-fault
+step abstract-fault make abstract-fault
 step plan-port python3 scripts/check_plan.py fch_port build/fch_port/place/fch_port.def "${PORT_PLAN_ARGS[@]}"
 step plan-fault plan_check_fault
 

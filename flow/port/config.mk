@@ -71,6 +71,14 @@ PIN_MARGIN       = 1.0
 NORTH_PINS       = dev_* scan_in scan_out
 PIN_BESIDE       = rst_n:req_ready
 
+# ABSTRACT
+# The top's wire on a pin ends within the pin's 0.084 um, and the merged
+# obstruction beyond the depth is wide, so it needs 0.072 um clear past that
+# end. 0.3 um leaves room, and a via that lands on a pin from M4 or M6 is
+# kept out by the strips over the pin rows.
+ABSTRACT_EDGE_DEPTH    = 0.3
+ABSTRACT_CLOSED_LAYERS = M4 M6
+
 # POWER GRID
 # M1 and M2 rails under the rows, M5 and M6 straps, supply pins on M6 for the
 # top's M7. Straps are width, spacing, pitch and offset of the first centre
