@@ -64,10 +64,10 @@ TOP_KEEPOUT_INSET = 0.2
 # rail, so every 5.4 um a column of gcells across the spine's buses was short
 # of M4.
 # The VSS strap of each M3 pair stands 0.594 um from the VDD one, more than a
-# gcell, so that the stacks where the pair meets an M6 pair fall into two
-# gcell columns. Side by side they left one M4 track between them in the
-# gcell, which the router's adjustment rounds to none, and a clock net (M4 to
-# M6) that ran along an M6 strap counted one track over there.
+# gcell, so that the stacks where the pair meets an M6 pair stand in two
+# gcells. Side by side in one gcell they left a single M4 track between them,
+# which the router's adjustment rounds to none. Clock nets (M4 to M6) along
+# an M6 strap still count one track over at many stacks.
 TOP_M3_STRAPS     = 0.09 0.594 5.4 1.98
 TOP_M6_STRAPS     = 0.288 0.096 5.4 0.513
 TOP_M7_STRAPS     = 0.544 4.856 10.8 2.0

@@ -1,0 +1,196 @@
+Top router findings: pin-edge markers and global-route overflow
+===============================================================
+
+``fch_top`` places eight ``fch_port`` partitions, read as their abstract
+(``build/fch_port/views/fch_port.lef``), in two rows beside the spine
+region. Each partition has 411 M5 pins on its spine edge and 280 on its
+device edge, 0.024 um wide and 0.084 um deep, mostly at a 0.144 um pitch.
+The top's router left two findings that the merged layout does not have:
+M5 spacing markers at those pins, and gcell edges one track over the global
+router's adjusted capacity. All runs below are the full top flow from
+synthesis at 4 threads. The check-only screens read the routed DEF of top
+route 6 with another abstract and run ``detailed_route -check_only``, and
+the global-route probes rerun ``global_route`` alone on a stage's database.
+
+Pin-edge markers
+----------------
+
+On top route 6 the router left 104 markers, all of this kind::
+
+    violation type: Metal Spacing
+        srcs: net:net30062 inst:u_port0
+        bbox = (42.0720, 266.7600) - (42.0960, 266.8440) on Layer M5
+
+``write_abstract_lef`` grows and merges the partition's shapes, so the M5
+obstruction along each pin row is one wide rectangle (``RECT 0.144 0
+44.712 0.084`` and more behind it). By the M5 spacing table a shape wider
+than 0.025 um needs 0.072 um, so a top wire on a pin's track is too close to
+the obstruction right beside the pin. In the layout the neighbours of a pin
+are the partition's own wires, 0.024 um wide, which need 0.024 um, and their
+tracks are free for 0.1 to 0.4 um behind the pins.
+
+The first attempt (0ff6afd, top route 7) cut an opening into the merged
+obstruction at each pin, the pin's width plus 0.024 um on each side and
+0.15 um deep. The walls of each opening were still wide, so no planar
+landing on M5 was clean (the device-edge markers stayed, two per pin). The
+router then reached the pins by a V5 via from M6 inside the opening, where
+the partition's band leaves M6 free, with every via of a row on the same M6
+track::
+
+    net30062: M6 (42.000 266.832) to (42.108 266.832), VIA56 at (42.108 266.832)
+    Cut Short net:net30062 obstruction: 42.0960 266.8160 42.1200 266.8480 V5
+
+The vias lay in the route stage's V5 strip, and neighbouring landings
+shorted on M6 at the 0.144 um pin pitch. Of the 20,740 violations, 4,017
+were V5 cut shorts against that strip, 2,549 M6 shorts and 1,714 M6
+end-of-line keep-outs in the pin rows, and 8,868 M5 spacings against the
+walls, nearly all at y 266.5 to 266.9 (north row, spine edge) and at the
+device edges.
+
+The fix keeps the merged abstract but draws M5 as laid out along the pin
+edges:
+
+* ``views.tcl`` writes a second abstract with ``-bloat_factor 0
+  -edge_detail 0.3``, whose shapes near the boundary are the layout's own.
+* ``flow/port/abstract.py`` takes the merged obstruction beyond 0.3 um of
+  the south and north edges and the layout's M5 shapes within it. The
+  top's wire ends inside the 0.084 um pin, and the merged shapes start
+  0.3 um in, well past the 0.072 um it needs.
+* A strip of minimum width on M4 and M6 runs along the middle of each pin
+  row, so that no via can land on a pin. At minimum width it needs only the
+  minimum spacing, and the top's wires along the edge outside keep their
+  tracks. A first version closed the whole 0.084 um depth and, being wide,
+  would have cost the top the M4 and M6 tracks next to the edges (146
+  markers on the wires of route 6).
+* The script fails when an obstruction lies within the spacing of a pin's
+  landing. ``make abstract-fault`` gives it the merged abstract alone, and
+  it fails on ``birsp_data[0]``.
+
+=============================================  ========  ===============
+abstract (check only on top route 6's wires)   size      markers
+=============================================  ========  ===============
+merged, as written before                      0.3 MB    104 (all M5)
+``-bloat_factor 0``, all shapes                53 MB     0
+``-bloat_factor 1``                            32 MB     0
+joined, M4 and M6 closed to the pin depth      0.4 MB    146 (M4, M6)
+joined, minimum-width strips (committed)       0.4 MB    69 (M4, M6), 0 on M5
+=============================================  ========  ===============
+
+The 69 left in the last screen are route 6's own wires on the tracks that
+the strips now take, and a new route keeps off them. Top route 8 routed to 0
+violations, and the route checks of every partition read 0 markers.
+
+Global-route overflow
+---------------------
+
+The global router stops once no gcell edge is short of real tracks
+(``all have free tracks``) and reports what is left above the capacity
+less ``TOP_GRT_ADJUSTMENT``. We sorted the 60 edges of the first global
+route of top route 8 by the layer that holds them, from the route guides:
+
+===============================================  =====  =================================
+class                                            edges  layer and nets
+===============================================  =====  =================================
+strap rows in the spine and west column          25     M4, one clock net each
+corners of partitions 4 and 0 (x 39 to 42)       16     M6, the only layer into the band
+west edge (x 1 to 6, y 106 to 125, 303 to 304)   10     M3, M5 and M7, repeater chains
+spine entrance and west column                   9      M2 and M4
+===============================================  =====  =================================
+
+* Strap rows. Where an M3 pair crosses an M6 pair, the VDD and VSS stacks
+  to M6 stood in one gcell and left one M4 track between them, which the
+  25% adjustment rounds to none. Clock nets keep to M4 to M6, and along an
+  M6 strap M4 is all they have. Every clock trunk along a strap row
+  counted one track over at each M3 pair (``clknet_0__014654_`` at x 121 to
+  143, y 190.38).
+* Corners. Cells in the west column beside partitions 4 and 0 and in the
+  channel between partitions 4 and 5 reach the spine stages over the
+  partitions' bands, where the top has M6 alone (6 tracks a gcell after the
+  adjustment). Before the clock tree these corners are the whole overflow:
+  17 edges on the placement of route 8, all at x 30 to 46, y 135 to 147 and
+  266 to 271.
+* West edge. About 200 repeater chains carry the south host returns from
+  their pins (y 100 to 137) up the west column to their logic at y 150 to
+  190. Below the spine this column is the only way up, and at its top they
+  cross the west stage of partition 4's lanes, whose region starts at
+  y 137.79.
+
+What we tried:
+
+======================  ==========================================  ==========================  =================
+attempt                 change                                      first / repaired global      run time
+                                                                    route, edges over
+======================  ==========================================  ==========================  =================
+top route 6             merged abstract (before)                    29 / 26                     not kept
+top route 7             opened abstract (0ff6afd)                   28 / 22                     route failed
+top route 8             joined abstract (92e9423)                   60 / 32                     626 s to route
+region probe            west region cut to the spine's height       43 before the tree (17)     place only, 78 s
+adjustment probe        0.15, 0.20, 0.30 on route 8's tree          18, 44, 172 (60 at 0.25)    7 s each
+iteration probe         ``-congestion_iterations 50``               60                          7 s
+top route 9             M3 pair 0.594 um apart (329e84c)            31 / 31                     499 s to route
+top route 10            VSS strap halfway between VDD straps        71 / 38                     609 s to route
+======================  ==========================================  ==========================  =================
+
+Run times are those of the stages from floorplan to detailed route.
+
+* The region probe moved the west stages beside the spine, which took the
+  corners' traffic to the spine's own entrance at x 41.0 to 41.6 (y 147 to
+  155 and 258 to 266). We kept the middle third.
+* The adjustment changes only where the residue is counted, and the
+  router does not iterate further on it. We kept 0.25.
+* Region adjustments on M4 over the 4,360 stacks changed nothing in the
+  global route, so the stacks were moved instead.
+* Top route 9 separated the VDD and VSS stacks into two gcell columns. The
+  clock nets in strap rows fell from 25 to 13 edges, and the 13 sat on the
+  edge between the two columns, which sees both stacks. Top route 10 then
+  put the VSS strap halfway between VDD straps, so that no two gcells side
+  by side hold both, and the clock edges in strap rows rose to 36. The
+  count follows where the clock tree's trunks run rather than how the
+  stacks stand, because a single stack leaves a strap row's gcell with no
+  M4 after the adjustment. We kept the spacing of route 9, the one run that went
+  through the ECO check, and put the strap back there after route 10.
+
+Timing
+------
+
+==================  ===========  ===========  ===========  ===========  ===========
+figure              route 6      route 7      route 8      route 9      route 10
+==================  ===========  ===========  ===========  ===========  ===========
+GR setup WNS (SS)   -13.4 ps     -20.2 ps     -46.3 ps     -20.2 ps     -42.3 ps
+GR setup TNS        -84.0 ps     -773.5 ps    -624.9 ps    -929.8 ps    -1,325.7 ps
+GR hold (FF)        +8.4 ps      +8.3 ps      +7.7 ps      +7.7 ps      +7.5 ps
+DR setup WNS        -1.7 ps      no SPEF      -15.7 ps     -14.6 ps     +0.1 ps
+DR setup TNS        -1.7 ps      no SPEF      -76.5 ps     -14.6 ps     0.0 ps
+DR hold (FF)        +4.2 ps      no SPEF      +6.2 ps      +4.0 ps      +6.9 ps
+setup after ECO     not kept     not run      -19.7 ps     +1.5 ps      not run
+router markers      104          20,740       0            0            0
+==================  ===========  ===========  ===========  ===========  ===========
+
+The worst paths of routes 8 and 9 are host inputs into ``u_birsp_route``
+and ``g_spine[6]``. On route 8 the capturing register's clock is 56 ps
+ahead of the mean arrival (456.1 against 512.0 ps), and the tree's spread
+after global route is 53.9 ps against 46.6 ps on route 6. Neither change
+touches the clock tree's settings or the timing views, so we read the spread
+of these figures as the placement's draw, not as a cost of the changes. Route 8 failed the
+ECO check with 7 endpoints, route 9 passes it, and route 10 met setup
+straight after detailed route.
+
+What is left
+------------
+
+* Top route 9 ends its global route with 31 edges one track over the
+  adjusted capacity, none short of tracks: 15 vertical edges at x 4 to
+  12.5, y 136.8 to 138.5 (the west-edge chains meeting the west stage's
+  region), 11 clock nets in strap rows, 2 at the corner of partition 0 and
+  3 more. The detailed route closes on all of them.
+* The strap-row residue needs the clock trunks kept off the M6 strap rows,
+  or M4 left at the stacks (M3 meeting M6 at fewer crossings, or clocks
+  allowed a gcell of M2). Moving the stacks did not do it (routes 9 and 10).
+* The corner class needs the traffic from the west column's south end and
+  the channel between partitions 4 and 5 kept out of partition 4's band.
+* The west-edge class needs the south returns' logic or pins to move, or a
+  layer for their chains over partition 4. We have not tried either.
+* The IR trial reads 2.11% on VDD and 2.30% on VSS on both placements of
+  routes 8 and 9, against 2.21% and 1.90% in the last trial on main. The
+  sign-off IR check was not run.
+* The sign-off command was not run on any of these layouts.
