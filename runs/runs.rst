@@ -122,6 +122,26 @@ router's, in tracks, and DRC the router's own markers.
      - 22 edges over adjusted capacity, none short
      - 96 (sign-off 0)
      - 95,618 (62.4%)
+   * - top route 8
+     - 92e9423
+     - fch_top
+     - detailed route
+     - -15.7
+     - -76.5
+     - +6.2 FF
+     - 60 edges over adjusted capacity (32 after repair), none short
+     - 0
+     - 98,303 (64.1%)
+   * - top route 9
+     - 329e84c
+     - fch_top
+     - detailed route, ECO
+     - +1.5 after ECO (-14.6 routed)
+     - 0 after ECO (-14.6 routed)
+     - +4.0 FF
+     - 31 edges over adjusted capacity (31 after repair), none short
+     - 0
+     - 98,048 (63.9%)
 
 Records of the runs that decided something, by title:
 
@@ -140,3 +160,4 @@ Records of the runs that decided something, by title:
 * Equivalence
 * Stage run times
 * ECO after detailed route
+* Top router findings: pin-edge markers and global-route overflow

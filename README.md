@@ -48,7 +48,7 @@ that made them, and each run record gives its commit.
 | partition setup and hold, routed | no negative slack | +24.6 ps at SS, +8.8 ps at FF | partition sign-off runs 3 and 4 |
 | top setup and hold, routed | no negative slack | sign-off: +10.4 ps at SS, +6.0 ps at FF in every mode, but about -25 ps at SS on `u_port7` ready to `host_req_ready[15]` counted from the mean clock arrival (-24.6 ps on top route 2); the flow: -23.7 ps at SS on that path; flat across the hierarchy -40.5 ps and -1.1 ps | top sign-off run 3; budget trace (top route 2, run 2's parasitics); top route 3; own checks run 3 |
 | trial placement slack | within about 42 ps of 851 ps | partition 0.0 ps, top -19.2 ps | partition trial 2, top routes 2 and 3 |
-| router markers | none | partition 0; top 0 in the sign-off command's check, 96 in the router's own report at the partitions' pin edges | partition sign-off run 4; top sign-off run 3, top route 3 |
+| router markers | none | partition 0; top 0 in the sign-off command's check and 0 in the router's own report | partition sign-off run 4; top sign-off run 3, top route 9 |
 | clock slew | at most 60 ps at TT | partition 24.4 ps, top 29.6 ps | partition sign-off run 4, top sign-off run 3 |
 | skew between the levels | at most 50 ps (plan) | 25.4 to 34.9 ps at SS | own checks run 3 |
 | static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.25%; top 1.11% (VDD) and 0.99% (VSS) | partition sign-off run 4; top sign-off run 3 |
@@ -74,9 +74,10 @@ Each miss stands in `signoff/pending` with its figure. In short:
   ready leaves its partition about 430 ps after the partition's clock pin
   and runs unregistered across the spine ("Top clock tree and route"). No
   ECO has been written.
-- The top's router reports 96 spacing markers at the partitions' pin edges
-  on M5, which the sign-off command's routing check does not find, and its
-  global route leaves 22 gcell edges one track over the adjusted capacity.
+- The top's global route leaves 31 gcell edges one track over the adjusted
+  capacity, none short of tracks (top route 9, "Top router findings"). The
+  router's pin-edge markers are gone since the partition abstract draws its
+  M5 as laid out along the pin edges.
 - Flat hold at FF is -1.1 ps on one scan input into `u_port0` (own checks run 3).
 - The SRAMs' 3 mW each in the IR power is an estimate, because the macro
   model is abstract.
