@@ -270,7 +270,7 @@ $(VIEWS_DIR)/inputs.sha: FORCE | $(PORT_FINAL)
 $(VIEWS_DIR)/$(PORT_DESIGN)_%.lib: $(VIEWS_DIR)/inputs.sha
 	@env $(call stage_env,$(LAYOUT_VARS)) LAYOUT_LIBS='$(CORNER_LIBS_$*)' VIEW_CORNER=$* \
 	  STAGE_INPUT=$(PORT_FINAL) VIEW_SPEF=$(FINAL_DIR)/$(PORT_DESIGN).spef CLOCK_TREE_BUILT=1 ABSTRACT_VIEW=1 \
-	  SYNTH_SDC=$(SYNTH_SDC) ABSTRACT_EDGE_DEPTH=$(ABSTRACT_EDGE_DEPTH) STAGE_DIR=$(@D) \
+	  SYNTH_SDC=$(SYNTH_SDC) STAGE_DIR=$(@D) \
 	  $(RUN_STAGE) --stage views_$* --log $(@D)/views_$*.log --summary $(@D)/stage_$*.txt -- $(PNR) flow/port/views.tcl
 
 # The abstract's obstruction is the merged one, with the pin layer drawn as
@@ -281,7 +281,7 @@ join_abstract = $(PYTHON) flow/port/abstract.py --merged $(1) --exact $(2) --tec
   --depth $(ABSTRACT_EDGE_DEPTH) --close $(ABSTRACT_CLOSED_LAYERS) --out $(3)
 
 $(VIEWS_DIR)/$(PORT_DESIGN).lef: $(VIEWS_DIR)/$(PORT_DESIGN)_slow.lib flow/port/abstract.py
-	$(call join_abstract,$(VIEWS_DIR)/$(PORT_DESIGN)_merged.lef,$(VIEWS_DIR)/$(PORT_DESIGN)_edges.lef,$@)
+	$(call join_abstract,$(VIEWS_DIR)/$(PORT_DESIGN)_merged.lef,$(VIEWS_DIR)/$(PORT_DESIGN)_exact.lef,$@)
 
 # Fault run: the merged abstract alone must fail the landing check.
 abstract-fault: $(VIEWS_DIR)/$(PORT_DESIGN).lef

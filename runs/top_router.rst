@@ -8,9 +8,9 @@ device edge, 0.024 um wide and 0.084 um deep, mostly at a 0.144 um pitch.
 The top's router left two findings that the merged layout does not have:
 M5 spacing markers at those pins, and gcell edges one track over the global
 router's adjusted capacity. All runs below are the full top flow from
-synthesis at 4 threads. The check-only screens read the routed DEF of top
-route 6 with another abstract and run ``detailed_route -check_only``, and
-the global-route probes rerun ``global_route`` alone on a stage's database.
+synthesis at 4 threads. The screens read the routed DEF of top route 6
+with another abstract and have the router check it without routing, and the
+global-route probes rerun ``global_route`` alone on a stage's database.
 
 Pin-edge markers
 ----------------
@@ -50,8 +50,8 @@ device edges.
 The fix keeps the merged abstract but draws M5 as laid out along the pin
 edges:
 
-* ``views.tcl`` writes a second abstract with ``-bloat_factor 0
-  -edge_detail 0.3``, whose shapes near the boundary are the layout's own.
+* ``views.tcl`` writes a second abstract with ``-bloat_factor 0``, which
+  keeps the layout's own shapes.
 * ``flow/port/abstract.py`` takes the merged obstruction beyond 0.3 um of
   the south and north edges and the layout's M5 shapes within it. The
   top's wire ends inside the 0.084 um pin, and the merged shapes start
@@ -67,7 +67,7 @@ edges:
   it fails on ``birsp_data[0]``.
 
 =============================================  ========  ===============
-abstract (check only on top route 6's wires)   size      markers
+abstract (screen on top route 6's wires)       size      markers
 =============================================  ========  ===============
 merged, as written before                      0.3 MB    104 (all M5)
 ``-bloat_factor 0``, all shapes                53 MB     0
@@ -83,9 +83,8 @@ violations, and the route checks of every partition read 0 markers.
 Global-route overflow
 ---------------------
 
-The global router stops once no gcell edge is short of real tracks
-(``all have free tracks``) and reports what is left above the capacity
-less ``TOP_GRT_ADJUSTMENT``. We sorted the 60 edges of the first global
+The global router stops once no gcell edge is short of real tracks and
+reports what is left above the capacity less ``TOP_GRT_ADJUSTMENT``. We sorted the 60 edges of the first global
 route of top route 8 by the layer that holds them, from the route guides:
 
 ===============================================  =====  =================================

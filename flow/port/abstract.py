@@ -12,7 +12,7 @@ def read_abstract(path):
     pins = {}
     for match in re.finditer(r"^\s*PIN (\S+)(.*?)^\s*END \1\s*$", text, re.S | re.M):
         pins[match.group(1)] = rectangles(match.group(2))
-    obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", text, re.S | re.M)
+    obstruction = re.search(r"^\s*OBS[ \t]*\n(.*?)^\s*END\s*$", text, re.S | re.M)
     if not obstruction:
         sys.exit(f"FAIL  no OBS in {path}")
     return text, (float(size.group(1)), float(size.group(2))), pins, obstruction

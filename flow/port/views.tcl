@@ -27,9 +27,8 @@ if {[info exists ::env(CLOCK_TREE_BUILT)]} {
 # Written once, from the slow session; the layout is the same in every corner.
 # The merged abstract closes the pin rows with wide shapes, which the top's
 # wires landing on the pins must keep the wide spacing from, so a second one
-# keeps the shapes as laid out along the edges and the two are joined after.
+# keeps the shapes as laid out and the two are joined after.
 if {$corner eq "slow"} {
     write_abstract_lef $::env(STAGE_DIR)/$::env(PORT_DESIGN)_merged.lef
-    write_abstract_lef -bloat_factor 0 -edge_detail $::env(ABSTRACT_EDGE_DEPTH) \
-        $::env(STAGE_DIR)/$::env(PORT_DESIGN)_edges.lef
+    write_abstract_lef -bloat_factor 0 $::env(STAGE_DIR)/$::env(PORT_DESIGN)_exact.lef
 }
