@@ -130,7 +130,11 @@ top route 9             M3 pair 0.594 um apart (329e84c)            31 / 31     
 top route 10            VSS strap halfway between VDD straps        71 / 38                     609 s to route
 ======================  ==========================================  ==========================  =================
 
-Run times are those of the stages from floorplan to detailed route.
+Run times are those of the stages from floorplan to detailed route. Top
+route 11 (6c9a65c) is route 9's flow with the exact abstract written by
+``-bloat_factor 0`` alone: it gave the same global route, edge for edge,
+and the same slacks after global and detailed route and after the ECO,
+so the flow repeats and the joined abstract is unchanged.
 
 * The region probe moved the west stages beside the spine, which took the
   corners' traffic to the spine's own entrance at x 41.0 to 41.6 (y 147 to
@@ -189,7 +193,9 @@ What is left
   the channel between partitions 4 and 5 kept out of partition 4's band.
 * The west-edge class needs the south returns' logic or pins to move, or a
   layer for their chains over partition 4. We have not tried either.
-* The IR trial reads 2.11% on VDD and 2.30% on VSS on both placements of
-  routes 8 and 9, against 2.21% and 1.90% in the last trial on main. The
-  sign-off IR check was not run.
+* The IR trial reads 2.11% on VDD and 2.30% on VSS on route 8 (the old M3
+  straps), 2.01% and 1.98% on route 11 (route 9's layout) and 2.09% and
+  1.95% on route 10, against 2.21% and 1.90% in the last trial on main. The
+  2.11% and 2.30% first given for route 9 were read from a trial that had
+  not been rerun on its placement. The sign-off IR check was not run.
 * The sign-off command was not run on any of these layouts.

@@ -147,6 +147,7 @@ def main():
                   f"lies within {space:.3f} um of the landing of pin {name}")
         sys.exit(f"FAIL  {len(faults)} obstructions too near the landings of {len(edge_pins)} edge pins")
 
+    # JOINED ABSTRACT
     body = []
     for layer, boxes in layers.items():
         body.append(f"    LAYER {layer} ;")
