@@ -172,6 +172,26 @@ router's, in tracks, and DRC the router's own markers.
      - 47 edges
      - 104
      - 98,353 (64.1%)
+   * - router trial 1
+     - 92e9423
+     - fch_top
+     - detailed route
+     - -15.7
+     - -76.5
+     - +6.2 FF
+     - 60 edges over adjusted capacity (32 after repair), none short
+     - 0
+     - 98,303 (64.1%)
+   * - router trial 2
+     - 329e84c
+     - fch_top
+     - detailed route, ECO
+     - +1.5 after ECO (-14.6 routed)
+     - 0 after ECO (-14.6 routed)
+     - +4.0 FF
+     - 31 edges over adjusted capacity (31 after repair), none short
+     - 0
+     - 98,048 (63.9%)
 
 Records of the runs that decided something, by title:
 
@@ -192,3 +212,4 @@ Records of the runs that decided something, by title:
 * ECO after detailed route
 * Top ready registered at the west edge
 * Partition port budgets measured on the routed top
+* Top router findings: pin-edge markers and global-route overflow
