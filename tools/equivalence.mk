@@ -7,7 +7,7 @@ EQ_NETLIST    = tools/eq_netlist.py
 EQ_LIBS       = $(LIBS_SLOW)
 EQ_WALL       = 1200
 EQ_MEMORY     = 8
-EQ_FAULT_GATE = AND2x2_ASAP7_75t_L=OR2x2_ASAP7_75t_L
+EQ_FAULT_GATE = XOR2x2_ASAP7_75t_L=XNOR2x2_ASAP7_75t_L
 comma        := ,
 
 PORT_EQ_DIR   = $(PORT_BUILD)/eq
@@ -53,8 +53,11 @@ eq-top: $(TOP_FINAL_DIR)/$(TOP_DESIGN).odb
 	grep -q 'Verdict: EQUIVALENT (exit 0)' $(TOP_EQ_DIR)/run.log
 
 # FAULT RUNS
-# One AND gate of the netlist becomes an OR, and the check must find the
-# difference (exit 1). A proof or any other exit fails these targets.
+# The netlist's first XOR2x2 becomes an XNOR2x2, and the check must find
+# the difference (exit 1). A proof or any other exit fails these targets.
+# The first AND2x2 turned OR2x2 had served until the partition netlist of
+# commit ca81df1, where that gate sat where the change does not show, and
+# the check rightly proved the two equal.
 eq-port-fault: $(PORT_FINAL)
 	$(call eq_prepare,$(PORT_EQ_DIR)_fault,$(PORT_DESIGN),$(FINAL_DIR)/$(PORT_DESIGN).v,$(PORT_EQ_RTL),,$(SYNTH_DIR)/stages,--change-gate $(EQ_FAULT_GATE))
 	status=0; $(call eq_run,$(PORT_EQ_DIR)_fault,eq_port_fault) || status=$$?; \
