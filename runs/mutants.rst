@@ -188,3 +188,44 @@ simulator. The survivors that change only timing (top 30 and 110) would need
 a cycle-level model of admission and replay in the bench, and the clock-gate
 survivors an activity check, neither of which the benches have. ERR_COUNT's
 upper bits and the pending-credit saturation are not reached by any run.
+
+After the registered host ready
+-------------------------------
+
+The RTL changed at the top (the request queue next to each partition) and
+in the partition (P0 held in the cycle of a BIST start), and the benches
+gained the queue's checks, so the draw changed too. The top's lock, design,
+bench, coverage and mutant checks ran at commit 077d3ca
+(``--only lock,design,bench,coverage,mutants``, 03:04): 26 of 30 (86.7%)
+and 16 of 20 in control (80%), both above their bars. The survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 48
+
+   * - mutant
+     - change
+     - status
+   * - top 6
+     - partition 0's ingress counts as empty while its skid register holds
+       a header
+     - as before: the skid register holds a header only while the main
+       register does
+   * - top 7
+     - bit 24 of partition 6's ERR_COUNT stuck at 0
+     - as before: shows only after 16,777,216 failed headers
+   * - top 11
+     - in the BIRsp route, bit 8 of the grant when a partition has no
+       credit is 1: host 8's BIRsp would be sent to a partition with no free
+       place
+     - no test yet: it needs host 8 to hold a BIRsp while every place of
+       that partition's BIRsp queue is taken, which no run arranges. A
+       directed case (16 hosts answering one partition's BISnps in the
+       same cycles) is the next test to write
+   * - top 17; control 90, 93, 94, 105
+     - a clock gate's test input, enable or reset term stuck (the queue's
+       last-place gate, the match unit's gate, BIRsp buffer and merge entry
+       gates)
+     - the flops behind the gate load only values that are unused while the
+       unit is idle, or the term matters only in reset, so only power
+       changes

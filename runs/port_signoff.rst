@@ -127,3 +127,27 @@ change: the partition's flow repeats exactly at its fixed thread count. The
 run took 61 minutes (17:33 to 18:34), the three modes' timing audits again
 the longest part; the mutant check's survivors are those that "Mutants"
 lists.
+
+Run 5 (commit 6a4e2d7)
+----------------------
+
+The partition rebuilt with P0 holding its pair in the cycle of a BIST start
+(898a173's review finding), its views written with its own derates and the
+ECO stage after detailed routing, run whole with ``-j 6`` from 01:34. It
+failed one item and was stopped in its last timing audits, once the miss
+was clear::
+
+    FAIL  electrical   18 of 19 items passed, 531 s
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: dev_cpl_valid[1]
+
+Setup repair at global route had taken out the input buffer of
+``dev_cpl_valid[1]``, which feeds the root clock gate's enable. The top had
+met the same miss on ``host_req_valid[7]`` in its second run and mended it
+in its own global-route script only. The step that puts a buffer back after
+the last repair is now shared by both levels (commit e48dd65). A BUFx2 beside
+the pin then had to drive the way to the root gate in the middle of the
+partition, and the top's paths into ``dev_cpl_valid[1]`` missed by up to
+16.5 ps at SS (top route 9); the partition's restore cell is BUFx6f (commit
+648531b), with which the top's ECO stage found no miss into the partitions.
+Every other check that ended before the stop passed: the bench with the new
+``bist_edge`` case, coverage, mutants, DRC, LVS, IR and slack.
