@@ -151,3 +151,32 @@ partition, and the top's paths into ``dev_cpl_valid[1]`` missed by up to
 648531b), with which the top's ECO stage found no miss into the partitions.
 Every other check that ended before the stop passed: the bench with the new
 ``bist_edge`` case, coverage, mutants, DRC, LVS, IR and slack.
+
+Run 6 (commit 648531b)
+----------------------
+
+The partition with every input buffered after the last repair (BUFx6f as
+the restore cell), run whole with ``--record`` and ``-j 6`` from 02:50 to
+04:05 beside a CI trial::
+
+    SIGNOFF PASS fch_port: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... synth_cells=36414 die_area_um2=10614 cell_area_um2=5759.2 wire_length_um=2.4515e+05 power_mw=28.239
+             period_ns=0.851 setup_slack_ns=0.029822 hold_slack_ns=0.00914 timed_endpoints=37782
+
+=========================  ===============  ===============
+figure                     run 4            run 6
+=========================  ===============  ===============
+setup slack (SS)           +24.6 ps         +29.8 ps
+hold slack (FF)            +8.8 ps          +9.1 ps
+synthesized cells          36,573           36,414
+cell area                  5,724.6 um2      5,759.2 um2
+die area (goal 10,615)     10,614 um2       10,614 um2
+power (full load)          28.1 mW          28.2 mW
+IR drop                    0.25%            0.28%
+clock skew, slew           14.4 ps, 24.4    12.8 ps, 24.2 ps
+router markers, DRC        0, 0             0, 0
+mutants                    93.3%, 70%       93.3%, 70%
+=========================  ===============  ===============
+
+The die area now stands against the locked goal of at most 10,615 um2 and
+meets it at the frozen outline. The figures are in ``runs/signoff.csv``.

@@ -1,18 +1,18 @@
 name,figure,value
 fch_port,bench_grant_latency_cycles,4
 fch_port,bench_grants_per_kcycle,2000
-fch_port,cell_area_um2,5724.57
+fch_port,cell_area_um2,5759.19
 fch_port,core_area_um2,10614.2
 fch_port,die_area_um2,10614.2
 fch_port,excepted_endpoints,0
 fch_port,exceptions,6
-fch_port,hold_slack_ns,0.008773
+fch_port,hold_slack_ns,0.00914
 fch_port,period_ns,0.851
-fch_port,power_mw,28.0983
-fch_port,setup_slack_ns,0.024561
-fch_port,synth_cells,36573
+fch_port,power_mw,28.2389
+fch_port,setup_slack_ns,0.029822
+fch_port,synth_cells,36414
 fch_port,timed_endpoints,37782
-fch_port,wire_length_um,249406
+fch_port,wire_length_um,245146
 fch_top,bench_cycles,2100
 fch_top,bench_grants_per_kcycle,2000
 fch_top,bench_steady_from_ns,193
