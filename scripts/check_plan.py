@@ -8,8 +8,8 @@ import sys
 from pathlib import Path
 
 # Plan figures, from the plan's sections on the floorplan and on test.
-CHAIN_MAX = 600
-CHAIN_SLACK = 1.10            # "at most about 600 flops"
+CHAIN_MAX = {"partition": 600, "top": 752}   # "at most about 600 flops", "752 flops each"
+CHAIN_SLACK = 1.10
 PARTITION_UTIL_MAX = 70.0     # cells, taps and macros over the core, placed
 SPINE_MIN = 60.0
 WEST_COLUMN_MIN = 40.0
@@ -191,7 +191,7 @@ def trace_chains(design, directions, first_stage, indexes):
     return chains, scan_flops, problems
 
 
-def check_chains(report, design, directions, expected, first_stage, indexes=None):
+def check_chains(report, design, directions, expected, first_stage, level, indexes=None):
     wanted = set(indexes) if indexes is not None else set(range(expected))
     chains, scan_flops, problems = trace_chains(design, directions, first_stage, wanted)
     for problem in problems:
@@ -199,8 +199,8 @@ def check_chains(report, design, directions, expected, first_stage, indexes=None
     report.check(wanted <= set(chains), f"{len(wanted)} chains traced from scan_in to scan_out "
                  f"({len(wanted & set(chains))} found)")
     longest = max((len(chains[i]) for i in wanted if i in chains), default=0)
-    report.check(longest <= CHAIN_MAX * CHAIN_SLACK,
-                 f"longest chain {longest} flops, plan at most about {CHAIN_MAX}")
+    report.check(longest <= CHAIN_MAX[level] * CHAIN_SLACK,
+                 f"longest chain {longest} flops, plan at most about {CHAIN_MAX[level]}")
     owned = [flop for i in wanted if i in chains for flop in chains[i]]
     report.check(len(owned) == len(set(owned)), "no flop on two chains")
     report.check(set(owned) == scan_flops,
@@ -252,7 +252,7 @@ def check_partition(report, design, settings, directions, sizes):
                  f"{', '.join(wrong[:5])})")
 
     first_stage = re.compile(settings["SYNC_FIRST_STAGES"].replace("*", ".*"))
-    check_chains(report, design, directions, int(settings["SCAN_CHAINS"]), first_stage)
+    check_chains(report, design, directions, int(settings["SCAN_CHAINS"]), first_stage, "partition")
 
 
 def check_top(report, design, settings, directions, sizes):
@@ -301,7 +301,7 @@ def check_top(report, design, settings, directions, sizes):
     first = int(settings["TOP_FIRST_CHAIN"])
     count = int(settings["TOP_SCAN_CHAINS"])
     first_stage = re.compile(settings["TOP_SYNC_FIRST_STAGES"].replace("*", ".*"))
-    check_chains(report, design, directions, count, first_stage, indexes=range(first, first + count))
+    check_chains(report, design, directions, count, first_stage, "top", indexes=range(first, first + count))
 
 
 def main():
