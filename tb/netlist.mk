@@ -77,7 +77,7 @@ scan-top-fault: $(SIM_MODELS) $(TOP_SIM_NETLISTS)
 # partition's bist_done and the top's write pointer of host 0's BIRsp buffer
 # both hold their value while idle, so each stays unknown after the reset.
 PORT_RESET_FLOP  = u_mbist.bist_done$$_SDFFE_PP0P_
-TOP_RESET_FLOP   = u_birsp_route.g_buffer[0].write_pointer[0]$$_SDFF_PP0_
+TOP_RESET_FLOP   = u_birsp_route.g_buffer[0].write_pointer[0]$$_DFF_P_
 TOP_RESET_FAULT  = $(SIM_DIR)/faults/$(TOP_DESIGN)_$(TOP_SIM_STAGE)_reset.v
 reset_x_run      = $(call sim_run,$(1),RESET,$(4)) $(NETLIST_SIM) $(SIM_FILES) $(SIM_MODELS) $(2) tb/reset_x_tb.sv \
                    $(3) $(SIM_TOP) reset_x_tb
