@@ -218,3 +218,56 @@ command reads. The item is listed in signoff/pending under
 stage slack and the flat check stand in for it, and their misses (-24.7 ps
 and -34.2 ps) stay listed. Closing the ready paths to the budget counted
 from the mean needs about 25 ps at SS.
+
+Run 4 (top route 11, partial)
+-----------------------------
+
+Top route 11 (layout of commit e8202cf's flow: the request queue next to
+each partition, the mesh as planned, the partition abstract joined from its
+merged and exact views, every input buffered after the last repair, and the
+ECO stage) was run with ``--only`` and every check but DRC, the three
+timing audits (sdc, constrained, exceptions) and the bench, coverage and
+mutant checks, with ``-j 8`` from 04:05, after the partition's whole run 6
+had passed. The audits and DRC take about two hours and would have ended
+past this round; the bench, coverage and mutant checks had passed on the
+same RTL and benches at commit 077d3ca (26 of 30 and 16 of 20 mutants).
+
+Ended by 04:50::
+
+    PASS  lock, size, structure, design, placement, crossings, equiv, rtl, parasitics,
+          electrical (19 of 19), slack (54 of 54), corners, grid, power, macros, gatesim, lvs, ir
+    FAIL  routing      5 of 6 items passed, 2452 s
+            fail rules/Lef58EolKeepOut/M5: 8464 in .../routing/violations.txt: _013536_ and inst:u_port4 at 87.552 146.526 um, ...
+
+The power check counted each partition copy with the 28.24 mW of its own
+run. The IR check passed; read from the command's own voltage files, the
+worst drop is 6.66 mV on VDD and 6.54 mV on VSS (0.95% and 0.93% of 0.7 V),
+against 1.11% and 0.99% in run 3 before the mesh was moved. Clocks, levels
+and goals had not ended when the round closed and have no verdict.
+
+The routing check fails on the joined abstract. Every marker is an M5
+end-of-line keep-out between a top wire that ends on a partition pin and the
+partition's own M5 shape just inside it, now drawn as laid out (its exact
+shapes within 0.3 um of the pin edges), at both pin edges of every copy.
+The router's own check does not model that rule against an instance and
+reported 0 markers. The merged abstract covered those shapes together with
+the pin, and the same check passed on top route 3 (run 3). So the joined
+abstract removed the router's 104 spacing markers but brought a rule that
+the sign-off command enforces; the fix belongs in the abstract (the pin's
+own stub stated as part of its pin, or as a keep-out the top's wires
+respect) and has not been made.
+
+Port budget reference trace on top route 11
+-------------------------------------------
+
+With the parasitics of this run (``make trace-budget-top
+TRACE_SPEF=.../parasitics/SS.spef``), the reference register of the
+hosts' port budgets arrives at 444.7 ps early and 511.3 ps late in the open
+timer, against a mean arrival of 478.0 ps. ``host_req_ready`` now comes from
+the host ready flop in the west column, and its worst setup is +163.0 ps
+counted from the late arrival (+130 ps from the mean) and +129.9 ps in the
+router's timer; the worst input path, ``host_req_valid[11]`` into the host
+ready flop, has +5.3 ps counted from the late arrival. No miss stands behind
+the row on how the command counts an output budget, so it left
+``signoff/pending``. The command still counts an output budget from the
+reference register's late arrival, as run 2's trace showed.
