@@ -222,7 +222,7 @@ from the mean needs about 25 ps at SS.
 Run 4 (top route 11, partial)
 -----------------------------
 
-Top route 11 (layout of commit e8202cf's flow: the request queue next to
+Top route 11 (layout of commit 37292f5: the request queue next to
 each partition, the mesh as planned, the partition abstract joined from its
 merged and exact views, every input buffered after the last repair, and the
 ECO stage) was run with ``--only`` and every check but DRC, the three
