@@ -18,73 +18,84 @@ The routed partition, with its two SRAMs on the west side and its M6 band (south
 
 ## Status
 
-Both levels reach GDS at full size. The RTL is frozen at commit f94d81b,
-with the partition outline kept at 75.6 x 140.4 um (62.7% of cells and
-macros after synthesis and scan). The partition is signed off: its whole
-sign-off runs 3 (commit 85920bb) and 4 (commit d6902d1, rebuilt from a
-clean build folder) gave SIGNOFF PASS with the same figures. The top is
-signed off by the sign-off command: its whole run 3 on top route 3 (commit
-41ee391, run at e312320) gave SIGNOFF PASS, 29 checks passed. Run 2, on
-top route 2, had failed on one input without a port buffer and on IR feed
-points that lay on no wire of their rail; both were mended in top route 3
-("Top sign-off runs"). One item stays open against the top, below.
+Both levels reach GDS at full size with the change after freeze that
+registers the hosts' request ready at the west edge (commit 898a173,
+"Top ready registered at the west edge"). Each partition's ready used to
+run unregistered across about 300 um of spine to `host_req_ready`, which
+missed its outside budget by about 25 ps at SS counted from the mean clock
+arrival. Now a host ready flop per partition counts the places of a
+three-pair queue next to the partition, so the partition's ready ends in
+the spine's own flops. The change was reviewed twice before its RTL (Q1 to
+Q9 in the review record), and the review also found a pre-existing loss in
+the partition, a pair entering in the cycle before a BIST start, mended in
+`port_ingress`. Both levels now have an ECO stage after detailed routing,
+the partition's timing views carry its own derates, its abstract draws M5
+as laid out along the pin edges (0 router markers at the top after detailed
+routing), and the top's M8 and M9 straps lie where the plan puts them.
 
-The sign-off command reads the top's slowest partition readys positive
-(+11.7 ps in run 2, +10.4 ps in run 3), but it counts an output budget from
-the late clock arrival of its reference register, 36 ps after the mean
-arrival from which its timing topic says budgets count. Counted from the
-mean, `u_port7` ready to `host_req_ready[15]` misses by 24.6 ps at SS on
-the command's own parasitics of run 2, as the flow's timing (-23.7 ps) and
-the flat check also show.
-This stands open in `signoff/pending` as a `tool:` row, with the flow's and
-the flat check's figures standing in for it. The figures below name the run
-that made them, and each run record gives its commit.
+The partition is signed off on this design: whole run 6 (commit 648531b)
+gave SIGNOFF PASS, 28 checks. The top was not run whole in this round:
+a run of every check but DRC and the three timing audits (sdc, constrained,
+exceptions) and the bench, coverage and mutant checks ran on top route 11
+(commit 37292f5) and gave 18 checks passed and routing failed, on M5 end-of-line keep-outs between the top's wires and the joined partition abstract (8,464 markers at the pin edges); the bench, coverage and mutant
+checks passed on the same RTL and benches at commit 077d3ca. The top's
+last whole run, run 3 (SIGNOFF PASS), was on the design before the change.
+A whole top run, then `make signoff` from a clean clone, are the next runs.
 
 | target | required | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels; one `tool:` row open at the top | partition sign-off runs 3 and 4; top sign-off run 3 |
-| grants per 1,000 cycles, full load | at least 2,000 | 2,000 (partition), 2,000 (top, every partition) | workload runs of both benches |
-| request to grant, no contention | at most 5 cycles | 4 at the partition's ports | partition bench `latency` |
-| partition setup and hold, routed | no negative slack | +24.6 ps at SS, +8.8 ps at FF | partition sign-off runs 3 and 4 |
-| top setup and hold, routed | no negative slack | sign-off: +10.4 ps at SS, +6.0 ps at FF in every mode, but about -25 ps at SS on `u_port7` ready to `host_req_ready[15]` counted from the mean clock arrival (-24.6 ps on top route 2); the flow: -23.7 ps at SS on that path; flat across the hierarchy -40.5 ps and -1.1 ps | top sign-off run 3; budget trace (top route 2, run 2's parasitics); top route 3; own checks run 3 |
-| trial placement slack | within about 42 ps of 851 ps | partition 0.0 ps, top -19.2 ps | partition trial 2, top routes 2 and 3 |
-| router markers | none | partition 0; top 0 in the sign-off command's check and 0 in the router's own report | partition sign-off run 4; top sign-off run 3, top route 9 |
-| clock slew | at most 60 ps at TT | partition 24.4 ps, top 29.6 ps | partition sign-off run 4, top sign-off run 3 |
-| skew between the levels | at most 50 ps (plan) | 25.4 to 34.9 ps at SS | own checks run 3 |
-| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.25%; top 1.11% (VDD) and 0.99% (VSS) | partition sign-off run 4; top sign-off run 3 |
-| SLVT share of cells | at most 28% | 0% at both levels | own checks run 3 |
-| flops behind clock gates | at least 95%, root and unit gates | partition 99.98%, whole design 99.91% | own checks run 3 |
-| top channels | under 12 um | 8.21 um between partitions, 6.05 to 6.21 um at the edges | own checks run 2 |
-| idle power against full load | at most 15%, no SRAM selected | 1.9% of 174.4 mW, no SRAM selected | power final 1 |
-| partial power against full load | at most 38% | 27.0% | power final 1 |
-| coverage | 90% of lines and branches | partition 99.8% and 99.3%, top 99.9% and 99.2% | sign-off coverage check |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 28 and 14, top 26 and 16 | partition sign-off run 4; top sign-off run 3 |
-| equivalence | final netlists proved equal to the RTL | proved at both levels | CI's `eq-port` and `eq-top` |
+| sign-off | SIGNOFF PASS at both levels | partition PASS; top: no whole run on this design, 18 of the 19 with a verdict of the checks run passed | partition run 6 (648531b); top partial run 4 on top route 11 |
+| grants per 1,000 cycles, full load | at least 2,000 | 2,000 (partition), 2,000 (top, every partition) | partition run 6; top bench check at 077d3ca |
+| request to grant, no contention | at most 5 cycles | 4 at the partition's ports | partition run 6 |
+| partition setup and hold, routed | no negative slack | +29.8 ps at SS, +9.1 ps at FF | partition run 6 |
+| top setup and hold, routed | no negative slack | sign-off slack check passed in all three modes at SS and FF (54 of 54 items); the flow after the ECO stage +2.0 ps at SS and +4.7 ps at FF | top partial run 4; top route 11 |
+| crossing paths, flat across the hierarchy | no negative slack | setup +11.8 ps at SS, hold +14.1 ps at FF (also in shift mode) | own checks on top route 11 |
+| router markers | none | partition 0; top 0 after detailed route, 29 in the check after fill (VDD against an obstruction at two partitions' east edges) | partition run 6; top route 11 |
+| global-route overflow | none | partition none; top 46 gcell edges one track over the adjusted capacity, none short of tracks | top route 11 |
+| clock slew | at most 60 ps at TT | partition 24.2 ps, top not judged in this run (clocks had no verdict); 35.3 ps worst in the flow's final report of top route 8 | partition run 6, top partial run 4 |
+| skew between the levels | at most 50 ps (plan) | 29.4 to 40.9 ps at SS | own checks on top route 11 |
+| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.28%; top 0.95% (VDD) and 0.93% (VSS), read from the command's voltage files | partition run 6; top partial run 4 |
+| IR at 1.25 times full load, levels added | at most 3% per rail | 1.54% (VDD) and 1.72% (VSS), the project's own analysis | make ir-scaled on partition run 6 and top partial run 4 |
+| partition die area | at most 10,615 um2 | 10,614 um2 | partition run 6 |
+| SLVT share of cells | at most 28% | 0% at both levels | own checks on top route 11 |
+| flops behind clock gates | at least 95%, root and unit gates | partition 99.98%, whole design 99.90% | own checks on top route 11 |
+| top channels | under 12 um | 8.21 um between partitions, 6.05 to 6.21 um at the edges | own checks on top route 11 |
+| idle power against full load | at most 15%, no SRAM selected | 1.9% of 174.4 mW, no SRAM selected | power final 1 (before the change; not run again) |
+| partial power against full load | at most 38% | 27.0% | power final 1 (before the change; not run again) |
+| coverage | 90% of lines and branches | partition 99.8% and 99.3% | partition run 6; the top's figures are in its bench check at 077d3ca |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 28 and 14, top 26 and 16 | partition run 6; top bench check at 077d3ca |
+| equivalence | final netlists proved equal to the RTL | proved at both levels | CI trial at 37292f5 |
 
 ## What is open
 
 Each miss stands in `signoff/pending` with its figure. In short:
 
-- The top's three slowest partition readys miss their output budget by
-  about 25 ps at SS counted from the mean clock arrival: -23.7 ps in the
-  flow (top route 3), -40.5 ps in the flat check (own checks run 3), and -24.6
-  ps in the sign-off command's own timing counted from the mean (budget
-  trace, "Top sign-off runs"). The command itself reads +11.7 ps, since it
-  takes the reference register's late arrival (+10.4 ps in run 3); that is a `tool:` row. Each
-  ready leaves its partition about 430 ps after the partition's clock pin
-  and runs unregistered across the spine ("Top clock tree and route"). No
-  ECO has been written.
-- The top's global route leaves 31 gcell edges one track over the adjusted
-  capacity, none short of tracks (top route 9, "Top router findings"). The
-  router's pin-edge markers are gone since the partition abstract draws its
-  M5 as laid out along the pin edges.
-- Flat hold at FF is -1.1 ps on one scan input into `u_port0` (own checks run 3).
+- The top's whole sign-off run on this design, its DRC and timing audits
+  included, and `make signoff` from a clean clone (the target exists; it has
+  not been run).
+- Partition port budgets: measured on the routed top (`make budgets-top`,
+  "Partition port budgets measured on the routed top"), the top takes more
+  than the partition's budget on six port groups (for example 447 ps on
+  the device inputs against 370) while every crossing path keeps positive
+  slack flat. The budgets have not been set again.
+- The top's global route leaves 46 gcell edges one track over the adjusted
+  capacity (clock nets on M4 along the M6 straps, return chains in the west
+  column, one partition corner; "Top router findings").
+- The router's check after fill finds 29 markers, VDD against an
+  obstruction at the east edges of partitions 2 and 6 (0 after detailed
+  route).
+- Setup after detailed routing misses by up to 20.1 ps on host inputs into
+  the west stage before the ECO stage meets it; the top's port paths read
+  up to -0.7 ps flat (own checks), where the flat session takes a partition
+  register as the budgets' reference.
+- The sign-off routing check fails on the joined partition abstract: 8,464
+  M5 end-of-line keep-outs between top wires ending on partition pins and
+  the partition's own shapes just inside (top partial run 4). The merged
+  abstract passed that check but left the router's own 104 markers.
+- Mutant top 11 (host 8's BIRsp granted to a partition without a free
+  place) has no test yet; power was not run again on the new netlists.
 - The SRAMs' 3 mW each in the IR power is an estimate, because the macro
   model is abstract.
-- The top at HEAD does not route: detailed routing leaves 2,487 violations
-  at the west edge near y = 138 um, where the west-column ready registers
-  meet the request pins (runs, "Top power grid and IR at 1.25 times"). The M8 and M9 straps are
-  now drawn where the plan puts them, two under every pad.
 
 ## Building and testing
 
@@ -106,8 +117,11 @@ states, BIST, random starts) and the copy of the IR feed points that the
 top's sign-off configuration reads (`make sources-top` writes it from the
 drawn M9 straps under each bump). Every project check has a fault run that
 must fail. It ends with a line `N passed, N failed`. A trial from a clean
-clone with an empty HOME at commit 41ee391 gave 27 passed, 0 failed, in
-about 70 minutes beside a whole sign-off run.
+clone with an empty HOME at commit 37292f5 gave 30 passed, 2 failed in
+about 70 minutes beside sign-off runs: the plan check still held the top's
+chains to the partition's 600 flops, and the top's reset fault run named a
+flop that synthesis had renamed. Both are mended (commits e8202cf and
+21ab60b) and pass on their own; the whole CI has not been run again since.
 
 Other targets: `make synth-port place-port views-port` and
 `make synth-top place-top route-top final-top gds-top views-top` for the
@@ -115,6 +129,10 @@ stages and hand-off views, `make power` for the power of the three
 workloads, `make ir-scaled` for both levels' static drop at 1.25 times the
 power of their sign-off runs (`PORT_IR_RUN` and `TOP_IR_RUN` name the runs'
 folders), `make trace-budget-top` for the port budget reference trace,
+`make budgets-top` for the partition pins' outside shares on the routed
+top, `make ready-toggle` for the bench run that toggles every partition's
+ready, `make signoff` for both levels from their sources through sign-off
+and the project's own checks (not yet run),
 `make model` for the protocol models (outside CI), and
 `make pictures` for the layout pictures in doc/images (generated from the
 routed DEFs and committed). The whole sign-off runs are
