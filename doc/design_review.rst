@@ -167,7 +167,7 @@ every item has run.
        the split is 2.0% top and 0.4% partition.
      - Trial IR run on the first floorplan, then the sign-off IR check at
        both levels.
-     - partition passed: sign-off IR 0.25% against 0.4% after the M5 straps went to 2.7 um ("Partition sign-off runs", runs 3 and 4); top passed in whole run 3 on top route 3: 1.11% on VDD and 0.99% on VSS against 2.0%, fed at 288 and 576 points on the drawn M9 straps under the bumps ("Top sign-off runs", run 3)
+     - partition passed: sign-off IR 0.25% against 0.4% after the M5 straps went to 2.7 um ("Partition sign-off runs", runs 3 and 4); top passed in whole run 3 on top route 3: 1.11% on VDD and 0.99% on VSS against 2.0%, fed at 288 and 576 points on the drawn M9 straps under the bumps ("Top sign-off runs", run 3); with the straps as planned, 576 points a rail, 0.95% and 0.93% in partial run 4 on top route 11, and 1.54% and 1.72% for both levels added at 1.25 times full-load power (own analysis)
    * - R14
      - At the west ends of partitions 0 and 4 about 2,560 spine signals are
        in the cross-section. The M6 bands carry about 1,000 and 40 um of M4
@@ -179,7 +179,7 @@ every item has run.
        2,500 usable tracks, so the global route decides.
      - Top global route on the trial floorplan with no overflow, recorded
        in the run records.
-     - open: with the spine region at 120 um no gcell edge is short of tracks, and 22 edges stay one track over the router's adjusted capacity; detailed routing completes, and the sign-off routing check finds no marker (top route 3; "Top sign-off runs", run 2 on top route 2)
+     - open: no gcell edge is short of tracks, and 46 edges stay one track over the router's adjusted capacity after repair (top route 11, "Top router findings"); detailed routing completes with no marker of the router's own, but the sign-off routing check finds 8,464 M5 end-of-line keep-outs against the joined partition abstract (top partial run 4, "Top sign-off runs")
    * - C1
      - Host 0 has 32 records and its head waits for an open BISnp. A new
        request of host 0 finds no slot in P2 and stalls P2, so the head's

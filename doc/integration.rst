@@ -252,12 +252,11 @@ Physical
 * The static drop inside the block is budgeted at 2.4% of the supply at
   full-load power, 2.0% from bump to partition pin and 0.4% inside the
   partition. The package and bumps are the chip's share. Fed at those
-  straps, the top's static drop was 1.11% on VDD and 0.99% on VSS in the
-  top's whole sign-off run 3 on top route 3 ("Top sign-off runs"). At 1.25
-  times full-load power the two levels' drops add up to 1.74% on VDD and
-  1.78% on VSS against the 3% of the requirement, in our own analysis of
-  top route 3 with the straps as planned ("Top power grid and IR at 1.25
-  times").
+  straps, the top's static drop was 0.95% on VDD and 0.93% on VSS in the
+  top's partial sign-off run 4 on top route 11 ("Top sign-off runs"). At
+  1.25 times full-load power the two levels' drops add up to 1.54% on VDD
+  and 1.72% on VSS against the 3% of the requirement, in our own analysis
+  (``make ir-scaled`` on partition run 6 and top partial run 4).
 * Standard-cell power at the typical corner is 174.4 mW at full load,
   47.2 mW with two partitions busy and 3.4 mW idle, from gate-level
   activity on the final netlists (the runs' "Power of the three

@@ -732,14 +732,16 @@ level      workload                  power        sign-off at 1.0     own at 1.2
                                                   (VDD, VSS)          (VDD, VSS)
 =========  ========================  ===========  ==================  ==================
 partition  own testbench, full load  28.2 mW      0.28%, 0.26%        0.39%, 0.42%
-top        ``test=workload``         260.4 mW     1.11%, 0.99% (*)    1.35%, 1.36%
-sum                                                                   1.74%, 1.78%
+top        ``test=workload``         each copy    0.95%, 0.93%        1.15%, 1.30%
+                                     at 28.2 mW
+sum                                                                   1.54%, 1.72%
 =========  ========================  ===========  ==================  ==================
 
-Both sums are within the 3% ("Top power grid and IR at 1.25 times" in the
-runs). The top's own figures are those of top route 3 with its grid redrawn
-as planned, because the top at this RTL does not route yet. (*) The top's
-sign-off figure is whole run 3's, on the old straps.
+Both sums are within the 3%. The partition's figures are those of its whole
+sign-off run 6 and the top's those of top route 11 (straps as planned) in
+its partial sign-off run 4, whose IR check passed (figures read from the
+command's voltage files). The own analysis at 1.25 times ran on those two
+runs' power tables (``make ir-scaled``).
 
 The sum adds the worst pin of each level wherever it lies. It leaves out the
 package and bumps, dynamic drop and every corner but typical.
