@@ -304,3 +304,31 @@ did around it. The flat session runs in the router's timer, which takes
 the budgets' reference register as a capture clock ("Top sign-off runs",
 budget trace). Why flat and views differ by 11 ps on these paths was not
 traced.
+
+Own checks on top route 11
+--------------------------
+
+The project's own checks ran on the partition of commit 648531b and top
+route 11 (``make checks-port checks-top budgets-top``, 03:45), with the flat
+check's new hold session in the shift mode:
+
+==============================  ==========================================
+check                           figure
+==============================  ==========================================
+SLVT share                      0.00% at both levels
+flops behind clock gates        partition 99.98%, whole design 99.90%
+channels                        8.21 um between partitions, 6.05 to 6.21 um
+                                at the edges
+skew between the levels (SS)    29.4 to 40.9 ps (at most 50)
+flat setup across partitions    +11.8 ps at SS (dev0_cpl_valid[1] into the
+                                root clock gate of u_port0)
+flat hold across partitions     +14.1 ps at FF, the same in the shift mode
+worst path of the top, flat     -0.7 ps at SS (a port path, +4.5 ps on the
+                                views)
+==============================  ==========================================
+
+The flat check judges crossing paths and passed. The top's own port paths
+read worse flat than on the views, because the flat session takes a
+partition register as the budgets' reference ("Top ready registered at the
+west edge"). Partition budgets measured in the same run are in "Partition
+port budgets measured on the routed top".

@@ -147,3 +147,22 @@ What was not checked
   each partition at its run's 28.2 mW, and its worst pins lie at the same
   place in the west column (39.0, 146.9). Whether whole run 3 counted the
   partitions was not checked.
+
+Top route 11
+------------
+
+With the partition of whole run 6 and top route 11, whose power tables come
+from partition run 6 and the top's partial run 4, ``make ir-scaled
+ir-scaled-fault TOP_IR_RUN=...`` gave::
+
+    VDD    partition      2.73    0.389%
+    VDD    top            8.02    1.146%
+    PASS  VDD sum of the levels 10.75 mV, 1.536% (limit 3.0%)
+    VSS    partition      2.95    0.421%
+    VSS    top            9.07    1.296%
+    PASS  VSS sum of the levels 12.02 mV, 1.717% (limit 3.0%)
+    pass  the check failed with a pin 40 mV off
+
+The sign-off IR check of the partial run passed on the same layout (0.95%
+and 0.93% at 1.0 times, read from its voltage files), with each partition
+copy counted at its own run's 28.24 mW.
