@@ -192,6 +192,26 @@ router's, in tracks, and DRC the router's own markers.
      - 31 edges over adjusted capacity (31 after repair), none short
      - 0
      - 98,048 (63.9%)
+   * - top route 11
+     - 37292f5
+     - fch_top
+     - detailed route, ECO, fill, GDS, views
+     - -20.1 routed, 0.0 after the ECO (+2.0 in the final report)
+     - -35.0 routed, 0 after the ECO
+     - +4.7 FF
+     - 61 edges, 46 after repair
+     - 0 (29 after fill)
+     - 98,808 (64.4%)
+   * - top route 12
+     - 37292f5 with the pins' metal out of the abstract's obstruction
+     - fch_top
+     - detailed route, ECO (stage failed)
+     - -50.8 global route, -19.0 routed, -3.4 after the ECO
+     - -584 global route
+     - +6.7 FF
+     - 86 edges
+     - 0
+     - not reached
 
 Records of the runs that decided something, by title:
 

@@ -199,3 +199,23 @@ What is left
   2.11% and 2.30% first given for router trial 2 were read from a trial that had
   not been rerun on its placement. The sign-off IR check was not run.
 * The sign-off command was not run on any of these layouts.
+
+Sign-off routing check on the joined abstract
+---------------------------------------------
+
+The sign-off command's routing check on top route 11 (its partial run 4)
+failed on 8,464 M5 end-of-line keep-outs between top wires that end on a
+partition pin and ``inst:u_portN``. The exact view lists each pin's own
+metal as an obstruction as well (``RECT 46.512 0 46.536 0.084`` under pin
+``birsp_ready``), so every landing ends on an obstruction of the instance;
+the merged abstract hid this under its wide rectangle, and the router's own
+check does not model the rule against an instance.
+
+One attempt dropped from the joined obstruction every exact shape that lies
+inside a pin (top route 12, not committed). Detailed routing again ended
+with no marker, but the perturbed placement left 86 gcell edges over after
+global route and four setup misses after the ECO stage (-3.4 ps on BIRsp
+entry gates), so the stage failed and the routing check was not run on it.
+The attempt was backed out; stating the pins' own metal once, as pin and
+not as obstruction, stays the fix to make, with the top's timing closed
+around it.
