@@ -116,8 +116,24 @@ def main():
     # the depth of either edge.
     drawn = [part for box in merged.get(args.layer, [])
              if (part := clip(box, args.depth, height - args.depth))]
-    drawn += [part for box in exact[args.layer]
-              for part in (clip(box, -1e9, args.depth), clip(box, height - args.depth, 1e9)) if part]
+    near_edge = [part for box in exact[args.layer]
+                 for part in (clip(box, -1e9, args.depth), clip(box, height - args.depth, 1e9)) if part]
+
+    # The layout's metal in a pin's column that touches the pin is the pin's
+    # own net. Listed as obstruction, its corners fall inside the end-of-line
+    # keep-out of every top wire landing on the pin, so it joins the pin.
+    own = {}
+    taken = set()
+    for name, box, _ in edge_pins:
+        grown = box
+        for part in near_edge:
+            if abs(part[0] - box[0]) < 1e-6 and abs(part[2] - box[2]) < 1e-6 \
+                    and part[1] <= box[3] and part[3] >= box[1]:
+                grown = (box[0], min(grown[1], part[1]), box[2], max(grown[3], part[3]))
+                taken.add(part)
+        if grown != box:
+            own[(name, box)] = grown
+    drawn += [part for part in near_edge if part not in taken]
     layers = dict(merged)
     layers[args.layer] = drawn
 
@@ -152,9 +168,20 @@ def main():
     for layer, boxes in layers.items():
         body.append(f"    LAYER {layer} ;")
         body += ["     RECT  " + " ".join(f"{value:g}" for value in box) + " ;" for box in boxes]
-    args.out.write_text(text[:obstruction.start(1)] + "\n".join(body) + "\n" + text[obstruction.end(1):])
+    joined = text[:obstruction.start(1)] + "\n".join(body) + "\n" + text[obstruction.end(1):]
+    for (name, box), grown in own.items():
+        block = re.search(rf"^\s*PIN {re.escape(name)}\s*$.*?^\s*END {re.escape(name)}\s*$", joined, re.S | re.M)
+        lines = block.group(0).split("\n")
+        found = [index for index, line in enumerate(lines) if line.split()[:1] == ["RECT"]
+                 and all(abs(float(word) - value) < 1e-6 for word, value in zip(line.replace(";", " ").split()[1:5], box))]
+        if not found:
+            sys.exit(f"FAIL  pin {name} has no rectangle {box} to grow")
+        lines[found[0]] = lines[found[0]][:lines[found[0]].index("RECT")] + "RECT  " + " ".join(f"{value:g}" for value in grown) + " ;"
+        pin = "\n".join(lines)
+        joined = joined[:block.start()] + pin + joined[block.end():]
+    args.out.write_text(joined)
     print(f"{len(edge_pins)} edge pins on {args.layer}, {len(drawn)} {args.layer} obstruction rectangles "
-          f"({len(merged.get(args.layer, []))} merged before), every landing clear")
+          f"({len(merged.get(args.layer, []))} merged before), {len(taken)} shapes of the pins' own metal moved into {len(own)} pins, every landing clear")
 
 
 if __name__ == "__main__":
