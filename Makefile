@@ -122,7 +122,7 @@ $(SCAN_DIR)/chains.tsv: $(SCAN_DIR)/inputs.sha
 	  --out $@ --report $(@D)/chains.rpt
 
 # DETAILED PLACEMENT
-PLACE_VARS = SYNTH_SDC SCAN_OUT_BUFFER
+PLACE_VARS = SYNTH_SDC SCAN_OUT_BUFFER LAYOUT_CLOCK_GATE_CELL
 
 $(PLACE_DIR)/inputs.sha: FORCE | $(SCAN_DIR)/chains.tsv
 	$(call stamp,$(GPLACE_DIR)/$(PORT_DESIGN).odb $(SCAN_DIR)/chains.tsv flow/port/place.tcl flow/common/scan_stitch.tcl \

@@ -587,43 +587,117 @@ Port budgets
 ~~~~~~~~~~~~
 
 The top's budgets are 425 ps at the west edge (``host_``, ``fm_``) and
-340 ps at the device edge (``dev*``). The partition's budgets follow from
-them and from where the top places its registers. They count from the mean
-clock arrival at each level's registers, and what is left inside is
-851 - 25 ps less the outside share.
+340 ps at the device edge (``dev*``). Both levels count a budget from the
+mean clock arrival at their own registers, and what a partition keeps
+inside is 851 ps less 25 ps of setup uncertainty less its outside share.
+
+The partition's first budgets (200 ps on the spine side, 370 ps on the
+device pins, 600 ps on ``req_ready``) were estimates from the floorplan.
+They are now set from the routed top. ``make budgets-top`` times every pin
+of every partition copy flat, both netlists with their parasitics, and
+gives the share that the top takes outside the pin, counted from the copy's
+own mean arrival: at SS for setup, and the earliest arrival of an input at
+FF for hold. That share holds the top's wires and buffers, its registers'
+clock-to-output or setup, and the skew between the copy's clock pin and the
+top's registers, so nothing is added for them separately. Each budget is
+the worst pin of its group over the eight copies on top route 11, plus a
+margin of 30 ps on setup, rounded up to 10 ps and never below 200 ps. The
+margin covers the change
+that a new top route of the same floorplan brings (routes 8 and 11 differ
+by up to 32 ps on the spine outputs). Inputs whose earliest arrival falls
+before the mean get that arrival less 15 ps, rounded down to 10 ps, as
+their minimum delay (-11 ps measured on the device and scan inputs).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 8 56 10
+   :widths: 30 14 14 12 12
 
    * - partition ports
-     - outside
-     - what the outside share covers
+     - measured, route 11
+     - budget outside
+     - earliest
      - inside
-   * - spine side
-     - 200 ps
-     - spine register clock-to-output about 60 ps, up to 60 um of wire and
-       a buffer about 60 ps, 50 ps of clock skew between the levels, about
-       30 ps margin
-     - 626 ps
-   * - ``dev_*``
-     - 370 ps
-     - the top's 340 ps, plus about 30 ps for the top's pin buffer and the
-       6 um channel (the top's placement put the buffered input at the
-       partition pin 365 ps after the clock)
-     - 456 ps
+   * - spine inputs
+     - 192 ps
+     - 230 ps
+     - 0 ps
+     - 596 ps
+   * - spine outputs
+     - 355 ps
+     - 390 ps
+     - 0 ps
+     - 436 ps
    * - ``req_ready``
-     - 600 ps
-     - up to 370 um of buffered wire to the host ready flop in the west
-       column and the queue's gate enables next to the partition (the ready
-       no longer reaches a host pin); measured 562 to 627 ps on top routes
-       6 and 8 ("Partition port budgets measured on the routed top")
-     - 226 ps
+     - 599 ps
+     - 630 ps
+     - 0 ps
+     - 196 ps
    * - ``rst_n``
+     - 272 ps
+     - 310 ps
+     - 0 ps
+     - 516 ps
+   * - ``scan_in``
+     - 511 ps
+     - 550 ps
+     - -30 ps
+     - 276 ps
+   * - ``bist_start``, ``scan_en``, ``test_mode``, ``port_id``
+     - 160 ps
      - 200 ps
-     - as the spine side; it clears the ready flops and one register that
-       resets the rest of the partition
+     - 0 ps
      - 626 ps
+   * - ``scan_out``
+     - 597 ps
+     - 630 ps
+     - 0 ps
+     - 196 ps
+   * - ``bist_done``, ``bist_fail``
+     - 260 ps
+     - 290 ps
+     - 0 ps
+     - 536 ps
+   * - device valids
+     - 403 ps
+     - 410 ps
+     - -30 ps
+     - 416 ps
+   * - device data inputs
+     - 447 ps
+     - 480 ps
+     - -30 ps
+     - 346 ps
+   * - ``dev_grant_rec``
+     - 513 ps
+     - 550 ps
+     - 0 ps
+     - 276 ps
+   * - other device outputs
+     - 402 ps
+     - 430 ps
+     - 0 ps
+     - 396 ps
+
+The large shares have plain causes. ``req_ready`` crosses up to 370 um of
+spine to the host ready flop in the west column and the queue's gate
+enables. The scan pins are timed in ``func`` against the top's 425 ps at
+its scan ports. The device pins carry the top's 340 ps and its pin buffers,
+and the record bits some of the top's hold buffers. ``port_id`` is tied at
+the top, so it has no path there and keeps the floor of 200 ps. The top's reference
+register sits about 510 ps down the tree, so its 5% derate alone puts its
+late arrival about 16 ps further from the mean than a partition register's.
+The device valids are the exception to the 30 ps margin. They form the
+root gate's enable, and the root gate's clock pin is ahead of the tree, so
+the enable has about 300 ps less than a register's input. On the partition
+routed against a 440 ps budget the root gate missed by 52 ps: 84 ps of
+input buffer and enable logic and a 70 ps setup of the RVT gate. The gates
+are LVT now, and the valids keep 7 ps over the measured share. More margin
+there needs the top to deliver the valids earlier.
+
+The partition is closed against these budgets. The flat check across the
+hierarchy then has to agree with both levels' own slack to within the
+30 ps margin, and ``make budgets-top`` on each new top route shows whether
+every group still fits.
 
 ``req_ready`` comes straight from a flop next to its pin.
 

@@ -27,7 +27,8 @@ sdc = ["constraints/fch_port/scan_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/fch_port/mbist.sdc"]
 
-# Partition budgets, derived from the top's in the plan (Port budgets)
+# Partition budgets, from the routed top's measured shares plus 30 ps, as
+# derived in the plan (Port budgets)
 [[timing.port]]
 name = ["*"]
 modes = ["func", "mbist"]
@@ -37,17 +38,61 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
-name = ["dev_*"]
+name = ["req_valid*", "req_hdr*", "birsp_*", "bisnp_*", "crd_*", "cfg_*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.370]
+input_ns = [0.0, 0.230]
+output_ns = [0.0, 0.390]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["req_ready"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.630]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.310]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [-0.030, 0.550]
+output_ns = [0.0, 0.630]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["bist_done", "bist_fail"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.290]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["dev_*"]
+modes = ["func", "mbist"]
+input_ns = [-0.030, 0.410]
+output_ns = [0.0, 0.430]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["dev_cpl_data*", "dev_bisnp_data*"]
+modes = ["func", "mbist"]
+input_ns = [-0.030, 0.480]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["dev_grant_rec*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.550]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

@@ -2,34 +2,49 @@
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Each budget is what the routed top takes outside the pin, measured flat,
+# plus 30 ps. Device and test inputs reach the pin up to 11 ps before the mean
+# clock arrival at FF, so their earliest arrival is taken 15 ps earlier still.
+
 # SPINE SIDE
 set spine_inputs [get_ports {req_valid* req_hdr* birsp_valid birsp_data* bisnp_ready cfg_*} -filter "direction == input"]
 set spine_outputs [get_ports {birsp_ready bisnp_valid bisnp_data* crd_* cfg_*} -filter "direction == output"]
-set_input_delay {*}$outside -max 200 $spine_inputs
+set_input_delay {*}$outside -max 230 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
-set_output_delay {*}$outside -max 200 $spine_outputs
+set_output_delay {*}$outside -max 390 $spine_outputs
 set_output_delay {*}$outside -min 0 $spine_outputs
 
-# The ready runs unregistered across the spine to the host lanes.
-set_output_delay {*}$outside -max 600 [get_ports req_ready]
+# The ready crosses the spine to the host ready flop in the west column.
+set_output_delay {*}$outside -max 630 [get_ports req_ready]
 set_output_delay {*}$outside -min 0 [get_ports req_ready]
 
 # RESET
-set_input_delay {*}$outside -max 200 [get_ports rst_n]
+set_input_delay {*}$outside -max 310 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # IDENTITY AND TEST
-set control_inputs [get_ports {port_id* scan_in* scan_en test_mode bist_start}]
-set control_outputs [get_ports {scan_out* bist_done bist_fail}]
+# In mission mode the scan inputs are timed against the top's budget at its
+# own scan ports, so they take far more outside than the other controls.
+set control_inputs [get_ports {port_id* scan_en test_mode bist_start}]
 set_input_delay {*}$outside -max 200 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
-set_output_delay {*}$outside -max 200 $control_outputs
-set_output_delay {*}$outside -min 0 $control_outputs
+set_input_delay {*}$outside -max 550 [get_ports scan_in*]
+set_input_delay {*}$outside -min -30 [get_ports scan_in*]
+set_output_delay {*}$outside -max 290 [get_ports {bist_done bist_fail}]
+set_output_delay {*}$outside -min 0 [get_ports {bist_done bist_fail}]
+set_output_delay {*}$outside -max 630 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # DEVICE SIDE
-set device_inputs [get_ports dev_* -filter "direction == input"]
+# The valids meet the root gate's enable ahead of the tree, which leaves
+# them 7 ps over the measured share instead of 30. The record bits carry the
+# top's hold buffers towards the device pins.
+set device_valids [get_ports {dev_cpl_valid* dev_bisnp_valid}]
+set device_data [get_ports {dev_cpl_data* dev_bisnp_data*}]
 set device_outputs [get_ports dev_* -filter "direction == output"]
-set_input_delay {*}$outside -max 370 $device_inputs
-set_input_delay {*}$outside -min 0 $device_inputs
-set_output_delay {*}$outside -max 370 $device_outputs
+set_input_delay {*}$outside -max 410 $device_valids
+set_input_delay {*}$outside -max 480 $device_data
+set_input_delay {*}$outside -min -30 [concat $device_valids $device_data]
+set_output_delay {*}$outside -max 430 $device_outputs
+set_output_delay {*}$outside -max 550 [get_ports dev_grant_rec*]
 set_output_delay {*}$outside -min 0 $device_outputs

@@ -27,6 +27,7 @@ LIBS_SLOW        = $(call corner_libs,SS)
 LIBS_TYPICAL     = $(call corner_libs,TT)
 LIBS_FAST        = $(call corner_libs,FF)
 CLOCK_GATE_CELL  = ICGx1_ASAP7_75t_R
+LAYOUT_CLOCK_GATE_CELL = ICGx1_ASAP7_75t_L
 
 # SYNTHESIS
 # Flops without a scan twin (DFFHQx4, the falling-edge and set/reset flops) are

@@ -1,6 +1,7 @@
 """Partition port budgets measured on the routed top, flat."""
 import argparse
 import fnmatch
+import re
 import sys
 
 GROUPS = [
@@ -8,9 +9,13 @@ GROUPS = [
     ("rst_n", "input", ["rst_n"]),
     ("spine inputs", "input", ["req_valid*", "req_hdr*", "birsp_valid", "birsp_data*", "bisnp_ready", "cfg_*"]),
     ("spine outputs", "output", ["birsp_ready", "bisnp_valid", "bisnp_data*", "crd_*", "cfg_*"]),
-    ("test inputs", "input", ["scan_in*", "scan_en", "test_mode", "bist_start"]),
-    ("test outputs", "output", ["scan_out*", "bist_done", "bist_fail"]),
-    ("dev inputs", "input", ["dev_*"]),
+    ("scan inputs", "input", ["scan_in*"]),
+    ("test inputs", "input", ["scan_en", "test_mode", "bist_start"]),
+    ("scan outputs", "output", ["scan_out*"]),
+    ("BIST outputs", "output", ["bist_done", "bist_fail"]),
+    ("dev valids", "input", ["dev_cpl_valid*", "dev_bisnp_valid"]),
+    ("dev data", "input", ["dev_cpl_data*", "dev_bisnp_data*"]),
+    ("dev records", "output", ["dev_grant_rec*"]),
     ("dev outputs", "output", ["dev_*"]),
 ]
 
@@ -40,18 +45,39 @@ def group_of(name, direction):
     return None
 
 
+def read_budgets(path):
+    """The partition's port delays, -max and -min, by port, from its written SDC."""
+    budgets = {}
+    pattern = re.compile(r"^set_(input|output)_delay (\S+) .*-(min|max) .*\[get_ports \{(\S+)\}\]\s*$")
+    with open(path) as sdc:
+        for line in sdc:
+            match = pattern.match(line)
+            if match:
+                _, value, kind, name = match.groups()
+                budgets.setdefault(name, {})[kind] = float(value)
+    if not budgets:
+        sys.exit(f"FAIL  {path}: no port delays")
+    return budgets
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--setup", required=True, help="flat report at the slow corner, max")
     parser.add_argument("--hold", required=True, help="flat report at the fast corner, min")
     parser.add_argument("--setup-uncertainty", type=float, default=25.0)
     parser.add_argument("--hold-uncertainty", type=float, default=8.0)
+    parser.add_argument("--partition-sdc", required=True, help="the partition's SDC as written by its final stage")
+    parser.add_argument("--tighten", type=float, default=0.0, help="ps taken off every budget, for the fault run")
     args = parser.parse_args()
+    budgets = read_budgets(args.partition_sdc)
 
     # Outside share that each pin needs: for an input its arrival, for an
     # output the period less the uncertainty less the time required at it.
     worst = {}
     where = {}
+    least = {}
+    limit = {}
+    misses = []
     for instance, name, direction, arrival, slack, period in read(args.setup):
         label = group_of(name, direction)
         if label is None:
@@ -60,7 +86,15 @@ def main():
             need = arrival
         else:
             need = period - args.setup_uncertainty - (arrival + slack)
+        budget = budgets.get(name, {}).get("max")
+        if budget is None:
+            sys.exit(f"FAIL  {name} has no -max delay in {args.partition_sdc}")
+        left = budget - args.tighten - need
+        if left < 0:
+            misses.append(f"setup {instance}/{name} takes {need:.1f} ps outside against {budget - args.tighten:.1f}")
         key = (label, "max")
+        if key not in least or left < least[key]:
+            least[key], limit[key] = left, budget - args.tighten
         if key not in worst or need > worst[key]:
             worst[key], where[key] = need, f"{instance}/{name}"
     for instance, name, direction, arrival, slack, period in read(args.hold):
@@ -71,17 +105,38 @@ def main():
             need = arrival
         else:
             need = args.hold_uncertainty - (arrival - slack)
+        earliest = budgets.get(name, {}).get("min")
+        if earliest is None:
+            sys.exit(f"FAIL  {name} has no -min delay in {args.partition_sdc}")
+        earliest += args.tighten
+        left = need - earliest
+        if left < 0:
+            misses.append(f"hold {instance}/{name} gives {need:.1f} ps against {earliest:.1f}")
         key = (label, "min")
+        if key not in least or left < least[key]:
+            least[key], limit[key] = left, earliest
         better = need < worst[key] if direction == "input" and key in worst else key in worst and need > worst[key]
         if key not in worst or better:
             worst[key], where[key] = need, f"{instance}/{name}"
 
-    print(f"{'group':<15} {'setup outside ps':>17} {'at':<32} {'hold outside ps':>16} {'at':<32}")
+    print(f"{'group':<15} {'setup outside':>13} {'budget':>7} {'left':>6} {'at':<30} "
+          f"{'hold outside':>12} {'earliest':>8} {'left':>6} {'at':<30}")
     for label, _, _ in GROUPS:
-        setup = worst.get((label, "max"))
-        hold = worst.get((label, "min"))
-        print(f"{label:<15} {setup if setup is None else round(setup, 1)!s:>17} {where.get((label, 'max'), '-'):<32} "
-              f"{hold if hold is None else round(hold, 1)!s:>16} {where.get((label, 'min'), '-'):<32}")
+        row = [label]
+        for kind in ("max", "min"):
+            key = (label, kind)
+            if key in worst:
+                row += [f"{worst[key]:.1f}", f"{limit[key]:.0f}", f"{least[key]:.1f}", where[key]]
+            else:
+                row += ["-", "-", "-", "-"]
+        print(f"{row[0]:<15} {row[1]:>13} {row[2]:>7} {row[3]:>6} {row[4]:<30} {row[5]:>12} {row[6]:>8} {row[7]:>6} {row[8]:<30}")
+    print("Outside shares count from each copy's reference register. An input's hold figure is its earliest arrival, "
+          "an output's the latest minimum delay that the top allows; left is the room to the partition's budget.")
+    if misses:
+        for miss in misses[:20]:
+            print(f"FAIL  {miss}")
+        sys.exit(f"FAIL  {len(misses)} partition pins take more than their budgets on the routed top")
+    print("every partition pin is within its budgets on the routed top")
 
 
 if __name__ == "__main__":

@@ -195,9 +195,15 @@ $(CHECK_TOP_DIR)/budgets_%.rpt: FORCE
 	@[ -n '$(PORT_REFERENCE)' ] || { echo "no reference register in $(FINAL_DIR)/$(PORT_DESIGN).sdc"; exit 1; }
 	$(call budget_session,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*))) > $@ 2>&1 || { tail -n 5 $@; exit 1; }
 
+budget_check = $(PYTHON) $(CHECKS)/budgets.py --setup $(CHECK_TOP_DIR)/budgets_slow_max.rpt \
+  --hold $(CHECK_TOP_DIR)/budgets_fast_min.rpt --partition-sdc $(FINAL_DIR)/$(PORT_DESIGN).sdc
+
 budgets-top: $(CHECK_TOP_DIR)/budgets_slow_max.rpt $(CHECK_TOP_DIR)/budgets_fast_min.rpt
-	$(PYTHON) $(CHECKS)/budgets.py --setup $(CHECK_TOP_DIR)/budgets_slow_max.rpt \
-	  --hold $(CHECK_TOP_DIR)/budgets_fast_min.rpt | tee $(CHECK_TOP_DIR)/budgets.rpt
+	$(budget_check) | tee $(CHECK_TOP_DIR)/budgets.rpt
+
+# Fault run: the same pins against budgets 100 ps tighter must fail.
+budgets-top-fault: budgets-top
+	$(call check_fault,$(budget_check) --tighten 100,budgets,with every budget 100 ps tighter,partition pins take more than their budgets)
 
 # The partition's clock tree nets are taken out of a copy of its SPEF. The
 # global-routed top serves as the good copy, since it exists from the first run.
@@ -228,7 +234,7 @@ $(CHECKS_DIR)/top_groute/$(TOP_DESIGN).spef: FORCE
 # at SS on the routed top (same netlist, parasitics and constraints), to show
 # how each takes the reference register of the port budgets on the ready
 # paths. The record "Top sign-off run" in runs/ quotes it.
-.PHONY: trace-budget-top budgets-top
+.PHONY: trace-budget-top budgets-top budgets-top-fault
 OPEN_TIMER       = timeout $(SESSION_LIMIT) sta -no_splash -exit
 # TRACE_SPEF can name other parasitics of the same layout, such as those that
 # the sign-off command extracts (build/signoff/fch_top/parasitics/SS.spef),
