@@ -7,7 +7,6 @@ cd "$(dirname "$0")/.."
 OUT=build/signoff_run
 mkdir -p "$OUT"
 RECORD=${SIGNOFF_RECORD:-}
-failures=()
 : > "$OUT/steps.tsv"
 
 step() {
@@ -20,7 +19,6 @@ step() {
         echo "pass  $name ($((SECONDS - start)) s)"
     else
         printf '%s\tFAIL\t%s\n' "$name" $((SECONDS - start)) >> "$OUT/steps.tsv"
-        failures+=("$name")
         echo "FAIL  $name ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
         tail -n 25 "$OUT/$name.log"
     fi
@@ -43,20 +41,28 @@ PY
 
 # PARTITION
 step layout-port make ci-port views-port
-step signoff-port verdict signoff/fch_port.toml -j 6
+
+# The partition's sign-off and the top's layout share only the views, so
+# they run side by side, as do the top's sign-off and the own checks.
+step signoff-port verdict signoff/fch_port.toml -j 8 &
+step layout-top make ci-top-route final-top gds-top views-top
+wait
 
 # TOP
-step layout-top make ci-top-route final-top gds-top views-top
-step signoff-top verdict signoff/fch_top.toml -j 10
+step signoff-top verdict signoff/fch_top.toml -j 10 &
 
 # OWN CHECKS
 step netlist-sim make netlist-sim
 step checks make checks-port checks-top
-step budgets make budgets-top
+step budgets make budgets-top budgets-top-fault
 step power make power
+wait
+
+# IR at a power scale reads the power tables of both sign-off runs.
 step ir make ir-scaled ir-scaled-fault
 
 echo
 column -t "$OUT/steps.tsv"
-[ ${#failures[@]} -eq 0 ] || { echo "failed: ${failures[*]}"; exit 1; }
+failures=$(awk '$2 == "FAIL" {print $1}' "$OUT/steps.tsv" | tr '\n' ' ')
+[ -z "$failures" ] || { echo "failed: $failures"; exit 1; }
 echo "every step passed"
