@@ -1,0 +1,240 @@
+Maribor-FCH power and IR drop
+=============================
+
+Maribor-FCH draws its power from one supply pair, VDD and VSS, at 0.7 V
+typical. The eight partitions (``fch_port``) take most of it, and the top's
+own cells (``fch_top``) carry the spine, the merges and the configuration.
+Each partition root-gates its clock when it has no work, and the top gates
+each spine lane by its valid, so an idle block draws little more than
+leakage and the clock up to the gates.
+
+We hold two kinds of figures:
+
+* standard-cell power at the typical corner (TT libraries, 0.7 V, 25 C) from
+  gate-level activity of three workloads, against the specification's limits
+  for idle and partial load,
+* static IR drop per rail at each level, and the two levels added at 1.25
+  times full-load power, against the specification's 3%.
+
+Every figure below names the run that made it and the commit of its
+netlist or layout. The power figures on record were measured on netlists
+that predate the registered host ready and the partition's last changes
+(see Netlists behind the figures). They will be measured again on the
+release netlists with ``make power``, and each table row will then take
+the new run's figures.
+
+Workloads
+---------
+
+Each workload is a run of a testbench at gate level. The power is averaged
+over a steady window that the testbench marks (``FIGURE steady_from_ns`` and
+``steady_to_ns``), so reset, configuration and drain are left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 20 30
+
+   * - workload
+     - traffic
+     - steady window
+     - make target and bench run
+   * - full
+     - every partition takes two requests a cycle, each on a line of its
+       own, with a BISnp every fourth cycle, device completions after 6
+       cycles and BIRsps after 40
+     - 1,500 cycles (top), 6,000 cycles from 1,000 cycles after both lanes
+       first carry requests (partition)
+     - ``make power-top``, run ``top_full`` (``fch_power_tb``,
+       ``+test=workload``); ``make power-port``, run ``port_full``
+       (``port_power_tb`` around the partition testbench's
+       ``+test=workload``)
+   * - partial
+     - partitions 0 and 5 as in full load, the other six configured and
+       without traffic
+     - 1,500 cycles
+     - ``make power-top``, run ``top_partial`` (``fch_power_tb``,
+       ``+test=partial``)
+   * - idle
+     - every partition configured (ROUTE, ATTR, CREDIT), then no traffic
+     - 1,500 cycles, from 50 cycles after the last register write
+     - ``make power-top``, run ``top_idle`` (``fch_power_tb``,
+       ``+test=idle``); ``make power-port``, run ``port_idle``
+       (``port_idle_tb``)
+
+``make power`` makes all five runs and the table, and ends with the ratio
+check. Each run is simulated twice on the same netlist: once to the end,
+where the testbench must print BENCH PASS and gives the window, and once
+recording activity from the window's start to its end. The top's runs hold
+the whole design at gate level, the top's netlist with the partition's
+final netlist in all eight places, and each level is measured on its own
+netlist and parasitics from the one activity file.
+
+No SRAM is selected in either idle window. The run checks every SRAM
+select of the design (2 in the partition, 16 at the top) over the window
+and fails if one is high or unknown. At full load every request gets a line
+of its own and credit never runs out, so no retry record is written and no
+SRAM is selected in that window either.
+
+Netlists behind the figures
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - figure
+     - netlists on record
+     - release netlists
+   * - standard-cell power, three workloads
+     - power final 1: partition final netlist of commit 85920bb, top
+       routed at top route 2 (commit 26368ea)
+     - partition of commit 648531b (whole run 6), and the top's layout
+       that passes its whole sign-off run (top route 11, layout of commit
+       37292f5, is the latest)
+   * - power behind the IR figures
+     - partition whole run 6 (648531b); top partial run 4 on top route 11
+       (37292f5)
+     - the same, unless the release layout changes
+
+Both netlists of power final 1 predate the request queue next to each
+partition and the registered host ready (898a173), the partition's hold of
+P0 in the cycle of a BIST start, and the partition's input buffers put back
+after the last repair (648531b). The queue adds 3,616 flops at the top.
+How far these changes move the figures has not been measured.
+
+Standard-cell power
+-------------------
+
+Power final 1 (``make power`` at commit edd4a2b, with the LVT clock-gate
+model committed in 9fd587a), typical corner, in mW:
+
+=================================  ======  =======  =====
+level                              full    partial  idle
+=================================  ======  =======  =====
+one partition, its own testbench   21.24            0.10
+eight partitions, top's runs       139.14  35.40    0.82
+top's own cells                    35.21   11.75    2.54
+whole design                       174.35  47.16    3.36
+=================================  ======  =======  =====
+
+=======  ========================  =======  ======
+ratio    power final 1             limit    result
+=======  ========================  =======  ======
+idle     1.9% of full load         15%      pass
+partial  27.1% of full load        38%      pass
+=======  ========================  =======  ======
+
+An idle partition takes about 0.1 mW, leakage and the clock up to its root
+gate (55 of its 88 uW were leakage in power trial 2). The top keeps a larger share of its own full
+load when idle, because its clock gates and the few registers outside them
+see every clock edge. At partial load the top's cells take a third of their
+full load, since the spine, merges and configuration stay clocked for the
+two busy partitions. A partition under its own testbench takes more than in
+the top's full load (21.24 against about 17.4 mW), because that testbench's
+headers toggle more bits per cycle.
+
+Power trials 1 and 2 ("Power of the three workloads" in the runs) rested on
+the top's global-routed netlist without a clock tree. Power final 1
+replaces them.
+
+SRAMs
+-----
+
+The 16 retry SRAMs (two ``fakeram_256x64`` per partition) are not in the
+standard-cell figures. Each is taken at 3 mW when accessed every cycle.
+This is an estimate, because the macro's model is abstract and carries no
+power. No workload selects an SRAM in its window, so the estimate enters
+only the power behind the IR figures.
+
+=================================  =========  ==========================
+figure                             value      from
+=================================  =========  ==========================
+SRAMs at full load (16 x 3 mW)     48 mW      estimate
+whole design at full load          222.4 mW   power final 1 plus the
+                                              SRAMs
+the same at 1.25 times             277.9 mW   power final 1 plus the
+                                              SRAMs
+busiest partition with its SRAMs   23.4 mW    power final 1 plus the
+                                              SRAMs
+=================================  =========  ==========================
+
+Static IR drop
+--------------
+
+The specification allows 3% per rail at 1.25 times full-load power. The
+drop scales with current, so at the workload's power the block may drop
+2.4%, which we share as 2.0% at the top (bump to partition pin) and 0.4% in
+the partition (pin to cell). At 0.7 V these are 14 mV and 2.8 mV. The
+sign-off IR check judges each level against its share at its own
+workload's power. It has no power scale, so the figure at 1.25 times is our
+own analysis (``make ir-scaled``). That analysis takes every instance at
+1.25 times its power in the sign-off run's power table, each SRAM at 1.25
+times 3 mW and each partition copy at 1.25 times its own run's power, and
+adds each rail's worst drop of the two levels.
+
+The power behind both is the sign-off runs' own, not power final 1. The
+partition is taken at its own testbench's full load with its two SRAMs,
+28.24 mW in whole run 6, and the top's power table counts each of its
+eight copies at those 28.24 mW. Both are above the figures of power final 1
+(23.4 mW for the busiest partition with its SRAMs), so the IR figures err
+high.
+
+Sign-off IR check at the workload's power:
+
+=========  ======================================  ==========  ===============  ===============  ======
+level      run                                     worse rail  VDD              VSS              limit
+=========  ======================================  ==========  ===============  ===============  ======
+partition  whole run 6 (648531b)                   0.28%       not recorded     not recorded     0.4%
+top        partial run 4, top route 11 (37292f5)   0.95%       0.95% (6.66 mV)  0.93% (6.54 mV)  2.0%
+=========  ======================================  ==========  ===============  ===============  ======
+
+Own analysis at 1.25 times full-load power, on the power tables of those
+two runs (``make ir-scaled``, "Top power grid and IR at 1.25 times" in the
+runs, section Top route 11):
+
+=========  =================  =================
+level      VDD                VSS
+=========  =================  =================
+partition  0.389% (2.73 mV)   0.421% (2.95 mV)
+top        1.146% (8.02 mV)   1.296% (9.07 mV)
+sum        1.536% (10.75 mV)  1.717% (12.02 mV)
+limit      3.0%               3.0%
+=========  =================  =================
+
+Both rails pass. The sum adds the worst pin of each level wherever it lies,
+which errs high where the two worst spots are apart. The top feeds its grid
+over each bump's pad (576 feed points a rail on the M9 straps under the
+pads), and the partition is fed at every node of its M6 supply pins.
+
+Checks and fault runs
+---------------------
+
+===========================  ===========================================  ====================================
+check                        fails on                                     fault run
+===========================  ===========================================  ====================================
+``make power``               either ratio above its limit, an SRAM        ``make power-check-fault`` (the top's
+                             selected or unknown in an idle window, a     full-load run given as its idle run)
+                             run without BENCH PASS or a usable figure    and ``make power-sram-fault`` (BIST
+                                                                          started in the idle window)
+``make ir-scaled``           either rail's sum above 3%, or a level       ``make ir-scaled-fault`` (one top pin
+                             without a result                             40 mV off its supply)
+===========================  ===========================================  ====================================
+
+Each fault run was seen to fail as it must ("Power of the three workloads"
+and "Top power grid and IR at 1.25 times" in the runs).
+
+Still to be measured
+--------------------
+
+* Standard-cell power of the three workloads and both ratios on the
+  release netlists (``make power``). Every row of the standard-cell table
+  and of the SRAM table comes from power final 1 and will be replaced.
+* The partition's sign-off IR check split by rail. The record of whole
+  run 6 gives only the worse rail.
+* The sign-off IR check and ``make ir-scaled`` on the release layouts, if
+  they differ from partition run 6 and top route 11.
+* SRAM power from a macro model with power data. The 3 mW is an estimate.
+* Glitch power (the simulation has no delays), the leakage of fill, decap
+  and tap cells (no power model), scan shift and memory BIST power, and
+  every corner but typical.
+* Dynamic IR drop, the package and bumps, and current density in the grid.

@@ -160,6 +160,7 @@ In doc/:
   each.
 - "Protocol models": the two models and what they leave out.
 - "Maribor-FCH integration notes": what the block expects of its neighbours.
+- "Maribor-FCH power and IR drop": power of the three workloads and static IR drop per rail, with the run behind each figure.
 
 In runs/: "Runs", the table of runs, and a record of each run that decided
 something.
