@@ -5,29 +5,95 @@ Maribor-FCH integration notes
 (``fch_port``), one per device port, and connects to five kinds of
 neighbour: the crossbar that delivers the hosts' requests, the hosts' snoop
 and credit interfaces, the fabric manager (FM), the eight device links, and
-the chip's clock, reset and test control. The ports and registers are
-specified in "Maribor-FCH interfaces". These notes say what the block
-expects of its neighbours, and what each partition expects of the top.
+the chip's clock, reset, test control and power bumps. The ports and
+registers are specified in "Maribor-FCH interfaces". These notes say what
+the block expects of its neighbours and of the chip's floorplan, and what
+each partition expects of the top.
+
+Pins
+----
+
+The die is 374.1 x 413.4 um. Its origin is the south-west corner, and every
+coordinate below is counted from it. The host-facing pins are on the west
+edge, and each device link leaves at the outer edge next to its partition,
+north for partitions 0 to 3 and south for 4 to 7. The west edge is split in
+thirds of 137.8 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 34 12
+
+   * - pins
+     - count
+     - place
+     - layers
+   * - ``host_req_valid``, ``host_req_hdr``, ``host_req_ready``
+     - 1,824
+     - west, middle third
+     - M4, M6
+   * - ``clk``, ``rst_n``
+     - 2
+     - west, middle third, between the lanes of partitions 3 and 7
+     - M4, M6
+   * - returns of hosts 0 to 7 (``host_birsp_*``, ``host_bisnp_*``, ``host_crd_*``)
+     - 752
+     - west, north third
+     - M4, M6
+   * - ``test_mode``, ``scan_en``, scan chains 96 to 104
+     - 20
+     - west, north third
+     - M4, M6
+   * - scan chains 105 to 113, ``bist_start``, ``bist_done``, ``bist_fail``
+     - 21
+     - west, south third
+     - M4, M6
+   * - ``fm_req_*``, ``fm_rsp_*``
+     - 131
+     - west, south third
+     - M4, M6
+   * - returns of hosts 8 to 15
+     - 752
+     - west, south third
+     - M4, M6
+   * - ``devN_*`` and scan chains 12 *N* to 12 *N* + 11, per partition
+     - 280
+     - north (*N* = 0 to 3) or south (4 to 7), over partition *N*
+     - M5
+   * - total
+     - 5,742
+     -
+     -
+
+Pins are 0.4 um deep. They are 0.024 um wide on M4 and M5 and 0.032 um
+wide on M6, and pins of one layer never stand on adjacent tracks. Each
+device and scan pin lies at the die edge on the free M5 track nearest the
+partition's own pin, which is 6 um further in.
 
 Clock
 -----
 
 Everything runs on the rising edge of one clock, ``clk``, at 1.175 GHz
 (0.851 ns), and on a 10 ns clock in scan shift. No port uses another clock.
-``clk`` enters on the west edge at the centre line of the spine region. The
-block is timed with 25 ps setup and 8 ps hold uncertainty, which must cover
-the chip's jitter and the skew between the block and its neighbours.
+The block is timed with 25 ps setup and 8 ps hold uncertainty, which must
+cover the chip's jitter and the skew between the block and its neighbours.
 
 The budgets at the block's pins count from the mean clock arrival at its
-registers:
+registers, which is 478.0 ps after ``clk`` at SS on top route 11 ("Top
+sign-off runs", budget trace on top route 11). The budgets therefore hold
+the block's own insertion delay, and so do its timing views.
 
-=========================  ======  ====================================================
-pins                       budget  for the neighbour
-=========================  ======  ====================================================
-``host_*``, ``fm_*``       425 ps  an input arrives at most 425 ps after the edge, and
-(west edge)                        an output may use up to 425 ps to reach its register
-``devN_*`` (outer edge)    340 ps  the same at 340 ps
-=========================  ======  ====================================================
+==========================================  ========  =================================================
+pins                                        budget    for the neighbour
+==========================================  ========  =================================================
+``host_*``, ``fm_*`` (west edge)            425 ps    an input arrives at most 425 ps after the edge,
+                                                      and an output may use up to 425 ps to reach its
+                                                      register
+``devN_*`` (outer edges)                    340 ps    the same at 340 ps
+``scan_*``, ``test_mode``, ``bist_*``       425 ps    the same at 425 ps in the functional and BIST
+                                                      modes, and 2 ns each way in scan shift
+``rst_n``                                   851 ps    asynchronous, with no hold check, up to one
+                                                      period to the reset synchronizer
+==========================================  ========  =================================================
 
 The block is timed for hold with minimum delays of 0 ps at its pins, so a
 neighbour's capture register must meet hold on its own side of the pin.
@@ -36,32 +102,41 @@ Reset
 -----
 
 ``rst_n`` is asynchronous and active low at the top's pin. It is captured by
-a two-flop synchronizer and reaches every flop of the block through two more
-flops, and through one more in each partition and spine lane, so the block
-enters reset about five cycles after ``rst_n`` falls and leaves it about five
-cycles after it rises. The flops of this path have no reset of their own, so
-the pulse must last at least 7 cycles of a running clock. We ask the chip to hold ``rst_n`` low for at least 16 cycles with
-``clk`` running, also at power-up. Until the clock has run four cycles with
-``rst_n`` low, the block's outputs are unknown and its neighbours must
-ignore them.
+a two-flop synchronizer and reaches every flop of the block through a root
+flop and a leaf flop, and through one more flop in each partition and spine
+lane. The flops of this path have no reset of their own, so the pulse must
+last at least 7 cycles of a running clock. We ask the chip to hold
+``rst_n`` low for at least 16 cycles with ``clk`` running, also at
+power-up. At power-up the block's outputs are unknown until the reset has
+reached them, so its neighbours must ignore them until ``rst_n`` has risen.
+From an unknown start, a pulse of exactly 7 cycles left no control output
+unknown in the 200 cycles after it ("Netlist simulation", on top route 2).
 
-While the block is in reset, every ready and valid output is 0, and it takes
-no transfer. After ``rst_n`` rises, each ready rises one cycle after the
-logic behind it leaves reset, and a transfer that is already offered is
-taken then. Every partition and every spine stage enters and leaves reset in
-the same cycle. A partition is never reset alone.
+``host_req_ready`` is 0 from the fifth edge after ``rst_n`` falls and rises
+exactly six cycles after ``rst_n`` rises. Every other ready and every valid
+output is 0 while the block is in reset, and the block takes no transfer.
+After ``rst_n`` rises, each ready rises one cycle after the logic behind it
+leaves reset. Every partition and every spine stage enters and leaves reset
+in the same cycle. A partition is never reset alone.
 
-A reset in mid-traffic drops every request, record, open BISnp and count, and
-reloads the registers. It does not drain traffic first. The chip must
-therefore reset the link state of the hosts and devices with the block:
+A reset in mid-traffic drops every request, queued pair, record, open BISnp
+and count, and reloads the registers. It does not drain traffic first. The
+chip must therefore reset the link state of the hosts and devices with the
+block:
 
 * hosts restart their request credits from their initial values, and the top
   restarts every host at 4 BISnp credits,
-* hosts send no BIRsp for a BISnp received before the reset, because the
-  block's answer to a BIRsp that names no open entry is not defined,
+* hosts send no BIRsp for a BISnp received before the reset. The partition
+  drops a BIRsp whose entry is not open, but an entry reused after the reset
+  would be closed by a late answer,
 * devices expect no BIRsp for a BISnp sent before the reset,
 * a completion for a grant made before the reset is dropped by the block and
   returns no credit.
+
+The first access after reset can be offered in the first cycle after
+``rst_n`` rises. The neighbour holds it, and it is taken at the first edge
+at which its ready is 1. A request then goes on through the empty spine
+stages as if nothing waited ahead of it.
 
 Crossbar
 --------
@@ -71,14 +146,13 @@ goes to lane *l* of partition *p*, so the crossbar puts each request on a
 lane of the partition whose device owns the line.
 
 * It holds ``host_req_valid`` and the header of a lane until the transfer.
-* ``host_req_ready`` of lanes 2 *p* and 2 *p* + 1 carries one value. In a
-  cycle in which it is 1, the partition takes every valid header of its two
-  lanes.
-* ``host_req_ready`` comes from a flop inside the partition and crosses the
-  spine without a register, so it is late in the cycle. The crossbar must not
-  make a valid depend on it in the same cycle.
-* The partition may hold ready low for any number of cycles. No header is
-  lost.
+* ``host_req_ready`` of lanes 2 *p* and 2 *p* + 1 carries one value and
+  comes from a flop at the west edge, early in the cycle. In a cycle in
+  which it is 1, the block takes every valid header of the two lanes.
+* While the partition takes two headers a cycle, the ready stays 1. When
+  the partition stalls, up to three pairs wait in the spine next to it, and
+  the ready falls once those places are spoken for. It can stay low for any
+  number of cycles, and no header is lost, duplicated or reordered.
 * One host's requests to one partition are granted in the order in which
   they were taken (cycle, then lane 0 before lane 1). Requests sent to
   different partitions are not ordered against each other.
@@ -121,8 +195,8 @@ but other requests keep flowing.
 Devices
 -------
 
-Device *N* connects at the outer edge next to partition *N*, north for 0 to
-3 and south for 4 to 7, through the ``devN_`` ports.
+Device *N* connects at the outer edge next to partition *N* through the
+``devN_`` ports.
 
 **Grants.** Up to two grant records a cycle arrive on ``devN_grant_*``. They
 are valid-only, so the device must take every one. A grant is made only
@@ -186,23 +260,73 @@ more cycles after the write.
 **Errors.** ERR_COUNT saturates and clears on any write. ERR_KIND bits clear
 where a one is written. GRANT_COUNT wraps.
 
-BIST
+Test
 ----
 
-BIST tests both retry macros of every partition. It destroys the retry store,
-so it runs only on an idle block.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - port
+     - place
+     - use
+   * - ``test_mode``
+     - west, north third
+     - 1 forces every clock gate open for scan, 0 in functional mode and BIST
+   * - ``scan_en``
+     - west, north third
+     - 1 shifts, and drives a buffer tree at both levels
+   * - ``scan_in[113:0]``
+     - outer edges (0 to 95), west (96 to 113)
+     - chain 12 *p* + *c* is chain *c* of partition *p*, and 96 to 113 are the top's own
+   * - ``scan_out[113:0]``
+     - as ``scan_in``
+     - outputs of the same chains
+   * - ``bist_start``
+     - west, south third
+     - level, a rising edge starts BIST in every partition
+   * - ``bist_done``
+     - west, south third
+     - 1 when every partition has finished
+   * - ``bist_fail``
+     - west, south third
+     - 1 when any partition failed, valid with ``bist_done``
+
+**Scan.** All 114 chains shift in parallel at up to 100 MHz, with
+``scan_en`` and ``test_mode`` both 1. The chains are stitched by location
+after placement, so their order comes from the layout. No chain holds an
+inverter, so a chain inverts its data exactly when its length is odd.
+
+=========================  ======  ==================================  ==========================
+chains                     count   flops each                          from
+=========================  ======  ==================================  ==========================
+partition chains           96      506 or 507                          traced on the partition's
+                                                                       final netlist of commit
+                                                                       0d41b50 ("Netlist
+                                                                       simulation")
+top's own chains           18      752                                 the top's 13,535 flops
+                                                                       after synthesis with the
+                                                                       request queues, shared
+                                                                       evenly (plan, Test)
+=========================  ======  ==================================  ==========================
+
+The longest chain sets the load time, 752 shifts or about 7.5 us at 10 ns.
+The retry macros are not in the chains and are tested by BIST.
+
+**BIST.** BIST tests both retry macros of every partition with March C-. It
+destroys the retry store, so it runs only on an idle block.
 
 1. Stop the hosts' traffic to the block and wait for the outstanding
    completions and BIRsps.
 2. Read ``STATUS`` of every partition until ``idle`` is 1.
 3. Raise ``bist_start``. Its rising edge starts every partition, and
-   ``host_req_ready`` is 0 while BIST runs.
-4. ``bist_done`` rises when every partition has finished, 5,120 cycles plus
-   at most 16 after the start (4.37 us). ``bist_fail`` is 1 if any
-   partition failed.
-5. Read the top's BIST register for each partition's done and fail bits, and
-   BIST_RESULT of a failing partition for its first failing bank and
-   address.
+   ``host_req_ready`` is 0 while BIST runs. Pairs already taken wait in the
+   spine, at most three a partition, and enter after the run.
+4. Wait for ``bist_done``. A run lasts 5,120 cycles plus at most 16 after
+   the start (4.37 us).
+5. Read ``bist_fail``, then the top's BIST register for each partition's
+   done and fail bits, and BIST_RESULT of a failing partition for its first
+   failing bank and address.
 6. Read ``STATUS.bist_refused`` of every partition and clear it by writing
    one. A partition that was not idle refused the start and kept its
    previous done and fail bits, so ``bist_done`` can rise without it, or
@@ -211,79 +335,142 @@ so it runs only on an idle block.
 7. Lower ``bist_start`` before the next run. The retry pointers are cleared
    at the end of a run, and traffic can resume.
 
-Scan
-----
+BIST time measured on the final netlists: **to be filled from the BIST run
+record.**
 
-===================  ==========================================================
-port                 use
-===================  ==========================================================
-``scan_in[113:0]``   chain 12 *p* + *c* is chain *c* of partition *p*, and 96
-                     to 113 are the top's own
-``scan_out[113:0]``  outputs of the same chains
-``scan_en``          shift enable
-``test_mode``        1 forces every clock gate open, 0 in functional mode
-===================  ==========================================================
+Floorplan and power
+-------------------
 
-All 114 chains shift in parallel at up to 100 MHz. Chains hold 506 or 507
-flops in a partition and up to 552 at the top, so one load takes about
-6 us. Chains are stitched by location after placement, so their order
-comes from the layout. The pins of a partition's chains are on the die's
-outer edge next to that partition, and the top's own are on the west edge.
-The retry macros are not in the chains and are tested by BIST.
+The block uses every layer from M1 to M9. It routes signals up to M7, and
+M8 and M9 carry its power mesh, so the chip routes nothing over the block.
 
-Physical
---------
+**Bumps.** The block is fed from an array of 8 by 8 bumps on a 50 um pitch
+with 16 um pads, VDD and VSS alternating in both directions. The array
+starts at x = 12.056 um and y = 31.685 um, and a bump is VDD where its
+column and row numbers add up to an even number, so the south-west bump is
+VDD. Each rail has 32 bumps, 100 um apart along a row and 71 um apart
+diagonally.
 
-* The die is 374.1 x 413.4 um, with a 41.04 um west column and a 120 um
-  spine region (the first cut was 372.4 x 352.8 um).
-* On the west edge, the 1,824 request-lane pins are in the middle third, and
-  the return, FM, clock, reset and test pins in the outer thirds, on M4 and
-  M6.
-* Each partition's 280 device and scan pins are on M5 on the outer edge, right
-  over the partition's own pins.
-* The block routes signals up to M7. M8 and M9 carry power from bumps on a
-  50 um pitch with VDD and VSS alternating, and the chip's bump array over
-  the block must follow that pattern. M9 straps run north to south, 2 um
-  wide on a 10 um pitch a rail, VDD's 2.5 um west and VSS's 2.5 um east of
-  each bump column's centre line. Under each 16 um bump pad lie two straps
-  of its rail, one whole and 1.5 um of the other's 2 um, and the bump's via
-  stack must land on both (the feed points of
-  ``signoff/fch_top_sources.toml``).
-* The static drop inside the block is budgeted at 2.4% of the supply at
-  full-load power, 2.0% from bump to partition pin and 0.4% inside the
-  partition. The package and bumps are the chip's share. Fed at those
-  straps, the top's static drop was 0.95% on VDD and 0.93% on VSS in the
-  top's partial sign-off run 4 on top route 11 ("Top sign-off runs"). At
-  1.25 times full-load power the two levels' drops add up to 1.54% on VDD
-  and 1.72% on VSS against the 3% of the requirement, in our own analysis
-  (``make ir-scaled`` on partition run 6 and top partial run 4).
-* Standard-cell power at the typical corner is 174.4 mW at full load,
-  47.2 mW with two partitions busy and 3.4 mW idle, from gate-level
-  activity on the final netlists (the runs' "Power of the three
-  workloads"). With each SRAM at 3 mW (an estimate) full load is 222.4 mW.
+**Straps.** Each rail has M8 and M9 straps 2 um wide on a 10 um pitch:
+
+=====  ==============  ===========================  ===========================
+layer  direction       VDD centre lines             VSS centre lines
+=====  ==============  ===========================  ===========================
+M9     north-south     x = 9.556 + 10 *k* um        x = 4.556 + 10 *k* um
+M8     east-west       y = 9.185 + 10 *k* um        y = 4.185 + 10 *k* um
+=====  ==============  ===========================  ===========================
+
+A rail's M9 straps lie 2.5 um west (VDD) or east (VSS) of each bump
+column's centre line, so a pad covers two M9 straps of its own rail, the
+near one 2.5 um from the bump's centre wholly and the far one 7.5 um away
+over 1.5 of its 2 um. The bump's via stack must land on both of them over
+the pad's length. The pad also lies over a strap of the other rail, which
+the stack must not touch. The IR analysis feeds each bump at 18 points,
+every 2 um along the centre lines of its two straps (``make sources-top``
+writes them into ``signoff/fch_top_sources.toml`` from the drawn straps). A
+bump placed elsewhere, or landing on one strap only, was not analysed.
+
+**IR drop.** The block's static drop is budgeted at 2.4% of the supply at
+full-load power, 2.0% from bump to partition pin and 0.4% inside the
+partition. The package and bumps are the chip's share. The measured drops
+and the power behind them are in "Maribor-FCH power and IR drop".
 
 Partitions inside the top
 -------------------------
 
 Each partition expects the following of the top, which its own sign-off
-assumes:
+assumes.
 
-* Spine registers for all its spine-side ports sit in the spine region
-  within about 40 um of its south edge, so an input arrives within 200 ps and
-  an output has 200 ps to reach its register.
-* ``req_ready`` drives ``host_req_ready`` of its two lanes and the enables
-  of every spine stage of that partition, within 600 ps of wire outside the
+**Layers.** The partition routes M1 to M5 over its whole area, and M6
+outside the third next to the spine. Over that inner third (46.8 um) the
+top may route signals on M6, and the partition keeps only its M6 power
+straps there. The top keeps its own wires off M2 to M5 over the partition,
+stopping 0.2 um short of the pin edges, and reaches each pin on M5 alone
+(no via lands on a partition pin within 0.3 um of the pin edges). It may
+route M7 over the partition, and lands M7 straps on the partition's M6
+supply pins.
+
+**Pins.** The spine edge (south in the partition's own frame) holds 411 M5
+pins: 323 lane, BISnp, BIRsp and credit-return pins, 78 configuration pins,
+``port_id``, ``clk``, ``rst_n`` and five test pins. The device edge (north)
+holds 280 M5 pins, the 256 device pins and the 24 scan pins. The pins are
+0.024 um wide and 0.084 um deep, mostly on a 0.144 um pitch. The south row
+of the top is mirrored, so every device edge faces the die's outer edge.
+
+**Connections.**
+
+* ``req_ready`` drives the host ready flop in the west column and the
+  enables of the request queue next to the partition. It no longer reaches
+  a host pin.
+* ``rst_n`` comes from a reset leaf flop in the spine region next to the
   partition.
-* ``rst_n`` comes from a reset flop in the spine region next to the
-  partition, so it arrives within 200 ps.
 * ``bisnp_ready`` comes from a flop in the spine stage next to it, which
   holds credits for the partition's places in the BISnp merge.
 * ``port_id`` is tied to its instance number.
 * The configuration bus gives one-cycle accesses with ``cfg_sel`` naming the
   partition, and the top ORs the read data, which is 0 unless a partition
   answers.
-* Its clock pin is balanced with the spine registers to within 50 ps.
-* The top routes over the inner third of the partition on M6 only, keeps
-  its own wires off M2 to M5 over the partition, lands M7
-  straps on its M6 supply pins, and connects its scan pins straight to the
-  die's outer edge.
+* Its clock pin is balanced with the spine registers to within 50 ps
+  (29.4 to 40.9 ps at SS on top route 11, "Own checks at both levels").
+* Its scan pins connect straight to the die's outer edge.
+
+**Port budgets.** The partition's budgets are set from the shares that the
+routed top takes outside each pin (``make budgets-top``, "Partition port
+budgets measured on the routed top") plus a 30 ps margin. Each counts
+outside the pin from the mean clock arrival at the registers, and what is
+left inside is the 851 ps period less 25 ps of setup uncertainty less the
+outside share. The earliest arrival is the minimum input delay for hold.
+
+==================================================  =======  ========  ======
+ports                                               outside  earliest  inside
+==================================================  =======  ========  ======
+spine inputs (``req_valid``, ``req_hdr``,           230 ps   0 ps      596 ps
+``birsp_*``, ``bisnp_ready``, ``cfg_*`` inputs)
+spine outputs (``birsp_ready``, ``bisnp_*``,        390 ps   0 ps      436 ps
+``crd_*``, ``cfg_r*``)
+``req_ready``                                       630 ps   0 ps      196 ps
+``rst_n``                                           310 ps   0 ps      516 ps
+identity and test inputs (``port_id``,              550 ps   -30 ps    276 ps
+``scan_in``, ``scan_en``, ``test_mode``,
+``bist_start``)
+test outputs (``scan_out``, ``bist_done``,          630 ps   0 ps      196 ps
+``bist_fail``)
+device inputs (``dev_cpl_*``, ``dev_bisnp_valid``,  480 ps   -30 ps    346 ps
+``dev_bisnp_data``)
+device outputs (``dev_grant_*``,                    550 ps   0 ps      276 ps
+``dev_cpl_ready``, ``dev_bisnp_ready``,
+``dev_birsp_*``)
+==================================================  =======  ========  ======
+
+The top's own budgets stay 425 ps at the west edge and 340 ps at the device
+edge. The partition's whole run 6 was made against the budgets before
+these (200 ps on the spine side, test pins and ``rst_n``, 370 ps on the
+device pins, 600 ps on ``req_ready``), and its sign-off against these
+budgets has not been run yet.
+
+Views and corners
+-----------------
+
+Both levels are timed in the functional, BIST and scan-shift modes at SS
+(0.63 V, 100 C) for setup and at SS and FF for hold. Power and IR drop are
+analysed at TT (0.7 V, 25 C). Each level's timing views are written from its
+final database with its extracted parasitics, at the slow, typical and fast
+corners, in the functional mode (``make views-port``, ``make views-top``).
+
+What is estimated or open
+-------------------------
+
+* The top is not signed off on this design. Its last partial run (run 4 on
+  top route 11) failed the routing check on 8,464 M5 end-of-line keep-outs
+  against the joined partition abstract, and DRC and the timing audits were
+  not run ("Top sign-off runs").
+* The partition's sign-off against the budgets above has not been run.
+* The power figures were measured on netlists before the registered host
+  ready, and each SRAM's 3 mW is an estimate ("Maribor-FCH power and IR
+  drop").
+* The BIST time on the final netlists is still to be recorded (see Test).
+* The top's chains have not been traced on the netlist of top route 11, and
+  no scan capture cycle has been simulated.
+* BIST and replay results rest on the project's own model of the macro (an
+  overwriting RAM with the LEF's pins).
+* Dynamic IR drop, the package and current density were not analysed.
