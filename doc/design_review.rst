@@ -10,11 +10,16 @@ reviewed twice before its RTL, in its first form (a main and a skid pair in
 the west column) and in its final form (a queue of three pairs next to each
 partition); their cases are Q1 to Q9. Every
 fix below is in "Maribor-FCH plan", and rule numbers refer to its section
-Ordering and replay rules. A status names the run that covers the case and
-what it gave. Bench runs are the sign-off command's, both benches with
-twelve runs each, at commit 578c967 unless a run record is named, whose
-commit it gives. A case with more than one covering item stays open until
-every item has run.
+Ordering and replay rules.
+
+A status names the run that covers the case on the current design and what
+it gave. Bench runs are the sign-off command's bench check, both benches
+with twelve runs each, on the current RTL. Their figures come from "Bench
+runs behind the review table" (commit c8ac12a, with the RTL and benches of
+077d3ca), and the same runs passed in the partition's whole run 6
+(648531b) and the top's bench check at 077d3ca. A run on a netlist names
+its own record and layout. A case with more than one covering item stays
+open until every item has run on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +40,8 @@ every item has run.
        blocker clears (rules 7 and 8).
      - Cycle-level model. Partition bench, long-open BISnp with the grant
        rate measured.
-     - passed: partition bench ``bisnp`` (long-open BISnp, 2,000 grants per 1,000 cycles around it), ``make model``
+     - passed: partition bench ``bisnp`` (2,000 grants per 1,000 cycles
+       around a long-open BISnp); ``make model`` ("Protocol models")
    * - R2
      - A request is in P1 in cycle *n* with no BISnp on its line. A BISnp
        on that line is written at edge *n* + 1, and the request, in P2 in
@@ -45,7 +51,9 @@ every item has run.
        both compare with the entry allocated in their cycle (rule 6).
      - Cycle-level model and its directed case. Partition bench, a BISnp
        and a request on one line one cycle apart.
-     - passed: partition bench ``bisnp`` (offsets -3 to +3), ``make model`` and its fault run ``fault_allocation``
+     - passed: partition bench ``bisnp`` (a BISnp and a request on one line
+       at offsets -3 to +3 cycles); ``make model`` and its fault run
+       ``fault_allocation``
    * - R3
      - 24 tracker entries at two grants a cycle are freed after 12 cycles.
        A device that completes in 50 ns limits the partition to about 0.38
@@ -57,7 +65,9 @@ every item has run.
        workloads use 6 and 40.
      - Workload runs at both levels (grants per 1,000 cycles). Partition
        bench, slow device with nothing lost.
-     - passed: workload 2,000 per 1,000 cycles at both levels, partition bench ``slowdev``
+     - passed: ``workload`` 2,000 grants per 1,000 cycles at the partition
+       and in every partition at the top; partition bench ``slowdev`` (511
+       per 1,000 cycles, nothing lost)
    * - R4
      - Lane 0 carries host 3's request to a conflicted line and lane 1 its
        next request to a free line. Both reach P2 and the younger leaves
@@ -69,7 +79,8 @@ every item has run.
        flag first planned.
      - Message-level model (order). Per-host grant order is checked in
        every bench run.
-     - passed: ``make model`` (message level), order checked in all 24 bench runs
+     - passed: ``make model`` (message level); order checked in all 24
+       bench runs
    * - R5
      - Partition 5 forwards the device's BI tag 0x01A, whose upper bits are
        000, so the top routes host 7's BIRsp to partition 0. Partition 5's
@@ -89,7 +100,8 @@ every item has run.
        record that is squashed if the head fails (rule 8).
      - Cycle-level model. Partition bench, one host saturating and
        recovering, with its grant rate printed.
-     - passed: partition bench ``fifo`` (backlog 837, then 2,000 per 1,000 cycles), ``make model``
+     - passed: partition bench ``fifo`` (837 per 1,000 cycles on the
+       backlog, then 2,000); ``make model``
    * - R7
      - Hosts 0 and 2 reject into bank 0 on both lanes while replay reads
        bank 0. A four-entry buffer fills in two cycles and the requests
@@ -101,7 +113,8 @@ every item has run.
        (rule 8). The first fix stalled P2 and was replaced after C1.
      - Cycle-level model with the write buffers. Partition bench,
        same-bank rejects under replay.
-     - passed: partition bench ``bank``, ``make model``
+     - passed: partition bench ``bank`` (479 and 484 grants per 1,000
+       cycles from rejects into banks 0 and 1); ``make model``
    * - R8
      - During a reset in mid-traffic the BIST and configuration units are
        idle, so their gates stay shut and keep old status. At power-up a
@@ -113,7 +126,14 @@ every item has run.
      - Reset in mid-traffic at both levels. Gate-level simulation from
        random starts. Four-state check that no control output is unknown
        after reset.
-     - passed: ``reset`` runs at both levels; the four-state reset check and runs from random starts on the partition's final and the top's netlists ("Netlist simulation"); the sign-off command's gatesim on the partition ("Partition sign-off runs", run 3)
+     - open: the ``reset`` runs pass at both levels (the partition
+       accepts one cycle after each of five resets), and the sign-off
+       command's gate-level runs from random starts passed on the
+       partition's whole run 6 and the top's partial run 4 on top route
+       11. The four-state reset check (``make reset-x-port reset-x-top``)
+       and the four-state random starts (``make start-port start-top``)
+       were last recorded on top route 2 ("Netlist simulation") and have no
+       record on the current netlists
    * - R9
      - Host 7 sends SPID 0x0A5 to a port that expects SPID[11:4] = 0, and
        the credit goes back to host 5. At full load both return slots are
@@ -124,7 +144,8 @@ every item has run.
        class that drains into free slots (rule 11).
      - Partition bench, each kind of header error, with ERR_COUNT and
        every host's credit balance checked.
-     - passed: partition bench ``errors``, top bench ``config``
+     - passed: partition bench ``errors`` (507 failed headers, every
+       host's credit balance checked), top bench ``config``
    * - R10
      - Host 3 has five records in bank 1 when ``bist_start`` rises. March
        C- leaves every word zero, and replay then grants an all-zero record
@@ -135,7 +156,8 @@ every item has run.
        ends.
      - Partition bench, BIST requested with records stored, and again after
        quiescing.
-     - passed: partition bench ``bist``, top bench ``bist``
+     - passed: partition bench ``bist``, top bench ``bist`` (partition 3
+       refuses, the others run)
    * - R11
      - The kit's macro model ORs each write into the old word. March C-
        cannot clear ones in its third element, and a reused retry slot
@@ -145,17 +167,26 @@ every item has run.
        LEF's pins) at both levels. Results that rest on it say so.
      - BIST with a planted stuck-at bit, on RTL and on each partition's
        final netlist. Partition bench, a host's FIFO wrapped.
-     - passed: ``bist_fault`` and ``fifo`` on RTL; BIST with and without the planted bit on the partition's final netlist, alone and in all eight places under the top ("Netlist simulation"); these rest on the project's model of the macro
+     - passed: ``bist_fault`` and ``fifo`` at the RTL; ``bist`` and
+       ``bist_fault`` on the partition's final netlist in the sign-off
+       command's gate-level runs of whole run 6 (648531b). The run with the
+       partition netlist in all eight places (``make bist-top``) was last
+       recorded on top route 2 ("Netlist simulation"). These rest on the
+       project's model of the macro
    * - R12
      - The partition drops its ready at edge *t*, and with two registered
        spine stages the west edge sees it in cycle *t* + 2. Up to four
        headers reach a one-entry skid register and three are lost.
      - high
-     - The partition's registered ``req_ready`` drives ``host_req_ready``
-       unregistered and holds every spine stage of that partition in step.
+     - First fixed by driving ``host_req_ready`` from the partition's
+       registered ``req_ready`` unregistered, which held every spine stage
+       in step. Since the change after freeze a host ready flop at the west
+       edge counts the places of a three-pair queue next to the partition
+       (Q1 to Q9).
      - Top bench, one partition stalled for many cycles at full input rate,
        every header counted once.
-     - passed: top bench ``stall``
+     - passed: top bench ``stall`` (partition 2 stalled 1,092 cycles at
+       full input rate, every header counted once)
    * - R13
      - Each bump was fed at one point, and the bump pitch was taken as each
        rail's pitch. With VDD and VSS alternating, each rail's bumps are 71
@@ -167,7 +198,12 @@ every item has run.
        the split is 2.0% top and 0.4% partition.
      - Trial IR run on the first floorplan, then the sign-off IR check at
        both levels.
-     - partition passed: sign-off IR 0.25% against 0.4% after the M5 straps went to 2.7 um ("Partition sign-off runs", runs 3 and 4); top passed in whole run 3 on top route 3: 1.11% on VDD and 0.99% on VSS against 2.0%, fed at 288 and 576 points on the drawn M9 straps under the bumps ("Top sign-off runs", run 3); with the straps as planned, 576 points a rail, 0.95% and 0.93% in partial run 4 on top route 11, and 1.54% and 1.72% for both levels added at 1.25 times full-load power (own analysis)
+     - passed: partition 0.28% against 0.4% (whole run 6, 648531b); top
+       0.95% on VDD and 0.93% on VSS against 2.0%, fed at 576 points a rail
+       on the M9 straps under the bumps (partial run 4 on top route 11,
+       "Top sign-off runs"); both levels added at 1.25 times full-load
+       power 1.54% and 1.72% against 3% (``make ir-scaled``, "Maribor-FCH
+       power and IR drop")
    * - R14
      - At the west ends of partitions 0 and 4 about 2,560 spine signals are
        in the cross-section. The M6 bands carry about 1,000 and 40 um of M4
@@ -179,7 +215,12 @@ every item has run.
        2,500 usable tracks, so the global route decides.
      - Top global route on the trial floorplan with no overflow, recorded
        in the run records.
-     - open: no gcell edge is short of tracks, and 46 edges stay one track over the router's adjusted capacity after repair (top route 11, "Top router findings"); detailed routing completes with no marker of the router's own, but the sign-off routing check finds 8,464 M5 end-of-line keep-outs against the joined partition abstract (top partial run 4, "Top sign-off runs")
+     - open: no gcell edge is short of tracks, and 46 edges stay one track
+       over the router's adjusted capacity after repair (top route 11, "Top
+       router findings"). Detailed routing ends with no marker of the
+       router's own, but the sign-off routing check finds 8,464 M5
+       end-of-line keep-outs against the joined partition abstract (top
+       partial run 4, "Top sign-off runs")
    * - C1
      - Host 0 has 32 records and its head waits for an open BISnp. A new
        request of host 0 finds no slot in P2 and stalls P2, so the head's
@@ -189,7 +230,8 @@ every item has run.
        stall.
      - Partition bench directed case, host 0's FIFO full with a blocked
        head and a new request waiting, all granted after the BIRsp.
-     - passed: partition bench ``review``, case 1 (drained 42 cycles after the BIRsp)
+     - passed: partition bench ``review``, case 1 (drained 42 cycles after
+       the BIRsp)
    * - C2
      - Host 3's write finds no credit and becomes a record. Host 3 then
        reads the same line with a read credit free. A record holds no
@@ -208,7 +250,8 @@ every item has run.
        the closes, frees and returns of its own cycle.
      - Partition bench directed case, that collision, the record replayed
        within a few cycles.
-     - passed: partition bench ``review``, case 3 (replayed within 7 cycles), ``make model`` fault run ``fault_closed_hit``
+     - passed: partition bench ``review``, case 3 (replayed within 7
+       cycles); ``make model`` fault run ``fault_closed_hit``
    * - C4
      - P2 stalls holding a request's hit vector. A BISnp on its line is
        allocated during the stall, the held vector misses it, and the line
@@ -230,7 +273,8 @@ every item has run.
        an eligible head).
      - Partition bench directed case, a device pause and recovery, with the
        grant rate after recovery printed.
-     - passed: partition bench ``review``, case 5 (2,000, 1,920 and 2,000 per 1,000 cycles before, just after and after recovery)
+     - passed: partition bench ``review``, case 5 (2,000, 1,930 and 2,000
+       grants per 1,000 cycles before, just after and after recovery)
    * - Q1
      - A partition's ready falls in a cycle in which both lanes of its hosts
        are valid, with the stages before it full or empty.
@@ -241,7 +285,9 @@ every item has run.
        most three from an empty queue, and none is refused or overwritten.
      - Top bench ``ready_toggle`` (forced readys, model of the queue checked
        every cycle, order, loss and duplication per lane), ``stall``.
-     - passed: ``make ready-toggle`` (500 pairs per partition in 1,000 cycles, one more pair at full load, three from an empty queue) and the bench runs at the RTL, commit 077d3ca
+     - passed: ``make ready-toggle`` (500 pairs per partition in 1,000
+       cycles, one pair after the ready falls at full load, three from an
+       empty queue), top bench ``stall``
    * - Q2
      - A pair with only lane 1 valid, read lane by lane, lets lane 0 of the
        main register take a header that the hosts never handed over, and
@@ -251,7 +297,9 @@ every item has run.
        select and one load decision serve both lanes.
      - Top bench spine model in the forced build, whose scoreboard catches
        a header that was never handed over.
-     - passed: forced build of every top run; planted fault F6 (a place kept on dequeue) caught as a header never handed over
+     - passed: ``make ready-toggle``, the one run built with the spine
+       model. The other top runs were run in that build once, at 077d3ca,
+       and have no target for it
    * - Q3
      - The stage gates open only under the registered reset copy: a header
        taken at the edge that resets the stage is lost. Opened only under
@@ -262,7 +310,9 @@ every item has run.
      - Top bench ``reset`` (queues full, reset in mid-traffic, host ready 0
        from the fifth edge after ``rst_n`` falls and rising exactly six
        cycles after release, first access granted).
-     - passed: ``reset`` at the RTL; planted fault F1 (host ready on the lane copies) caught
+     - passed: top bench ``reset`` (host ready 0 from the fifth edge of
+       each reset, rising 6 cycles after the reset ended, first requests
+       granted within 6 cycles)
    * - Q4
      - A top reset in mid-traffic with the queue full, and an access offered
        in the first cycle after reset.
@@ -270,7 +320,8 @@ every item has run.
      - Holds: pairs in flight are dropped with the rest, and the host ready
        rises together with the partition's ready.
      - Top bench ``reset``.
-     - passed: ``reset`` at the RTL, commit 077d3ca
+     - passed: top bench ``reset``, and the reset in mid-traffic at the end
+       of ``make ready-toggle``
    * - Q5
      - A pair enters an idle partition in the cycle before a BIST start is
        taken. ``STATUS.idle`` shows the cycle before, so the pair moved on
@@ -282,14 +333,16 @@ every item has run.
      - Partition bench ``bist`` with the ``bist_edge`` case (a conflicting
        pair taken the cycle before the start, both headers granted after
        BIST).
-     - passed: ``bist`` at the RTL; the ingress before the change fails it (lane 1 lost)
+     - passed: partition bench ``bist``, whose last case is
+       ``bist_edge``
    * - Q6
      - BIST is started while pairs wait in the spine.
      - medium
      - Holds: they wait in the queue, at most three a partition, none is
        granted during BIST, and all enter after it.
      - Top bench ``bist`` with the ``bist_held`` case.
-     - passed: ``bist`` at the RTL, commit 077d3ca
+     - passed: top bench ``bist`` (1 to 3 pairs taken after the ready
+       fell, all granted after BIST)
    * - Q7
      - A partition stalled for 1,000 cycles at full input rate (as R12),
        then released.
@@ -297,7 +350,8 @@ every item has run.
      - Holds: three pairs wait, nothing is lost, and two headers a cycle
        flow again.
      - Top bench ``stall`` (1,000 stalled cycles at full load).
-     - passed: ``stall`` at the RTL; 2,000 grants per 1,000 cycles in cycles 50 to 100 after release, with dips to 1,540 around cycles 150 to 250 while the partition replays its backlog (measured, not held by the check)
+     - passed: top bench ``stall``; 2,000 grants per 1,000 cycles from
+       cycle 50 after the release
    * - Q8
      - The main and skid pair in the west column (the first form) put 3,584
        header flops and 1,792 multiplexers into the column's middle third.
@@ -306,7 +360,9 @@ every item has run.
        gcell edges and missed setup by 170 ps. The skid places moved next
        to the partitions, where the stages have room.
      - Top route 5 and later.
-     - passed: top route 6 after detailed route, setup met, 58 gcell edges over (see R14)
+     - passed: top route 11 meets setup after the ECO stage (+2.0 ps in
+       the final report), with 61 gcell edges over after global route and
+       46 after repair, against 12,433 on top route 4 (see R14)
    * - Q9
      - The change's area and scan figures are not stated, and the
        partition's ready budget keeps its old reason.
@@ -315,4 +371,8 @@ every item has run.
        cells, 752 flops a top chain); the ready's budget is measured again
        on the routed top (Port budgets).
      - Plan; ``make budgets-top``.
-     - open: the budgets are measured (req_ready takes 562 ps of its 600 outside on top route 6) but not yet set again
+     - open: the budgets were measured on top routes 6 and 8 ("Partition
+       port budgets measured on the routed top") and are set again from the
+       routed top's shares plus 30 ps ("Maribor-FCH integration notes",
+       Partitions inside the top). The partition has not been signed off
+       against them
