@@ -125,9 +125,9 @@ partial  27.1% of full load        38%      pass
 =======  ========================  =======  ======
 
 An idle partition takes about 0.1 mW, leakage and the clock up to its root
-gate (55 of its 88 uW were leakage in power trial 2). The top keeps a larger share of its own full
-load when idle, because its clock gates and the few registers outside them
-see every clock edge. At partial load the top's cells take a third of their
+gate (55 of its 88 uW were leakage in power trial 2). The top keeps a
+larger share of its own full load when idle, because its clock gates and
+the few registers outside them see every clock edge. At partial load the top's cells take a third of their
 full load, since the spine, merges and configuration stay clocked for the
 two busy partitions. A partition under its own testbench takes more than in
 the top's full load (21.24 against about 17.4 mW), because that testbench's
