@@ -415,32 +415,70 @@ of the top is mirrored, so every device edge faces the die's outer edge.
 * Its scan pins connect straight to the die's outer edge.
 
 **Port budgets.** The partition's budgets are set from the shares that the
-routed top takes outside each pin (``make budgets-top``, "Partition port
-budgets measured on the routed top") plus a 30 ps margin. Each counts
-outside the pin from the mean clock arrival at the registers, and what is
-left inside is the 851 ps period less 25 ps of setup uncertainty less the
-outside share. The earliest arrival is the minimum input delay for hold.
+routed top takes outside each pin (``make budgets-top`` on top route 11)
+plus a 30 ps margin, as derived in the plan (Port budgets). The device
+valids keep only 7 ps, because they form the root gate's enable ahead of
+the clock tree. Each budget counts outside the pin from the mean clock
+arrival at the registers, and what is left inside is the 851 ps period
+less 25 ps of setup uncertainty less the outside share. The earliest
+arrival is the minimum input delay for hold.
 
-==================================================  =======  ========  ======
-ports                                               outside  earliest  inside
-==================================================  =======  ========  ======
-spine inputs (``req_valid``, ``req_hdr``,           230 ps   0 ps      596 ps
-``birsp_*``, ``bisnp_ready``, ``cfg_*`` inputs)
-spine outputs (``birsp_ready``, ``bisnp_*``,        390 ps   0 ps      436 ps
-``crd_*``, ``cfg_r*``)
-``req_ready``                                       630 ps   0 ps      196 ps
-``rst_n``                                           310 ps   0 ps      516 ps
-identity and test inputs (``port_id``,              550 ps   -30 ps    276 ps
-``scan_in``, ``scan_en``, ``test_mode``,
-``bist_start``)
-test outputs (``scan_out``, ``bist_done``,          630 ps   0 ps      196 ps
-``bist_fail``)
-device inputs (``dev_cpl_*``, ``dev_bisnp_valid``,  480 ps   -30 ps    346 ps
-``dev_bisnp_data``)
-device outputs (``dev_grant_*``,                    550 ps   0 ps      276 ps
-``dev_cpl_ready``, ``dev_bisnp_ready``,
-``dev_birsp_*``)
-==================================================  =======  ========  ======
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12 12
+
+   * - ports
+     - outside
+     - earliest
+     - inside
+   * - spine inputs (``req_valid``, ``req_hdr``, ``birsp_*``, ``bisnp_ready``, ``cfg_*`` inputs)
+     - 230 ps
+     - 0 ps
+     - 596 ps
+   * - spine outputs (``birsp_ready``, ``bisnp_*``, ``crd_*``, ``cfg_r*``)
+     - 390 ps
+     - 0 ps
+     - 436 ps
+   * - ``req_ready``
+     - 630 ps
+     - 0 ps
+     - 196 ps
+   * - ``rst_n``
+     - 310 ps
+     - 0 ps
+     - 516 ps
+   * - ``scan_in``
+     - 550 ps
+     - -30 ps
+     - 276 ps
+   * - ``port_id``, ``scan_en``, ``test_mode``, ``bist_start``
+     - 200 ps
+     - 0 ps
+     - 626 ps
+   * - ``scan_out``
+     - 630 ps
+     - 0 ps
+     - 196 ps
+   * - ``bist_done``, ``bist_fail``
+     - 290 ps
+     - 0 ps
+     - 536 ps
+   * - device valids (``dev_cpl_valid``, ``dev_bisnp_valid``)
+     - 410 ps
+     - -30 ps
+     - 416 ps
+   * - device data (``dev_cpl_data``, ``dev_bisnp_data``)
+     - 480 ps
+     - -30 ps
+     - 346 ps
+   * - ``dev_grant_rec``
+     - 550 ps
+     - 0 ps
+     - 276 ps
+   * - other device outputs
+     - 430 ps
+     - 0 ps
+     - 396 ps
 
 The top's own budgets stay 425 ps at the west edge and 340 ps at the device
 edge. The partition's whole run 6 was made against the budgets before
