@@ -5,9 +5,7 @@ cd "$(dirname "$0")/.."
 
 OUT=build/ci
 mkdir -p "$OUT"
-passed=0
-failed=0
-failures=()
+: > "$OUT/steps.tsv"
 
 step() {
     local name=$1
@@ -15,11 +13,10 @@ step() {
     local start=$SECONDS
     echo "=== $name"
     if "$@" > "$OUT/$name.log" 2>&1; then
-        passed=$((passed + 1))
+        printf '%s\tpass\t%s\n' "$name" $((SECONDS - start)) >> "$OUT/steps.tsv"
         echo "pass  $name ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        printf '%s\tFAIL\t%s\n' "$name" $((SECONDS - start)) >> "$OUT/steps.tsv"
         echo "FAIL  $name ($((SECONDS - start)) s), last lines of $OUT/$name.log:"
         tail -n 25 "$OUT/$name.log"
     fi
@@ -71,8 +68,13 @@ TOP_PLAN_ARGS=(--settings flow/port/config.mk,flow/top/top.mk
                --lef "$CELLS/asap7sc7p5t_28_L_1x_220121a.lef" --lef "$CELLS/asap7sc7p5t_28_R_1x_220121a.lef"
                --lef "$CELLS/fakeram_256x64.lef" --lef build/fch_port/views/fch_port.lef)
 
+# BENCHES
+# The bench groups need no layout, so they run beside the flows: 3 and 8
+# jobs here and 4 threads in the flows fill 15 cores.
+step bench-port signoff run signoff/fch_port.toml --only lock,design,bench,coverage,mutants -j 3 --out $OUT/bench-port &
+step bench-top signoff run signoff/fch_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $OUT/bench-top &
+
 # PARTITION
-step bench-port signoff run signoff/fch_port.toml --only lock,design,bench,coverage,mutants -j 6 --out $OUT/bench-port
 step flow-port make ci-port
 step eq-port make eq-port
 step eq-port-fault make eq-port-fault
@@ -89,7 +91,6 @@ step plan-port python3 scripts/check_plan.py fch_port build/fch_port/place/fch_p
 step plan-fault plan_check_fault
 
 # TOP
-step bench-top signoff run signoff/fch_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $OUT/bench-top
 step flow-top make ci-top-route final-top gds-top
 step sources-top make check-sources-top
 step sources-top-fault make sources-top-fault
@@ -107,7 +108,10 @@ step sim-top make scan-top reset-x-top bist-top start-top
 step ready-toggle make ready-toggle
 step sim-top-fault make scan-top-fault reset-x-top-fault bist-top-fault start-top-fault
 
+wait
 echo
-[ ${#failures[@]} -eq 0 ] || echo "failed: ${failures[*]}"
-echo "$passed passed, $failed failed"
+passed=$(awk '$2 == "pass"' "$OUT/steps.tsv" | wc -l)
+failed=$(awk '$2 == "FAIL"' "$OUT/steps.tsv" | wc -l)
+[ "$failed" -eq 0 ] || echo "failed: $(awk '$2 == "FAIL" {print $1}' "$OUT/steps.tsv" | tr '\n' ' ')"
+echo "$passed passed, $failed failed in $SECONDS s"
 [ "$failed" -eq 0 ]
