@@ -389,3 +389,4 @@ include power/power.mk
 include scripts/checks/checks.mk
 include tb/netlist.mk
 include tb/bench.mk
+include flow/handoff.mk
