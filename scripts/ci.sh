@@ -91,6 +91,8 @@ step plan-fault plan_check_fault
 # TOP
 step bench-top signoff run signoff/fch_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $OUT/bench-top
 step flow-top make ci-top-route final-top gds-top
+step handoff make handoff
+step handoff-fault make handoff-fault
 step sources-top make check-sources-top
 step sources-top-fault make sources-top-fault
 step eq-top make eq-top
