@@ -287,3 +287,44 @@ assumes:
   its own wires off M2 to M5 over the partition, lands M7
   straps on its M6 supply pins, and connects its scan pins straight to the
   die's outer edge.
+
+Views and corners
+-----------------
+
+``make handoff`` gathers the hand-off views of both levels into
+``build/handoff``, one folder a level, and lists every file in
+``manifest.tsv`` with its size, its sha256, the make target and script that
+wrote it, and the commit of the tree (marked dirty where the tree differs
+from it). Every view comes from the final stage, which fills and extracts
+the ECO stage's database. The target stops without writing the set when a
+file is missing, or older than a stamp of the inputs its stage ran on, or
+when such a stamp no longer matches those inputs. ``make handoff-fault``
+shows that it does.
+
+==========================================  =============================================
+file, for ``fch_port`` and ``fch_top``      content
+==========================================  =============================================
+``<level>.odb``, ``<level>.def``            routed database with fill
+``<level>.gds``                             GDS merged with the kit's cells and fill, at
+                                            the top with the partition's GDS
+``<level>.lef``                             abstract
+``<level>_<corner>.lib``                    timing models at SS (``slow``), TT
+                                            (``typical``) and FF (``fast``)
+``<level>.v``                               netlist of the final database
+``<level>.spef``                            parasitics for all three corners
+``<level>_<mode>.sdc``                      constraints of each mode (``func``,
+                                            ``scan_shift``, ``mbist``)
+==========================================  =============================================
+
+The kit has one set of extraction rules, so one extraction serves every
+corner. The manifest lists the one SPEF file against all three corners
+rather than three copies of it.
+
+Each mode's SDC holds the committed constraints that the level's sign-off
+configuration lists for that mode, read on the final database with its
+parasitics and written back by the timing engine. Every ``source`` is
+resolved, and the port delays name the register clock pin that the
+mean-arrival reference picks on this layout, so the file needs no other.
+Clocks are propagated. The driving cell of the inputs is written against
+the SS library. At both levels the ``func`` and ``mbist`` files come out the
+same, because the two modes' committed constraints differ only in comments.

@@ -106,8 +106,9 @@ The test command, which CI runs through `.ci/run`:
 It runs, at full size: the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels; the partition flow through
 detailed routing, GDS and views, and the top flow through detailed routing,
-fill and GDS; equivalence of each level's final netlist with its RTL and a
-fault run of it; the sign-off command's early check on each placed DEF;
+fill and GDS; both levels' hand-off set and its fault run (`make handoff`,
+`make handoff-fault`); equivalence of each level's final netlist with its
+RTL and a fault run of it; the sign-off command's early check on each placed DEF;
 each stage's setup and hold slack against `signoff/pending`; the project's
 floorplan and scan plan check (`scripts/check_plan.py`); the project's own
 checks (`scripts/checks`: SLVT share, clock gating, utilization and
@@ -125,8 +126,9 @@ flop that synthesis had renamed. Both are mended (commits e8202cf and
 
 Other targets: `make synth-port place-port views-port` and
 `make synth-top place-top route-top final-top gds-top views-top` for the
-stages and hand-off views, `make power` for the power of the three
-workloads, `make ir-scaled` for both levels' static drop at 1.25 times the
+stages and hand-off views, `make handoff` for the hand-off set of both
+levels in build/handoff (integration notes, Views and corners), `make power`
+for the power of the three workloads, `make ir-scaled` for both levels' static drop at 1.25 times the
 power of their sign-off runs (`PORT_IR_RUN` and `TOP_IR_RUN` name the runs'
 folders), `make trace-budget-top` for the port budget reference trace,
 `make budgets-top` for the partition pins' outside shares on the routed
