@@ -57,12 +57,50 @@ partition's earliest assumed time. Reading the paths:
   budget on the scan ports, where the partition gives them 200 ps. In the
   shift mode both levels give 2 ns.
 
-Not done yet
-------------
+Budgets set from top route 11
+-----------------------------
 
-The budgets have not been set again. Doing so needs a margin that covers
-the derate difference above, the top's hold repair on the device outputs
-taken out or counted, and the partition closed against the new figures;
-its root clock gate's enable from the device valids (``dev_cpl_valid`` to
-``u_root_gate``, +22.0 ps flat) would not close against 413 ps outside
-without a change inside the partition. This stays open.
+Top route 11 (layout of commit 37292f5), worst pin of each group over the
+eight copies, as ``make budgets-top`` gives it:
+
+=================  ==================  ============================
+group              setup outside (ps)  at
+=================  ==================  ============================
+``req_ready``      599.4               ``u_port6/req_ready``
+``rst_n``          272.4               ``u_port4/rst_n``
+spine inputs       191.6               ``u_port4/req_valid[0]``
+spine outputs      354.5               ``u_port1/birsp_ready``
+scan inputs        511.4               ``u_port5/scan_in[10]``
+test inputs        160.3               ``u_port5/bist_start``
+scan outputs       597.4               ``u_port2/scan_out[10]``
+BIST outputs       259.5               ``u_port5/bist_fail``
+device valids      402.9               ``u_port0/dev_bisnp_valid``
+device data        446.9               ``u_port3/dev_bisnp_data[7]``
+``dev_grant_rec``  513.2               ``u_port2/dev_grant_rec[52]``
+other dev outputs  401.7               ``u_port2/dev_grant_valid[1]``
+=================  ==================  ============================
+
+The earliest inputs were ``u_port5/dev_cpl_valid[1]`` at -11.1 ps and
+``u_port3/scan_in[8]`` at -10.7 ps. The budgets in the plan (Port budgets)
+add 30 ps to each share. Three partition runs at commit f765391 and its
+successors led to the groups as they stand:
+
+* With the old test group (``port_id``, ``scan_en``, ``test_mode`` and
+  ``bist_start`` taken with ``scan_in`` at 550 ps) the partition missed by
+  220 ps from ``port_id`` and by 200 ps from ``bist_start`` into the gate
+  enables. At the top ``port_id`` is tied and ``bist_start`` takes 160 ps,
+  so the scan inputs got a group of their own, as did the scan outputs.
+* With the device valids at 440 ps, the root gate's enable missed by
+  52 ps after the ECO stage. The path is short (input buffer, NOR2, NAND2:
+  84 ps), but the gate's clock pin sits ahead of the tree, 300 ps before
+  the registers' mean, and the RVT gate's enable setup is 70 ps at SS.
+* The partition's gates are now swapped to the LVT cell at placement, as
+  the top's already were, and the device valids get 410 ps. The partition
+  then closed: setup +10.5 ps at SS and hold +9.3 ps at FF after detailed
+  routing, with nothing for the ECO stage to mend (global route -11.2 ps on
+  the same enable).
+
+``make budgets-top`` now judges every pin against the partition's written
+SDC and fails on any pin over its budget, with a fault run against budgets
+100 ps tighter (``make budgets-top-fault``).
+

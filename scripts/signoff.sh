@@ -56,6 +56,7 @@ step netlist-sim make netlist-sim
 step checks make checks-port checks-top
 step budgets make budgets-top budgets-top-fault
 step power make power
+step handoff make handoff
 wait
 
 # IR at a power scale reads the power tables of both sign-off runs.
