@@ -417,7 +417,7 @@ of the top is mirrored, so every device edge faces the die's outer edge.
 **Port budgets.** The partition's budgets are set from the shares that the
 routed top takes outside each pin (``make budgets-top`` on top route 11)
 plus a 30 ps margin, as derived in the plan (Port budgets). The device
-valids keep only 7 ps, because they form the root gate's enable ahead of
+valids keep only 4 to 7 ps, because they form the root gate's enable ahead of
 the clock tree. Each budget counts outside the pin from the mean clock
 arrival at the registers, and what is left inside is the 851 ps period
 less 25 ps of setup uncertainty less the outside share. The earliest

@@ -600,83 +600,101 @@ own mean arrival: at SS for setup, and the earliest arrival of an input at
 FF for hold. That share holds the top's wires and buffers, its registers'
 clock-to-output or setup, and the skew between the copy's clock pin and the
 top's registers, so nothing is added for them separately. Each budget is
-the worst pin of its group over the eight copies on top route 11, plus a
-margin of 30 ps on setup, rounded up to 10 ps and never below 200 ps. The
-margin covers the change
-that a new top route of the same floorplan brings (routes 8 and 11 differ
-by up to 32 ps on the spine outputs). Inputs whose earliest arrival falls
-before the mean get that arrival less 15 ps, rounded down to 10 ps, as
-their minimum delay (-11 ps measured on the device and scan inputs).
+the worst pin of its group over the eight copies, on top route 11 and on
+top route 13 (the first top on the new partition), plus a margin of 30 ps
+on setup, rounded up to 10 ps and never below 200 ps. The margin covers the
+change that a new top route or a new partition layout brings: between the
+two routes ``rst_n`` moved by 37 ps and the scan outputs by 90 ps. For hold,
+an input whose earliest arrival at FF falls before the mean gets that
+arrival less 15 ps as its minimum delay, rounded to 10 ps (-15 ps measured
+on the device and scan inputs). An output whose top path wants it to
+change later than the partition's uncertainty allows gets the same
+treatment: the top's credit and snoop registers are clocked up to 20 ps
+after the partition's mean, so the spine outputs must change no earlier
+than 28 ps after it (-11.5 ps measured on ``crd_valid[0]`` of ``u_port7``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 14 12 12
+   :widths: 30 12 12 12 12 12
 
    * - partition ports
-     - measured, route 11
+     - route 11
+     - route 13
      - budget outside
      - earliest
      - inside
    * - spine inputs
      - 192 ps
+     - 194 ps
      - 230 ps
      - 0 ps
      - 596 ps
    * - spine outputs
-     - 355 ps
+     - 354 ps
+     - 338 ps
      - 390 ps
-     - 0 ps
+     - -30 ps
      - 436 ps
    * - ``req_ready``
      - 599 ps
-     - 630 ps
+     - 617 ps
+     - 650 ps
      - 0 ps
-     - 196 ps
+     - 176 ps
    * - ``rst_n``
      - 272 ps
-     - 310 ps
+     - 309 ps
+     - 340 ps
      - 0 ps
-     - 516 ps
+     - 486 ps
    * - ``scan_in``
      - 511 ps
+     - 486 ps
      - 550 ps
      - -30 ps
      - 276 ps
    * - ``bist_start``, ``scan_en``, ``test_mode``, ``port_id``
      - 160 ps
+     - 156 ps
      - 200 ps
      - 0 ps
      - 626 ps
    * - ``scan_out``
      - 597 ps
+     - 508 ps
      - 630 ps
      - 0 ps
      - 196 ps
    * - ``bist_done``, ``bist_fail``
      - 260 ps
-     - 290 ps
+     - 288 ps
+     - 320 ps
      - 0 ps
-     - 536 ps
+     - 506 ps
    * - device valids
      - 403 ps
+     - 406 ps
      - 410 ps
      - -30 ps
      - 416 ps
    * - device data inputs
      - 447 ps
+     - 402 ps
      - 480 ps
      - -30 ps
      - 346 ps
    * - ``dev_grant_rec``
      - 513 ps
+     - 414 ps
      - 550 ps
      - 0 ps
      - 276 ps
    * - other device outputs
      - 402 ps
-     - 430 ps
+     - 408 ps
+     - 440 ps
      - 0 ps
-     - 396 ps
+     - 386 ps
 
 The large shares have plain causes. ``req_ready`` crosses up to 370 um of
 spine to the host ready flop in the west column and the queue's gate
@@ -691,7 +709,8 @@ root gate's enable, and the root gate's clock pin is ahead of the tree, so
 the enable has about 300 ps less than a register's input. On the partition
 routed against a 440 ps budget the root gate missed by 52 ps: 84 ps of
 input buffer and enable logic and a 70 ps setup of the RVT gate. The gates
-are LVT now, and the valids keep 7 ps over the measured share. More margin
+are LVT now, and the valids keep 410 ps, 7 ps over the share of route 11
+and 4 ps over that of route 13. More margin
 there needs the top to deliver the valids earlier.
 
 The partition is closed against these budgets. The flat check across the

@@ -41,21 +41,21 @@ load_ff = 5.0
 name = ["req_valid*", "req_hdr*", "birsp_*", "bisnp_*", "crd_*", "cfg_*"]
 modes = ["func", "mbist"]
 input_ns = [0.0, 0.230]
-output_ns = [0.0, 0.390]
+output_ns = [-0.030, 0.390]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["req_ready"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.630]
+output_ns = [0.0, 0.650]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
 [[timing.port]]
 name = ["rst_n"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.310]
+input_ns = [0.0, 0.340]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -70,7 +70,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["bist_done", "bist_fail"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.290]
+output_ns = [0.0, 0.320]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 
@@ -78,7 +78,7 @@ load_ff = 5.0
 name = ["dev_*"]
 modes = ["func", "mbist"]
 input_ns = [-0.030, 0.410]
-output_ns = [0.0, 0.430]
+output_ns = [0.0, 0.440]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0
 

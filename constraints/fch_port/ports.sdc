@@ -2,9 +2,10 @@
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# Each budget is what the routed top takes outside the pin, measured flat,
-# plus 30 ps. Device and test inputs reach the pin up to 11 ps before the mean
-# clock arrival at FF, so their earliest arrival is taken 15 ps earlier still.
+# Each budget is the most that the routed top took outside the pin on two
+# routes, measured flat, plus 30 ps. Where the earliest arrival at FF falls
+# before the mean clock arrival, or the top wants a spine output to change
+# after it, the minimum is taken 15 ps further out.
 
 # SPINE SIDE
 set spine_inputs [get_ports {req_valid* req_hdr* birsp_valid birsp_data* bisnp_ready cfg_*} -filter "direction == input"]
@@ -12,14 +13,14 @@ set spine_outputs [get_ports {birsp_ready bisnp_valid bisnp_data* crd_* cfg_*} -
 set_input_delay {*}$outside -max 230 $spine_inputs
 set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 390 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
+set_output_delay {*}$outside -min -30 $spine_outputs
 
 # The ready crosses the spine to the host ready flop in the west column.
-set_output_delay {*}$outside -max 630 [get_ports req_ready]
+set_output_delay {*}$outside -max 650 [get_ports req_ready]
 set_output_delay {*}$outside -min 0 [get_ports req_ready]
 
 # RESET
-set_input_delay {*}$outside -max 310 [get_ports rst_n]
+set_input_delay {*}$outside -max 340 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # IDENTITY AND TEST
@@ -30,7 +31,7 @@ set_input_delay {*}$outside -max 200 $control_inputs
 set_input_delay {*}$outside -min 0 $control_inputs
 set_input_delay {*}$outside -max 550 [get_ports scan_in*]
 set_input_delay {*}$outside -min -30 [get_ports scan_in*]
-set_output_delay {*}$outside -max 290 [get_ports {bist_done bist_fail}]
+set_output_delay {*}$outside -max 320 [get_ports {bist_done bist_fail}]
 set_output_delay {*}$outside -min 0 [get_ports {bist_done bist_fail}]
 set_output_delay {*}$outside -max 630 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
@@ -45,6 +46,6 @@ set device_outputs [get_ports dev_* -filter "direction == output"]
 set_input_delay {*}$outside -max 410 $device_valids
 set_input_delay {*}$outside -max 480 $device_data
 set_input_delay {*}$outside -min -30 [concat $device_valids $device_data]
-set_output_delay {*}$outside -max 430 $device_outputs
+set_output_delay {*}$outside -max 440 $device_outputs
 set_output_delay {*}$outside -max 550 [get_ports dev_grant_rec*]
 set_output_delay {*}$outside -min 0 $device_outputs
