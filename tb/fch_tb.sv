@@ -2264,6 +2264,21 @@ module fch_tb;
     top_check(1'b1, FM_READ, TOP_REG_BIST, 32'h0, {16'd0, failed, done}, 1'b0);
   endtask
 
+  // The same read at the end of a run, with the value read printed for the record
+  task automatic report_top_bist(logic [7:0] done, logic [7:0] failed);
+    logic [31:0] value;
+    fm_access(FM_READ, 1'b1, 0, TOP_REG_BIST, 32'h0, value);
+    $display("BIST register %h: done %h, failed %h", value, value[7:0], value[15:8]);
+    if (fm_error || value !== {16'd0, failed, done})
+      report_error($sformatf("BIST register reads %h with error flag %0d, expected %h", value, fm_error,
+                             {16'd0, failed, done}));
+  endtask
+
+  task automatic report_bist_time(int start, int finish);
+    $display("BIST ran %0d cycles: bist_start first seen at edge %0d, bist_done set at edge %0d", finish - start,
+             start, finish);
+  endtask
+
   // Partition 3 holds records when BIST is asked for, so it refuses, and the others run.
   task automatic test_bist();
     int start;
@@ -2328,7 +2343,7 @@ module fch_tb;
       @(negedge clk);
     finish = cycle;
     bist_quiet = '0;
-    $display("BIST of all partitions took %0d cycles", finish - start);
+    report_bist_time(start, finish);
     if (bist_done !== 1'b1 || finish - start < BIST_CYCLES)
       report_error($sformatf("bist_done after %0d cycles", finish - start));
     if (bist_fail !== 1'b0)
@@ -2336,7 +2351,7 @@ module fch_tb;
     bist_start = 1'b0;
     for (int p = 0; p < PARTS; p++)
       bist_done_model[p] = 1'b1;
-    check_top_bist(8'hFF, 8'h00);
+    report_top_bist(8'hFF, 8'h00);
     for (int p = 0; p < PARTS; p++) begin
       reg_check_model(p, REG_STATUS);
       reg_check(p, REG_BIST_RESULT, 32'h0);
@@ -2365,34 +2380,65 @@ module fch_tb;
     test_bist_held();
   endtask
 
-  // The fault text names one partition (u_port5) or, without a partition, every partition's
-  // macro of that name (u_bank1). Each faulty partition must report the planted address.
+  // Each fault text names a partition (u_port5), a bank (u_bank1) or both (u_port2.u_bank0), and a
+  // text without a partition plants the fault in every partition. The second fault comes from the
+  // +sram_fault2_ plusargs. Every faulty partition must report one of its own planted words.
+  localparam int FAULTS = 2;
+
   task automatic test_bist_fault();
     string instance_text;
+    bit named;
     int fault_address;
-    logic [7:0] faulty;
+    logic [7:0] parts;
     int bank;
+    logic [7:0] faulty;
+    int planted [PARTS];
+    int planted_bank [PARTS][FAULTS];
+    int planted_address [PARTS][FAULTS];
     int start;
     int finish;
     logic [31:0] result;
-    if (!$value$plusargs("sram_fault_inst=%s", instance_text))
-      instance_text = "";
-    if (!$value$plusargs("sram_fault_addr=%d", fault_address))
-      fault_address = 0;
+    bit matched;
+
     faulty = '0;
-    bank = -1;
-    for (int i = 0; i + 6 <= instance_text.len(); i++) begin
+    for (int p = 0; p < PARTS; p++)
+      planted[p] = 0;
+    for (int fault = 0; fault < FAULTS; fault++) begin
+      if (fault == 0) begin
+        named = $value$plusargs("sram_fault_inst=%s", instance_text);
+        if (!$value$plusargs("sram_fault_addr=%d", fault_address))
+          fault_address = 0;
+      end else begin
+        named = $value$plusargs("sram_fault2_inst=%s", instance_text);
+        if (!$value$plusargs("sram_fault2_addr=%d", fault_address))
+          fault_address = 0;
+      end
+      if (!named)
+        continue;
+      parts = '0;
+      bank = -1;
+      for (int i = 0; i + 6 < instance_text.len(); i++) begin
+        for (int p = 0; p < PARTS; p++)
+          if (instance_text.substr(i, i + 6) == $sformatf("u_port%0d", p))
+            parts[p] = 1'b1;
+        for (int b = 0; b < 2; b++)
+          if (instance_text.substr(i, i + 6) == $sformatf("u_bank%0d", b))
+            bank = b;
+      end
+      if (parts == '0 && bank >= 0)
+        parts = '1;
+      if (parts == '0)
+        report_error($sformatf("fault text %s names no partition or bank", instance_text));
       for (int p = 0; p < PARTS; p++)
-        if (instance_text.substr(i, i + 6) == $sformatf("u_port%0d", p))
-          faulty[p] = 1'b1;
-      for (int b = 0; b < 2; b++)
-        if (instance_text.substr(i, i + 6) == $sformatf("u_bank%0d", b))
-          bank = b;
+        if (parts[p]) begin
+          planted_bank[p][planted[p]] = bank;
+          planted_address[p][planted[p]] = fault_address;
+          planted[p]++;
+        end
+      faulty |= parts;
     end
-    if (faulty == '0 && bank >= 0)
-      faulty = '1;
     if (faulty == '0)
-      report_error($sformatf("+sram_fault_inst=%s names no partition or bank", instance_text));
+      report_error("no fault planted: the run needs +sram_fault_inst");
 
     wait_cycles(10);
     bist_pulse();
@@ -2400,7 +2446,7 @@ module fch_tb;
     while (bist_done !== 1'b1 && cycle < start + BIST_CYCLES + BIST_SLACK)
       @(negedge clk);
     finish = cycle;
-    $display("BIST took %0d cycles", finish - start);
+    report_bist_time(start, finish);
     if (bist_done !== 1'b1 || finish - start < BIST_CYCLES)
       report_error($sformatf("bist_done after %0d cycles", finish - start));
     if (bist_fail !== 1'b1)
@@ -2409,19 +2455,29 @@ module fch_tb;
       bist_done_model[p] = 1'b1;
       bist_fail_model[p] = faulty[p];
     end
-    check_top_bist(8'hFF, faulty);
+    report_top_bist(8'hFF, faulty);
+
+    // With both banks faulty the bank tested first reports, and the order of the banks is not specified.
     for (int p = 0; p < PARTS; p++) begin
       reg_check_model(p, REG_STATUS);
-      if (faulty[p]) begin
-        // With both banks faulty the bank tested first reports, and the order of the banks is not specified.
-        fm_access(FM_READ, 1'b0, p, REG_BIST_RESULT, 32'h0, result);
-        $display("partition %0d BIST_RESULT %h", p, result);
-        if (result[31:17] != 0 || result[16] != 1'b1 || result[15:9] != 0 || result[7:0] != 8'(fault_address) ||
-            (bank >= 0 && result[8] != 1'(bank)))
-          report_error($sformatf("partition %0d BIST_RESULT %h, expected a failure at address %0d%s", p, result,
-                                 fault_address, bank >= 0 ? $sformatf(" of bank %0d", bank) : ""));
-      end else
-        reg_check(p, REG_BIST_RESULT, 32'h0);
+      fm_access(FM_READ, 1'b0, p, REG_BIST_RESULT, 32'h0, result);
+      if (result[16])
+        $display("partition %0d failed: bank %0d, address %0d (BIST_RESULT %h)", p, result[8], result[7:0], result);
+      if (!faulty[p]) begin
+        if (result !== 32'h0)
+          report_error($sformatf("partition %0d BIST_RESULT %h with no fault planted", p, result));
+        continue;
+      end
+      matched = 1'b0;
+      for (int fault = 0; fault < planted[p]; fault++)
+        if (result[31:17] == 0 && result[16] == 1'b1 && result[15:9] == 0 &&
+            int'(result[7:0]) == planted_address[p][fault] &&
+            (planted_bank[p][fault] < 0 || int'(result[8]) == planted_bank[p][fault]))
+          matched = 1'b1;
+      if (!matched)
+        report_error($sformatf("partition %0d BIST_RESULT %h names none of its %0d planted words (address %0d%s first)",
+                               p, result, planted[p], planted_address[p][0],
+                               planted_bank[p][0] >= 0 ? $sformatf(" of bank %0d", planted_bank[p][0]) : ""));
     end
   endtask
 

@@ -782,6 +782,7 @@ module port_tb;
   endfunction
 
   function automatic void sample_bist();
+    int bist_cycles;
     if (bist_start && bist_expect_accept) begin
       bist_running = 1'b1;
       bist_started = cycle;
@@ -793,8 +794,12 @@ module port_tb;
         bist_running = 1'b0;
         bist_done_expect = 1;
         bist_fail_seen = bist_fail;
-        if (cycle - bist_started < BIST_CYCLES || cycle - bist_started > BIST_CYCLES + 18)
-          model.fail($sformatf("BIST took %0d cycles, expected 5,120 plus at most 16", cycle - bist_started));
+        // bist_start was sampled before the edge that takes it, and bist_done is seen after the edge that set it
+        bist_cycles = int'(cycle - bist_started) - 1;
+        $display("BIST ran %0d cycles: bist_start taken at edge %0d, bist_done set at edge %0d", bist_cycles,
+                 bist_started + 1, cycle);
+        if (bist_cycles < BIST_CYCLES || bist_cycles > BIST_CYCLES + 16)
+          model.fail($sformatf("BIST took %0d cycles, expected 5,120 plus at most 16", bist_cycles));
       end
       else if (cycle >= bist_started + 2) begin
         if (req_ready !== 1'b0)
@@ -984,7 +989,8 @@ module port_tb;
 
   // BIST
   task automatic run_bist(bit expect_fail, logic [31:0] expected_result);
-    longint start;
+    longint      start;
+    logic [31:0] result;
     phase = "bist";
     expect_reg(STATUS, status_value(1'b1), "STATUS before BIST");
     bist_expect_accept = 1'b1;
@@ -997,7 +1003,11 @@ module port_tb;
     tick(2);
     if (bist_fail_seen != expect_fail)
       model.fail($sformatf("bist_fail is %b at the end of the run, expected %b", bist_fail_seen, expect_fail));
-    expect_reg(BIST_RESULT, expected_result, "BIST_RESULT");
+    cfg_read_reg(BIST_RESULT, result);
+    $display("BIST result: bist_fail %b, BIST_RESULT %h (%s)", bist_fail_seen, result,
+             result[16] ? $sformatf("bank %0d, address %0d", result[8], result[7:0]) : "no failing word");
+    if (result !== expected_result)
+      model.fail($sformatf("register %0h (BIST_RESULT) reads %h, expected %h", BIST_RESULT, result, expected_result));
     expect_reg(STATUS, status_value(1'b1), "STATUS after BIST", 32'hFFFF_FFFE);
   endtask
 
