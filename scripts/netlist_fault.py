@@ -161,6 +161,8 @@ def main():
     fault.add_argument("--rewire-scan", type=int, metavar="CHAIN",
                        help="the middle flop of this chain takes its scan input from the next chain")
     fault.add_argument("--cut-reset", metavar="FLOP", help="this flop is cut off from reset")
+    fault.add_argument("--tie", nargs=3, metavar=("INSTANCE", "PIN", "VALUE"),
+                       help="this input pin of this cell is tied to 0 or 1")
     parser.add_argument("--reset-port", default="rst_n")
     args = parser.parse_args()
 
@@ -177,6 +179,16 @@ def main():
         donor_net = design.modules[args.top].instances[donor][1]["QN"][0]
         text = reconnect(text, victim, "SI", donor_net)
         print(f"fault: {victim} (chain {args.rewire_scan}) takes SI from {donor_net}, the output of {donor}")
+    elif args.tie:
+        instance, pin, value = args.tie
+        module = design.modules[args.top]
+        if instance not in module.instances:
+            raise SystemExit(f"no cell {instance} in {args.top}")
+        master, pins = module.instances[instance]
+        if pin not in pins or design.direction(master, pin, pin) != "input" or value not in ("0", "1"):
+            raise SystemExit(f"{instance} ({master}) has no input pin {pin} to tie to {value}")
+        text = reconnect(text, instance, pin, f"1'b{value}")
+        print(f"fault: pin {pin} of {instance} ({master}) tied to {value}, in place of {pins[pin][0]}")
     else:
         path, net, value = cut_reset(design, args.top, args.cut_reset, args.reset_port)
         text = clone_path(text, design.modules[args.top], args.cut_reset, path, value)

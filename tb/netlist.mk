@@ -102,34 +102,54 @@ reset-x-top-fault: $(SIM_MODELS) $(TOP_RESET_FAULT) $(PORT_SIM_NETLIST)
 
 # BIST
 # The partition testbench's own BIST runs: a clean pair of macros, and the
-# stuck bit that its RTL run plants. The fault run plants a stuck bit that the
-# clean run does not expect.
+# stuck bit that its RTL run plants. Each run prints its cycles from the edge
+# that takes bist_start to the edge that sets bist_done, and the BIST_RESULT
+# that it reads. The fault runs plant a stuck bit that the clean run does not
+# expect, and run the stuck bit of bank 1 on a copy of the netlist whose
+# result flop for the bank has its D pin tied, so the word is reported in the
+# wrong bank.
 PORT_BENCH       = tb/fch_ref_pkg.sv tb/port_tb.sv
 port_bench       = $(NETLIST_SIM) $(SIM_FILES) $(SIM_MODELS) $(1) $(PORT_BENCH) $(SIM_TOP) port_tb
 BIST_STUCK       = +sram_fault_inst=u_bank1 +sram_fault_addr=77 +sram_fault_bit=13 +sram_fault_value=1
 BIST_UNEXPECTED  = +sram_fault_inst=u_bank0 +sram_fault_addr=200 +sram_fault_bit=40 +sram_fault_value=0
+PORT_BANK_FLOP   = u_mbist.result_bank$$_SDFFE_PP0P_
+PORT_BANK_FAULT  = $(SIM_DIR)/faults/$(PORT_DESIGN)_bist_bank.v
+
+$(PORT_BANK_FAULT): $(PORT_SIM_NETLIST) scripts/netlist_fault.py
+	$(PYTHON) scripts/netlist_fault.py --netlist $< $(SIM_LEFS) --top $(PORT_DESIGN) --tie '$(PORT_BANK_FLOP)' D 0 --out $@
 
 bist-port: $(SIM_MODELS) $(PORT_SIM_NETLIST)
 	@$(call sim_run,bist_port_clean,BENCH,pass) $(call port_bench,$(PORT_SIM_NETLIST)) +test=bist
 	@$(call sim_run,bist_port_stuck,BENCH,pass) $(call port_bench,$(PORT_SIM_NETLIST)) +test=bist_fault $(BIST_STUCK)
 
-bist-port-fault: $(SIM_MODELS) $(PORT_SIM_NETLIST)
+bist-port-fault: $(SIM_MODELS) $(PORT_SIM_NETLIST) $(PORT_BANK_FAULT)
 	@$(call sim_run,bist_port_fault,BENCH,fail) $(call port_bench,$(PORT_SIM_NETLIST)) +test=bist $(BIST_UNEXPECTED)
+	@$(call sim_run,bist_port_bank_fault,BENCH,fail) $(call port_bench,$(PORT_BANK_FAULT)) +test=bist_fault $(BIST_STUCK)
 
-# The top's BIST runs every partition's BIST at once: all eight partition
-# netlists pass, and with the same stuck bit in each, each reports it. The
-# fault run plants an unexpected stuck bit in both macros of partition 5.
+# The top's BIST runs every partition's BIST at once, with the partition's
+# final netlist under all eight instances: clean, with the same stuck bit in
+# bank 1 of every partition, and with one stuck bit in each of two partitions
+# (bank 0 of partition 2 and bank 1 of partition 6). The top bench reads the
+# BIST register and every partition's BIST_RESULT and checks them against the
+# planted faults. The fault runs plant an unexpected stuck bit in both macros
+# of partition 5, and run the two partitions' faults with the tied bank flop in
+# every partition.
 TOP_BENCH        = tb/fch_tb.sv
 top_bench        = $(NETLIST_SIM) $(SIM_FILES) $(SIM_MODELS) $(1) $(TOP_BENCH) $(SIM_TOP) fch_tb
 TOP_BIST_STUCK   = +sram_fault_inst=u_bank1 +sram_fault_addr=77 +sram_fault_bit=9 +sram_fault_value=1
+TOP_BIST_TWO     = +sram_fault_inst=u_port2.u_bank0 +sram_fault_addr=18 +sram_fault_bit=5 +sram_fault_value=0 \
+                   +sram_fault2_inst=u_port6.u_bank1 +sram_fault2_addr=241 +sram_fault2_bit=58 +sram_fault2_value=1
 TOP_BIST_UNEXPECTED = +sram_fault_inst=u_port5 +sram_fault_addr=3 +sram_fault_bit=62 +sram_fault_value=1
 
 bist-top: $(SIM_MODELS) $(TOP_SIM_NETLISTS)
 	@$(call sim_run,bist_top_clean,BENCH,pass) $(call top_bench,$(TOP_SIM_NETLISTS)) +test=bist
 	@$(call sim_run,bist_top_stuck,BENCH,pass) $(call top_bench,$(TOP_SIM_NETLISTS)) +test=bist_fault $(TOP_BIST_STUCK)
+	@$(call sim_run,bist_top_two,BENCH,pass) $(call top_bench,$(TOP_SIM_NETLISTS)) +test=bist_fault $(TOP_BIST_TWO)
 
-bist-top-fault: $(SIM_MODELS) $(TOP_SIM_NETLISTS)
+bist-top-fault: $(SIM_MODELS) $(TOP_SIM_NETLISTS) $(PORT_BANK_FAULT)
 	@$(call sim_run,bist_top_fault,BENCH,fail) $(call top_bench,$(TOP_SIM_NETLISTS)) +test=bist $(TOP_BIST_UNEXPECTED)
+	@$(call sim_run,bist_top_bank_fault,BENCH,fail) $(call top_bench,$(TOP_SIM_NETLIST) $(PORT_BANK_FAULT)) \
+	  +test=bist_fault $(TOP_BIST_TWO)
 
 # RANDOM START
 # The partition testbench's reset and workload runs from random flop and latch
