@@ -105,6 +105,8 @@ step checks-top make checks-top
 step checks-faults make checks-faults
 step sim-top make scan-top reset-x-top bist-top start-top
 step ready-toggle make ready-toggle
+step birsp-credit make birsp-credit
+step birsp-credit-fault make birsp-credit-fault
 step sim-top-fault make scan-top-fault reset-x-top-fault bist-top-fault start-top-fault
 
 echo
