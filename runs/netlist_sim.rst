@@ -96,6 +96,10 @@ fch_tb bist_fault    top, 8      pass    BIST_RESULT 0x0001014D in each
 
 These results rest on the project's model of the macro.
 
+The hand-off runs of BIST on the final netlists, with faults in two
+partitions at once, the run time against 5,120 cycles and a fault run on
+the reported bank, are in "BIST on the final netlists".
+
 Random start
 ------------
 

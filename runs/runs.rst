@@ -225,6 +225,7 @@ Records of the runs that decided something, by title:
 * Top sign-off runs
 * Own checks at both levels
 * Netlist simulation
+* BIST on the final netlists
 * Power of the three workloads
 * Coverage
 * Equivalence
