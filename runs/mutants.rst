@@ -218,10 +218,9 @@ and 16 of 20 in control (80%), both above their bars. The survivors:
      - in the BIRsp route, bit 8 of the grant when a partition has no
        credit is 1: host 8's BIRsp would be sent to a partition with no free
        place
-     - no test yet: it needs host 8 to hold a BIRsp while every place of
-       that partition's BIRsp queue is taken, which no run arranges. A
-       directed case (16 hosts answering one partition's BISnps in the
-       same cycles) is the next test to write
+     - it needs every place next to a partition to be taken, which no
+       sequence at the ports can do (section "Top 11: host 8's BIRsp
+       without a credit" below)
    * - top 17; control 90, 93, 94, 105
      - a clock gate's test input, enable or reset term stuck (the queue's
        last-place gate, the match unit's gate, BIRsp buffer and merge entry
@@ -229,3 +228,63 @@ and 16 of 20 in control (80%), both above their bars. The survivors:
      - the flops behind the gate load only values that are unused while the
        unit is idle, or the term matters only in reset, so only power
        changes
+
+Top 11: host 8's BIRsp without a credit
+---------------------------------------
+
+The mutant sets bit 8 of a partition's grant in ``top_birsp_route`` when
+``has_credit`` of that partition is 0, so host 8's buffer would be popped
+towards a partition with no free place. We looked for a run that reaches
+that state and found that none can. A BIRsp sent in one cycle takes the
+credit at the next edge, reaches the spine's output register at the edge
+after, is taken by the partition at the third (its ``birsp_ready`` is
+``link_ready``, 1 in every cycle out of reset), comes back as
+``response_free`` and is counted back at the fifth. At most four BIRsps of
+one partition are therefore on their way at any time, against five places
+(the spine's four slots and its output register), so the credit never falls
+below 1, and at 1 the credit that returns in the same cycle keeps
+``has_credit`` set. The route, the spine and the partitions enter and leave
+reset on the same edge, so a reset does not open the loop either. A
+directed case with every host answering one partition's BISnps at once
+still sends one BIRsp a cycle to that partition, which is the steady state
+of the loop. The sign-off command's proof does not replace the
+mutant because it cuts the partitions out, which leaves their
+``birsp_ready`` free.
+
+``make birsp-credit`` shows the bound on the benches (commit ad128ae). It
+runs the top's twelve sign-off runs on the RTL with a watch bound into the
+route, which ends a run on BENCH FAIL when a partition's ``has_credit`` is 0
+out of reset::
+
+    lowest credit of partitions 0 to 7: 1 1 1 1 1 1 1 1
+
+Every run passed and every partition went down to 1 (in the BI-tag, reset
+and mixed runs). ``make birsp-credit-fault`` gives the route one place fewer
+than the spine holds (``RESPONSE_PLACES`` 4), and the BI-tag run then ends
+with ``BIRSP CREDIT partition 0 has no free place``, as it must. Both are CI
+steps. Since no sequence at the ports changes an output, no bench test was
+added and the mutant stays a survivor.
+
+The bench and mutant checks ran again at commit d119e3d, with the BIST
+changes to the top bench ("BIST on the final netlists") and the RTL
+unchanged::
+
+    signoff run signoff/fch_top.toml --only bench,mutants -j 4 --out build/so_mutants
+
+=================  =======  ================================================
+check              result   figures
+=================  =======  ================================================
+bench              pass     15 of 15 items
+mutants, all       pass     26 of 30 caught (86.7%, at least 85)
+mutants, control   pass     16 of 20 caught (80%, at least 70), 2 others
+                            proved equivalent
+=================  =======  ================================================
+
+The bench check took 279 s and the mutant check 1,649 s with four jobs.
+The survivors are top 6, 7, 11 and 17 and control 90, 93, 105 and 111, the
+same as at 077d3ca except that control 94 (a clock gate's reset term in
+the BISnp merge) is now proved equivalent, and control 111, drawn among the
+replacements, survived. It makes ``any_returning`` of partition 3's retry
+unit 1 in every cycle, so a head that waits for a credit is replayed every
+cycle and fails until a credit returns, which changes only the timing of
+replays (as top 110 of the first draw).

@@ -63,8 +63,9 @@ A whole top run, then `make signoff` from a clean clone, are the next runs.
 | idle power against full load | at most 15%, no SRAM selected | 1.9% of 174.4 mW, no SRAM selected | power final 1 (before the change; not run again) |
 | partial power against full load | at most 38% | 27.0% | power final 1 (before the change; not run again) |
 | coverage | 90% of lines and branches | partition 99.8% and 99.3% | partition run 6; the top's figures are in its bench check at 077d3ca |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 28 and 14, top 26 and 16 | partition run 6; top bench check at 077d3ca |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 28 and 14, top 26 and 16 | partition run 6; top bench and mutant checks at d119e3d |
 | equivalence | final netlists proved equal to the RTL | proved at both levels | CI trial at 37292f5 |
+| BIST on the final netlists | 5,120 cycles (plus at most 16 at the partition), faults reported | 5,121 cycles at the partition, 5,126 at the top's pins; stuck bits in two partitions at once reported with partition, bank and address | BIST on the final netlists (7a8e28a), partition run 6 and top route 11 |
 
 ## What is open
 
@@ -93,7 +94,10 @@ Each miss stands in `signoff/pending` with its figure. In short:
   the partition's own shapes just inside (top partial run 4). The merged
   abstract passed that check but left the router's own 104 markers.
 - Mutant top 11 (host 8's BIRsp granted to a partition without a free
-  place) has no test yet; power was not run again on the new netlists.
+  place) survives: no sequence at the top's ports takes every place next to
+  a partition, and `make birsp-credit` shows the route's credit at 1 or more
+  in every bench run ("Mutants"). Power was not run again on the new
+  netlists.
 - The SRAMs' 3 mW each in the IR power is an estimate, because the macro
   model is abstract.
 
@@ -113,7 +117,8 @@ floorplan and scan plan check (`scripts/check_plan.py`); the project's own
 checks (`scripts/checks`: SLVT share, clock gating, utilization and
 channels, clock tree figures, flat timing); the netlist simulations
 (`tb/netlist.mk`: scan flush through every chain, reset from unknown
-states, BIST, random starts) and the copy of the IR feed points that the
+states, BIST, random starts), the watch on the BIRsp route's credit over
+the top's bench runs (`make birsp-credit`) and the copy of the IR feed points that the
 top's sign-off configuration reads (`make sources-top` writes it from the
 drawn M9 straps under each bump). Every project check has a fault run that
 must fail. It ends with a line `N passed, N failed`. A trial from a clean
