@@ -91,8 +91,9 @@ At the partition, the edge that takes ``bist_start`` sets ``bist_busy``, and
 one operation is made in each of the next 5,120 cycles. The last one is the
 read of element 5 at address 0 of bank 1, whose word the macro registers, so
 ``port_mbist`` spends one more cycle (``finishing``) to compare it before it
-sets ``bist_done`` and ``bist_fail``. This is within the interface's "5,120
-cycles plus at most 16", which the partition bench checks.
+sets ``bist_done`` and ``bist_fail``. This is within the 5,120 cycles plus
+at most 16 of "Maribor-FCH interfaces" (Partition behaviour at the ports),
+which the partition bench checks.
 
 At the top, ``bist_start`` is a level. ``top_test`` samples it, and the edge
 after that registers the rising edge as the start pulse, the spine's
@@ -148,8 +149,8 @@ What was not run
   the ``mbist`` mode, which was not rerun here.
 * The results rest on the project's model of the macro, with one stuck bit
   per faulty macro. When both banks of a partition fail, the bench accepts
-  either bank's word, because the interface leaves the order of the banks
-  open.
+  either bank's word, because "Maribor-FCH interfaces" leaves the order of
+  the banks open.
 * The top layout is a trial that is not signed off. The runs must be made
   again on the released top.
 * The sign-off command's gate simulation was not rerun after the change to
