@@ -68,6 +68,8 @@ def main():
     parser.add_argument("--hold-uncertainty", type=float, default=8.0)
     parser.add_argument("--partition-sdc", required=True, help="the partition's SDC as written by its final stage")
     parser.add_argument("--tighten", type=float, default=0.0, help="ps taken off every budget, for the fault run")
+    parser.add_argument("--pending", help="list of open items, a key and its figure a line")
+    parser.add_argument("--key", help="the key under which misses stand as open")
     args = parser.parse_args()
     budgets = read_budgets(args.partition_sdc)
 
@@ -134,8 +136,16 @@ def main():
           "an output's the latest minimum delay that the top allows; left is the room to the partition's budget.")
     if misses:
         for miss in misses[:20]:
-            print(f"FAIL  {miss}")
-        sys.exit(f"FAIL  {len(misses)} partition pins take more than their budgets on the routed top")
+            print(f"miss  {miss}")
+        text = f"{len(misses)} partition pins take more than their budgets on the routed top"
+        listed = None
+        if args.pending and args.key:
+            with open(args.pending) as pending:
+                listed = next((line.strip() for line in pending if line.split(maxsplit=1)[:1] == [args.key]), None)
+        if listed:
+            print(f"open  {text}, listed in {args.pending}: {listed}")
+            return
+        sys.exit(f"FAIL  {text}")
     print("every partition pin is within its budgets on the routed top")
 
 

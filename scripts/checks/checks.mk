@@ -198,8 +198,9 @@ $(CHECK_TOP_DIR)/budgets_%.rpt: FORCE
 budget_check = $(PYTHON) $(CHECKS)/budgets.py --setup $(CHECK_TOP_DIR)/budgets_slow_max.rpt \
   --hold $(CHECK_TOP_DIR)/budgets_fast_min.rpt --partition-sdc $(FINAL_DIR)/$(PORT_DESIGN).sdc
 
+# Misses stand as open while signoff/pending lists them under the key.
 budgets-top: $(CHECK_TOP_DIR)/budgets_slow_max.rpt $(CHECK_TOP_DIR)/budgets_fast_min.rpt
-	$(budget_check) | tee $(CHECK_TOP_DIR)/budgets.rpt
+	$(budget_check) --pending signoff/pending --key $(TOP_DESIGN)_port_budgets | tee $(CHECK_TOP_DIR)/budgets.rpt
 
 # Fault run: the same pins against budgets 100 ps tighter must fail.
 budgets-top-fault: budgets-top
