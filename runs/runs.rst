@@ -212,6 +212,66 @@ router's, in tracks, and DRC the router's own markers.
      - 86 edges
      - 0
      - not reached
+   * - port route 8
+     - f765391 with the first budget groups
+     - fch_port
+     - to the ECO stage (failed)
+     - -220.1 (port_id into bisnp_data, 550 ps)
+     - -41,170
+     - +9.3 FF
+     - none
+     - 0
+     - 7,180 with macros
+   * - port route 9
+     - f765391 with scan pins apart, valids 410 ps
+     - fch_port
+     - to the ECO stage (failed)
+     - -0.7 routed, -0.9 after the ECO (root gate enable, RVT gate)
+     - -0.9
+     - +8.8 FF
+     - none
+     - 0
+     - 7,180 with macros
+   * - port route 10
+     - de401ed
+     - fch_port
+     - detailed route, ECO, final, views
+     - +10.5 (LVT gates)
+     - 0
+     - +9.3 FF
+     - none
+     - 0
+     - 7,216 with macros
+   * - port route 11
+     - a329582
+     - fch_port
+     - detailed route, ECO, final, views
+     - +6.0 (+2.4 at global route)
+     - 0
+     - +9.0 FF
+     - none
+     - 0
+     - 7,216 with macros (68.0%)
+   * - top route 13
+     - de401ed (partition route 10)
+     - fch_top
+     - detailed route, ECO, fill, GDS, views
+     - -24.3 global route, +2.0 routed
+     - 0 routed
+     - +6.7 FF
+     - 244 edges, 39 after repair
+     - 0 (32 after fill); sign-off routing check passed
+     - not recorded
+   * - top route 14
+     - a329582 (partition route 11)
+     - fch_top
+     - detailed route, ECO, fill, GDS, views
+     - -10.9 global route, +13.6 routed, +13.5 final
+     - 0 routed
+     - +5.6 FF
+     - 15 edges after repair
+     - 0 (29 after fill)
+     - 98,195 (64.0%)
 
 Records of the runs that decided something, by title:
 

@@ -219,3 +219,40 @@ entry gates), so the stage failed and the routing check was not run on it.
 The attempt was backed out; stating the pins' own metal once, as pin and
 not as obstruction, stays the fix to make, with the top's timing closed
 around it.
+
+Pins grown over their own metal (top routes 13 and 14)
+-------------------------------------------------------
+
+The exact view draws each edge pin's metal a little longer than the pin
+(``RECT 2.544 140.293 2.568 140.4`` against the pin's ``140.316`` to
+``140.4`` on ``dev_grant_rec[5]``). Route 12 had dropped only the shapes
+inside a pin, so the part beyond it would still have put two corners into
+every landing's keep-out, which reaches 48 nm past the line end. The
+joining script now moves every exact M5 shape in a pin's column that
+touches the pin into the pin itself (commit f765391): 677 shapes into 437
+pins, the rest of the obstruction as before, and the landing check and
+its fault run unchanged.
+
+=====================================  ==============  ==============
+figure                                 top route 13    top route 14
+=====================================  ==============  ==============
+sign-off routing check (``--only``)    passed, 6 of 6  not run alone
+router markers after detailed route    0               0
+router markers after fill              32              29
+gcell edges over after repair          39              15
+setup after detailed route (SS)        +2.0 ps         +13.6 ps
+hold after detailed route (FF)         +6.7 ps         +5.6 ps
+ECO edits                              none            none
+=====================================  ==============  ==============
+
+The routing check ran on route 13 with its own output folder and passed
+in 984 s. Route 14 is the same flow on the partition of commit a329582
+(new port budgets), and its routing check is part of the release run.
+
+The markers after fill are all the top grid's VDD via stacks (M4 to M6,
+from the M3 straps to the M6 straps) at the east edge of ``u_port2`` and
+``u_port6``, against the partition abstract's merged obstruction. A probe
+of the merged GDS of route 14 found no partition shape on M4, M5 or M6
+within 0.3 um of any of the 29 markers and no spacing under 40 nm in
+those windows, so they come from the merged abstract only. They stay in
+signoff/pending, since the router's check is not clean.
