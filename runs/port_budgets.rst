@@ -104,3 +104,40 @@ successors led to the groups as they stand:
 SDC and fails on any pin over its budget, with a fault run against budgets
 100 ps tighter (``make budgets-top-fault``).
 
+Second setting and route 14
+---------------------------
+
+Top route 13 ran on the partition closed against the first setting. The
+shares moved: ``rst_n`` from 272 to 309 ps, the BIST outputs from 260 to
+288 ps, the scan outputs from 597 down to 508 ps. The new judgement of the
+outputs' hold also showed the spine outputs' contract broken: the top's
+credit and snoop registers wanted ``crd_valid[0]`` of ``u_port7`` no
+earlier than 19.5 ps after the copy's mean, where the partition promised
+8 ps. The second setting takes the larger share of routes 11 and 13 plus
+30 ps (``req_ready`` 650, ``rst_n`` 340, BIST outputs 320, other device
+outputs 440 ps) and holds the spine outputs to -30 ps. The partition
+closed against it at +6.0 ps at SS and +9.0 ps at FF (partition route 11).
+
+On top route 14, built on that partition, 345 pins are over:
+
+=================  ===========  ======  =========  ==============
+group              share (ps)   budget  hold left  at
+=================  ===========  ======  =========  ==============
+spine inputs       235.8        230     19.2       ``u_port4``
+scan outputs       648.5        630     3.3        ``u_port4``
+BIST outputs       334.6        320     -10.7      ``u_port6``, ``u_port4``
+dev records        548.5        550     -4.6       ``u_port2``
+dev outputs        397.9        440     -4.6       ``u_port2``
+=================  ===========  ======  =========  ==============
+
+The setting does not converge by adding margin, because the top is closed
+against the partition's timing views, which carry the partition's real
+clock-to-output and setup. Wherever the real path leaves room, the top's
+placement and repair take it, and the share of a pin with slack moves by
+up to 90 ps from one route to the next. Every crossing path stays positive
+flat on route 14 (+24.9 ps setup, +23.7 ps hold). Closing the contract
+needs the top timed against the budgets themselves, for instance with a
+partition model whose arcs are the inside budgets, so that the top's flow
+cannot spend what belongs to the partition. That is not done; the misses
+stand in signoff/pending (``fch_top_port_budgets``), and
+``make budgets-top`` reports them as open.
