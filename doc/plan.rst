@@ -718,6 +718,18 @@ hierarchy then has to agree with both levels' own slack to within the
 30 ps margin, and ``make budgets-top`` on each new top route shows whether
 every group still fits.
 
+On top route 14, the first on the partition closed against this setting,
+the flat crossing paths keep +24.9 ps of setup and +23.7 ps of hold, above
+the partition's own +6.0 ps and the top's +13.5 ps. Five groups do not fit:
+the scan outputs take 648.5 ps, the BIST outputs 334.6 ps and the spine
+inputs 235.8 ps, and three output groups break their hold contract by up
+to 10.7 ps ("Partition port budgets measured on the routed top"). The top
+is timed against the partition's views, which give its real delays, so it
+spends whatever room a pin leaves and the shares move by up to 90 ps from
+route to route. The budgets will add up only when the top is closed
+against a model of the partition whose arcs are its inside budgets. That
+remains open.
+
 ``req_ready`` comes straight from a flop next to its pin.
 
 Clock tree
