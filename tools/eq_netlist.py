@@ -9,8 +9,9 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--remove-port", action="append", default=[], dest="ports",
                         help="an output that the RTL reference lacks")
-    parser.add_argument("--change-gate", metavar="FROM=TO",
-                        help="give the first instance of cell FROM the cell TO, for the fault run")
+    parser.add_argument("--change-gate", metavar="FROM=TO[@PREFIX]",
+                        help="give the first instance of cell FROM (whose name starts with PREFIX, if given) "
+                             "the cell TO, for the fault run")
     parser.add_argument("netlist")
     parser.add_argument("out")
     args = parser.parse_args()
@@ -42,9 +43,10 @@ def main():
     # FAULT
     if args.change_gate:
         old, new = args.change_gate.split("=")
-        instance = re.search(r"^(\s*)%s(\s+(\S+)\s*\()" % re.escape(old), body, re.M)
+        new, _, prefix = new.partition("@")
+        instance = re.search(r"^(\s*)%s(\s+(%s\S*)\s*\()" % (re.escape(old), re.escape(prefix)), body, re.M)
         if not instance:
-            sys.exit(f"no instance of {old} in {args.top}")
+            sys.exit(f"no instance of {old} named {prefix}* in {args.top}")
         body = body[:instance.start()] + instance.group(1) + new + instance.group(2) + body[instance.end():]
         print(f"{instance.group(3)}: {old} changed to {new}")
 

@@ -7,7 +7,8 @@ EQ_NETLIST    = tools/eq_netlist.py
 EQ_LIBS       = $(LIBS_SLOW)
 EQ_WALL       = 1200
 EQ_MEMORY     = 8
-EQ_FAULT_GATE = XOR2x2_ASAP7_75t_L=XNOR2x2_ASAP7_75t_L
+EQ_FAULT_PORT = BUFx2_ASAP7_75t_L=INVx2_ASAP7_75t_L@output
+EQ_FAULT_TOP  = XOR2x2_ASAP7_75t_L=XNOR2x2_ASAP7_75t_L
 comma        := ,
 
 PORT_EQ_DIR   = $(PORT_BUILD)/eq
@@ -53,17 +54,20 @@ eq-top: $(TOP_FINAL_DIR)/$(TOP_DESIGN).odb
 	grep -q 'Verdict: EQUIVALENT (exit 0)' $(TOP_EQ_DIR)/run.log
 
 # FAULT RUNS
-# The netlist's first XOR2x2 becomes an XNOR2x2, and the check must find
-# the difference (exit 1). A proof or any other exit fails these targets.
+# One gate of the netlist is changed, and the check must find the
+# difference (exit 1). A proof or any other exit fails these targets.
 # The first AND2x2 turned OR2x2 had served until the partition netlist of
 # commit ca81df1, where that gate sat where the change does not show, and
-# the check rightly proved the two equal.
+# the check rightly proved the two equal. The top's first XOR2x2 becomes an
+# XNOR2x2. In the partition that XOR2x2 shows only after 144 cycles and the
+# search took 540 s (partition route 11), so there the first output buffer
+# becomes an inverter, which differs in the first cycle.
 eq-port-fault: $(PORT_FINAL)
-	$(call eq_prepare,$(PORT_EQ_DIR)_fault,$(PORT_DESIGN),$(FINAL_DIR)/$(PORT_DESIGN).v,$(PORT_EQ_RTL),,$(SYNTH_DIR)/stages,--change-gate $(EQ_FAULT_GATE))
+	$(call eq_prepare,$(PORT_EQ_DIR)_fault,$(PORT_DESIGN),$(FINAL_DIR)/$(PORT_DESIGN).v,$(PORT_EQ_RTL),,$(SYNTH_DIR)/stages,--change-gate $(EQ_FAULT_PORT))
 	status=0; $(call eq_run,$(PORT_EQ_DIR)_fault,eq_port_fault) || status=$$?; \
 	  grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(PORT_EQ_DIR)_fault/run.log && [ $$status -eq 1 ]
 
 eq-top-fault: $(TOP_FINAL_DIR)/$(TOP_DESIGN).odb
-	$(call eq_prepare,$(TOP_EQ_DIR)_fault,$(TOP_DESIGN),$(TOP_EQ_NETLIST),$(TOP_EQ_RTL),--blackbox $(PORT_DESIGN),,--change-gate $(EQ_FAULT_GATE))
+	$(call eq_prepare,$(TOP_EQ_DIR)_fault,$(TOP_DESIGN),$(TOP_EQ_NETLIST),$(TOP_EQ_RTL),--blackbox $(PORT_DESIGN),,--change-gate $(EQ_FAULT_TOP))
 	status=0; $(call eq_run,$(TOP_EQ_DIR)_fault,eq_top_fault) || status=$$?; \
 	  grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(TOP_EQ_DIR)_fault/run.log && [ $$status -eq 1 ]
