@@ -23,16 +23,21 @@ step() {
 }
 
 # Setup and hold slack of a stage must be met, or listed as open in
-# signoff/pending under LEVEL_STAGE_setup or LEVEL_STAGE_hold.
+# signoff/pending under LEVEL_STAGE_setup or LEVEL_STAGE_hold. Before the
+# clock tree (placement) the clocks are ideal and hold is repaired only
+# after the tree is built, so hold there is printed and not judged.
 stage_slack() {
     local level=$1 stage=$2
+    local kinds="setup hold"
+    [ "$stage" = place ] && kinds=setup
     local report=build/$level/$stage/wns.rpt
     local setup hold status=0
     setup=$(awk '/^wns max/ {print $3}' "$report") || return 1
     hold=$(awk '/^worst slack min/ {print $4}' "$report") || return 1
     [ -n "$setup" ] && [ -n "$hold" ] || { echo "no slack figures in $report"; return 1; }
     echo "$level $stage: setup WNS $setup ps, worst hold $hold ps"
-    for kind in setup hold; do
+    [ "$kinds" = setup ] && echo "hold not judged at $stage: ideal clocks, hold is repaired after the clock tree"
+    for kind in $kinds; do
         local value=$setup
         [ $kind = hold ] && value=$hold
         if awk -v w="$value" 'BEGIN {exit !(w < 0)}'; then
