@@ -249,7 +249,7 @@ router's, in tracks, and DRC the router's own markers.
      - +6.0 (+2.4 at global route)
      - 0
      - +9.0 FF
-     - none
+     - 5 edges after repair (first given as none; read again on the rebuild at 23c1f85)
      - 0
      - 7,216 with macros (68.0%)
    * - top route 13
@@ -269,7 +269,7 @@ router's, in tracks, and DRC the router's own markers.
      - -10.9 global route, +13.6 routed, +13.5 final
      - 0 routed
      - +5.6 FF
-     - 15 edges after repair
+     - 15 edges after the first global route, 26 after repair (first given as 15 after repair; read again on the rebuild at 23c1f85)
      - 0 (29 after fill)
      - 98,195 (64.0%)
 
