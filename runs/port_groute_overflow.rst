@@ -1,0 +1,99 @@
+Partition global-route overflow
+===============================
+
+``fch_port`` (75.6 x 140.4 um, two SRAMs on the west side) ends its global
+route with 5 gcell edges one track over the adjusted capacity after repair,
+and 6 after the first route, none short of real tracks. We rebuilt the
+partition from global placement at 60b6f70 (the layout of 23c1f85) in a copy of its build folder, and
+it gave the same guides (same hash) as the build it was copied from, so the
+figures below come from a deterministic flow.
+
+Cause
+-----
+
+Every edge is horizontal and lies in the south third, where the partition's
+signals get no M6:
+
+* Three edges lie at x 32 to 49 um, y 26 to 32 um. In the band the horizontal
+  routes have M2 and M4 only, about 70% of the horizontal tracks of the rest
+  of the core (the router counts 284,422 M2, 308,021 M4 and 242,350 M6
+  resources over the die before derating). The
+  placer still fills the band to the die's target, and more densely than the
+  rest: 0.60 on average against 0.55 after global placement, and 0.71 round
+  the AO32 and AO332 mux cones at the congested edges.
+* Two edges lie in the first gcell row at x 45.6 and 54.2 um. The south edge
+  carries 411 pins at 0.144 um pitch, and the port and hold buffers take the
+  first 2 um of rows from 0.52 after global placement to 0.81 (0.94 to 1.00
+  between x 46 and 71 um) after the global-route repair.
+
+The router is not at fault. With 100 congestion rounds in place of 50 it
+stops at the same 6 edges after its sixth round.
+
+Attempts
+--------
+
+A partial placement blockage over the band (``BAND_MAX_DENSITY`` in
+``flow/port/config.mk``) lowers the band's density during global placement
+alone. Note that the placer counts the blockage against its target, so 80
+holds the band near 0.8 x 0.70. The legalizer takes a partial blockage as a
+full one, so the blockage is removed after global placement.
+
+============================  ==========  ==========  ==========  ==========
+figure                        60b6f70     a003dcb     21be624     96a618a
+                                          band 80     band 80,    band 90,
+                                                      gate held   gate held
+============================  ==========  ==========  ==========  ==========
+band density, global place    0.60        0.53        0.53        0.56
+mux cones, global place       0.71        0.55        0.55        0.64
+overflow, first route         6           0           0           1
+overflow, after repair        5           0           3           1
+groute SS setup WNS           +2.4 ps     -39.5 ps    -37.7 ps    -8.0 ps
+groute SS setup TNS           0           -67.0 ps    -127.4 ps   -12.1 ps
+groute worst hold             +10.04 ps   +10.07 ps   +10.06 ps   +10.14 ps
+route SS setup WNS            +6.1 ps     -11.6 ps    not run     +7.3 ps
+route worst hold              +8.99 ps    +10.07 ps   not run     +8.97 ps
+router markers                0           0           not run     0
+utilization                   68.0%       68.1%       68.1%       67.9%
+instances                     43,844      43,992      44,039      43,823
+============================  ==========  ==========  ==========  ==========
+
+The route of 96a618a was run although one edge is left, for its timing.
+
+* Band at 80 (a003dcb) clears every edge, but the root gate enable misses
+  by 39.5 ps after the global route and 11.6 ps after detailed routing::
+
+      -39.5	dev_bisnp_valid	u_root_gate.u_icg/ENA
+
+  ``ROOT_GATE_AT`` (37.8, 70.2) lies inside u_bank1 (x 30.78 to 47.5 um), and
+  the tree builder moves the gate anyway. It took the gate to the channel at
+  (27.6, 63.2) on the rebuild and east of u_bank1 to (50.1, 61.3) here, 27 um
+  from the cell that drives its enable.
+* Holding the gate in the channel (21be624) keeps it there, but the repairs
+  rebuilt the valid and reset masking through a NAND2 on the north edge, and
+  the enable still misses by 37.7 ps. Three edges come back after the repair.
+* Band at 90 with the held gate (96a618a) leaves one edge beside the south
+  pin rows (x 21.66 um, y 1.14 to 2.28 um) and -8.0 ps at two device-valid
+  endpoints after the global route, which detailed routing meets (+7.3 ps).
+
+The congestion reports of an earlier run stayed in the stage folder when the
+router wrote none, so they looked current after attempt 1. A clean build
+folder, as in CI and the release run, is not affected. The fix (removing
+them in ``groute.tcl`` before routing, f2bad3a on the attempts' branch) was
+not taken into the release, whose layout scripts stay as signed off.
+
+Result
+------
+
+No attempt gives zero overflow with timing met at the global route. Only the
+band at 80 leaves no overflow, and its root gate enable fails at every stage.
+The root gate enable is the partition's most placement-sensitive path. It
+met on the rebuild and missed by 37.7 to 39.5 ps with the band at 80, so a
+band setting can be judged only once that path is made robust.
+
+Not checked
+-----------
+
+The ECO, fill, GDS, views, equivalence and sign-off were not run on any
+attempt. The detailed route of 21be624 was not run, and none of the attempts
+was tried with a second placement seed. The pin-edge strip and cell padding
+in the band were not tried.
