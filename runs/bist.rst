@@ -157,3 +157,22 @@ What was not run
   the macro model and the benches. Its bench check passed at both levels
   with the new benches on the RTL (``--only bench`` at the partition,
   ``--only bench,mutants`` at the top, see "Mutants").
+
+Release run
+-----------
+
+The release run (``make signoff`` from a clean clone of commit 23c1f85,
+"Release 1.0 sign-off run") made the five runs again with ``make bist-port
+bist-top`` on the signed-off final netlists: the partition of partition
+route 11 and the top of top route 14, both rebuilt from the clean clone.
+All five ended in BENCH PASS with the faults reported as in the table
+above, and with the same run times, 5,121 cycles at the partition and 5,126
+at the top's pins::
+
+    BIST ran 5126 cycles: bist_start first seen at edge 40, bist_done set at edge 5166
+    BIST register 000044ff: done ff, failed 44
+    partition 2 failed: bank 0, address 18 (BIST_RESULT 00010012)
+    partition 6 failed: bank 1, address 241 (BIST_RESULT 000101f1)
+
+The fault targets were not part of the release run. CI runs them on its own
+build of the same layouts (``sim-port-fault``, ``sim-top-fault``).

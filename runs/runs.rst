@@ -294,3 +294,5 @@ Records of the runs that decided something, by title:
 * Top ready registered at the west edge
 * Partition port budgets measured on the routed top
 * Top router findings: pin-edge markers and global-route overflow
+* Partition global-route overflow
+* Release 1.0 sign-off run
