@@ -64,6 +64,29 @@ output found to differ is ``crd_class[0]``. In the top it is ``_33385_``,
 and the first output is ``host_birsp_ready[9]``. Both targets fail if the
 checker proves the copy equal or ends without an answer.
 
+Partition fault run on partition route 11
+------------------------------------------
+
+On the netlist of partition route 11 (rebuilt at commit 23c1f85) the checker
+found the first ``XOR2x2`` turned ``XNOR2x2`` (``_36952_``) only in frame 144,
+at ``crd_class[0]``, and took 540 s of its 1,200 s budget, against 13 s for the proof
+of the unchanged netlist (``eq-port``)::
+
+    "why":"the designs differ at crd_class[0] in frame 144; suspect cell output3751 (BUFx2_ASAP7_75t_L)"
+
+A CI trial at that commit had failed the target after 583 s, and its log
+was lost with the machine, so we do not know whether that run ended on
+the budget. The partition's fault run now turns the first output buffer
+into an inverter (``output3646``, which drives ``birsp_ready``), a change
+that any start shows at a pin. It is found in frame 2, in 60 s::
+
+    "why":"the designs differ at birsp_ready in frame 2; suspect cell output3646 (INVx2_ASAP7_75t_L)"
+
+The top's fault run keeps the ``XOR2x2`` change, which has passed there.
+``tools/eq_netlist.py --change-gate FROM=TO@PREFIX`` picks the first
+instance of ``FROM`` whose name starts with ``PREFIX``, and fails when there
+is none.
+
 Not checked
 -----------
 
