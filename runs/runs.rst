@@ -272,6 +272,26 @@ router's, in tracks, and DRC the router's own markers.
      - 15 edges after the first global route, 26 after repair (first given as 15 after repair; read again on the rebuild at 23c1f85)
      - 0 (29 after fill)
      - 98,195 (64.0%)
+   * - release run, partition
+     - 23c1f85
+     - fch_port
+     - clean clone through GDS and views, whole sign-off (SIGNOFF PASS, 27 checks)
+     - +5.6 (sign-off)
+     - 0
+     - +8.8 FF (sign-off)
+     - 5 edges after repair
+     - 0
+     - 7,158 cells and macros (67.4%; 68.0% with taps)
+   * - release run, top
+     - 23c1f85
+     - fch_top
+     - clean clone through fill, GDS and views, whole sign-off (SIGNOFF PASS, 28 checks)
+     - +14.6 (sign-off), -10.9 global route
+     - 0
+     - +5.6 FF (sign-off)
+     - 15 edges, 26 after repair
+     - 0 (29 after fill)
+     - 98,195 (64.0%)
 
 Records of the runs that decided something, by title:
 

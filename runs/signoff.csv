@@ -1,32 +1,32 @@
 name,figure,value
 fch_port,bench_grant_latency_cycles,4
 fch_port,bench_grants_per_kcycle,2000
-fch_port,cell_area_um2,5759.19
+fch_port,cell_area_um2,5753.27
 fch_port,core_area_um2,10614.2
 fch_port,die_area_um2,10614.2
 fch_port,excepted_endpoints,0
 fch_port,exceptions,6
-fch_port,hold_slack_ns,0.00914
+fch_port,hold_slack_ns,0.008775
 fch_port,period_ns,0.851
-fch_port,power_mw,28.2389
-fch_port,setup_slack_ns,0.029822
-fch_port,synth_cells,36414
+fch_port,power_mw,28.0432
+fch_port,setup_slack_ns,0.005636
+fch_port,synth_cells,36574
 fch_port,timed_endpoints,37782
-fch_port,wire_length_um,245146
+fch_port,wire_length_um,251385
 fch_top,bench_cycles,2100
 fch_top,bench_grants_per_kcycle,2000
 fch_top,bench_steady_from_ns,193
 fch_top,bench_steady_to_ns,1469
-fch_top,cell_area_um2,10256.7
+fch_top,cell_area_um2,12833.7
 fch_top,core_area_um2,153329
 fch_top,die_area_um2,154647
 fch_top,excepted_endpoints,6
 fch_top,exceptions,10
-fch_top,hold_slack_ns,0.005975
+fch_top,hold_slack_ns,0.005618
 fch_top,max_delays_ns,10.851
 fch_top,period_ns,0.851
-fch_top,power_mw,259.285
-fch_top,setup_slack_ns,0.010388
-fch_top,synth_cells,29775
-fch_top,timed_endpoints,76908
-fch_top,wire_length_um,1.17526e+06
+fch_top,power_mw,262.443
+fch_top,setup_slack_ns,0.01459
+fch_top,synth_cells,40881
+fch_top,timed_endpoints,98796
+fch_top,wire_length_um,1.35768e+06
