@@ -836,17 +836,17 @@ run's power.
 level      workload                  power        sign-off at 1.0     own at 1.25
                                                   (VDD, VSS)          (VDD, VSS)
 =========  ========================  ===========  ==================  ==================
-partition  own testbench, full load  28.2 mW      0.28%, 0.26%        0.39%, 0.42%
-top        ``test=workload``         each copy    0.95%, 0.93%        1.15%, 1.30%
-                                     at 28.2 mW
-sum                                                                   1.54%, 1.72%
+partition  own testbench, full load  28.0 mW      0.35%, 0.28%        0.44%, 0.41%
+top        ``test=workload``         each copy    0.94%, 0.93%        1.21%, 1.29%
+                                     at 28.0 mW
+sum                                                                   1.66%, 1.70%
 =========  ========================  ===========  ==================  ==================
 
-Both sums are within the 3%. The partition's figures are those of its whole
-sign-off run 6 and the top's those of top route 11 (straps as planned) in
-its partial sign-off run 4, whose IR check passed (figures read from the
-command's voltage files). The own analysis at 1.25 times ran on those two
-runs' power tables (``make ir-scaled``).
+Both sums are within the 3%. The figures come from the release run
+(``make signoff`` at commit 23c1f85, "Release 1.0 sign-off run"): the
+sign-off IR checks of both levels, read from the command's voltage files,
+and the own analysis at 1.25 times on the two runs' power tables (``make
+ir-scaled``).
 
 The sum adds the worst pin of each level wherever it lies. It leaves out the
 package and bumps, dynamic drop and every corner but typical.

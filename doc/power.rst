@@ -17,11 +17,9 @@ We hold two kinds of figures:
   times full-load power, against the specification's 3%.
 
 Every figure below names the run that made it and the commit of its
-netlist or layout. The power figures on record were measured on netlists
-that predate the registered host ready and the partition's last changes
-(see Netlists behind the figures). They will be measured again on the
-release netlists with ``make power``, and each table row will then take
-the new run's figures.
+netlist or layout. The figures are those of the release run (``make
+signoff`` from a clean clone of commit 23c1f85, "Release 1.0 sign-off run"),
+on the final netlists and parasitics that its sign-off runs passed.
 
 Workloads
 ---------
@@ -78,64 +76,52 @@ SRAM is selected in that window either.
 Netlists behind the figures
 ---------------------------
 
-.. list-table::
-   :header-rows: 1
-   :widths: 22 39 39
+* Standard-cell power of the three workloads: the partition's final netlist
+  of partition route 11 and the top's final netlist of top route 14, both
+  rebuilt by the release run at commit 23c1f85 (``make power`` in that run).
+* Power behind the IR figures: the release run's two sign-off runs, which
+  read the same layouts.
 
-   * - figure
-     - netlists on record
-     - release netlists
-   * - standard-cell power, three workloads
-     - power final 1: partition final netlist of commit 85920bb, top
-       routed at top route 2 (commit 26368ea)
-     - partition of commit 648531b (whole run 6), and the top's layout
-       that passes its whole sign-off run (top route 11, layout of commit
-       37292f5, is the latest)
-   * - power behind the IR figures
-     - partition whole run 6 (648531b); top partial run 4 on top route 11
-       (37292f5)
-     - the same, unless the release layout changes
-
-Both netlists of power final 1 predate the request queue next to each
-partition and the registered host ready (898a173), the partition's hold of
-P0 in the cycle of a BIST start, and the partition's input buffers put back
-after the last repair (648531b). The queue adds 3,616 flops at the top.
-How far these changes move the figures has not been measured.
+The power table of the release run names its tree as ``23c1f85-dirty``.
+The only difference from the commit is ``runs/signoff.csv``, to which the
+partition's sign-off run had added its figures (``--record``) before the
+power step read the commit.
 
 Standard-cell power
 -------------------
 
-Power final 1 (``make power`` at commit edd4a2b, with the LVT clock-gate
-model committed in 9fd587a), typical corner, in mW:
+Release run (``make power`` at commit 23c1f85), typical corner, in mW:
 
 =================================  ======  =======  =====
 level                              full    partial  idle
 =================================  ======  =======  =====
-one partition, its own testbench   21.24            0.10
-eight partitions, top's runs       139.14  35.40    0.82
-top's own cells                    35.21   11.75    2.54
-whole design                       174.35  47.16    3.36
+one partition, its own testbench   21.14            0.09
+eight partitions, top's runs       139.44  35.41    0.70
+top's own cells                    39.00   12.85    2.70
+whole design                       178.44  48.26    3.40
 =================================  ======  =======  =====
 
 =======  ========================  =======  ======
-ratio    power final 1             limit    result
+ratio    release run               limit    result
 =======  ========================  =======  ======
 idle     1.9% of full load         15%      pass
-partial  27.1% of full load        38%      pass
+partial  27.0% of full load        38%      pass
 =======  ========================  =======  ======
 
 An idle partition takes about 0.1 mW, leakage and the clock up to its root
-gate (55 of its 88 uW were leakage in power trial 2). The top keeps a
-larger share of its own full load when idle, because its clock gates and
-the few registers outside them see every clock edge. At partial load the top's cells take a third of their
-full load, since the spine, merges and configuration stay clocked for the
-two busy partitions. A partition under its own testbench takes more than in
-the top's full load (21.24 against about 17.4 mW), because that testbench's
-headers toggle more bits per cycle.
+gate. The top keeps a larger share of its own full load when idle, because
+its clock gates and the few registers outside them see every clock edge.
+At partial load the top's cells take a third of their full load, since the
+spine, merges and configuration stay clocked for the two busy partitions.
+A partition under its own testbench takes more than in the top's full load
+(21.14 against 17.44 mW for ``u_port0``), because that testbench's headers
+toggle more bits per cycle.
 
-Power trials 1 and 2 ("Power of the three workloads" in the runs) rested on
-the top's global-routed netlist without a clock tree. Power final 1
-replaces them.
+Power final 1 (commit edd4a2b, before the request queues and the
+registered host ready) gave 174.35 mW at full load with the same ratios
+(1.9% and 27.1%). Between the two layouts the top's own cells rose from
+35.21 to 39.00 mW at full load and the eight partitions by 0.3 mW. We did
+not split the rise by change.
 
 SRAMs
 -----
@@ -150,11 +136,11 @@ only the power behind the IR figures.
 figure                             value      from
 =================================  =========  ==========================
 SRAMs at full load (16 x 3 mW)     48 mW      estimate
-whole design at full load          222.4 mW   power final 1 plus the
+whole design at full load          226.4 mW   release run plus the
                                               SRAMs
-the same at 1.25 times             277.9 mW   power final 1 plus the
+the same at 1.25 times             283.1 mW   release run plus the
                                               SRAMs
-busiest partition with its SRAMs   23.4 mW    power final 1 plus the
+busiest partition with its SRAMs   23.4 mW    release run plus the
                                               SRAMs
 =================================  =========  ==========================
 
@@ -172,32 +158,32 @@ own analysis (``make ir-scaled``). That analysis takes every instance at
 times 3 mW and each partition copy at 1.25 times its own run's power, and
 adds each rail's worst drop of the two levels.
 
-The power behind both is the sign-off runs' own, not power final 1. The
+The power behind both is the sign-off runs' own, not ``make power``. The
 partition is taken at its own testbench's full load with its two SRAMs,
-28.24 mW in whole run 6, and the top's power table counts each of its
-eight copies at those 28.24 mW. Both are above the figures of power final 1
-(23.4 mW for the busiest partition with its SRAMs), so the IR figures err
-high.
+28.04 mW in the release run's partition sign-off, and the top's power table
+counts each of its eight copies at those 28.04 mW. Both are above the
+figures of ``make power`` (23.4 mW for the busiest partition with its
+SRAMs), so the IR figures err high.
 
-Sign-off IR check at the workload's power:
+Sign-off IR check at the workload's power, in the release run (commit
+23c1f85), read from the command's own voltage files:
 
-=========  ======================================  ==========  ===============  ===============  ======
-level      run                                     worse rail  VDD              VSS              limit
-=========  ======================================  ==========  ===============  ===============  ======
-partition  whole run 6 (648531b)                   0.28%       not recorded     not recorded     0.4%
-top        partial run 4, top route 11 (37292f5)   0.95%       0.95% (6.66 mV)  0.93% (6.54 mV)  2.0%
-=========  ======================================  ==========  ===============  ===============  ======
+=========  =================  =================  ======
+level      VDD                VSS                limit
+=========  =================  =================  ======
+partition  0.35% (2.46 mV)    0.28% (1.99 mV)    0.4%
+top        0.94% (6.55 mV)    0.93% (6.48 mV)    2.0%
+=========  =================  =================  ======
 
-Own analysis at 1.25 times full-load power, on the power tables of those
-two runs (``make ir-scaled``, "Top power grid and IR at 1.25 times" in the
-runs, section Top route 11):
+Own analysis at 1.25 times full-load power, on the power tables of the
+same two runs (``make ir-scaled`` in the release run):
 
 =========  =================  =================
 level      VDD                VSS
 =========  =================  =================
-partition  0.389% (2.73 mV)   0.421% (2.95 mV)
-top        1.146% (8.02 mV)   1.296% (9.07 mV)
-sum        1.536% (10.75 mV)  1.717% (12.02 mV)
+partition  0.443% (3.10 mV)   0.413% (2.89 mV)
+top        1.214% (8.50 mV)   1.286% (9.01 mV)
+sum        1.658% (11.60 mV)  1.700% (11.90 mV)
 limit      3.0%               3.0%
 =========  =================  =================
 
@@ -223,16 +209,9 @@ check                        fails on                                     fault 
 Each fault run was seen to fail as it must ("Power of the three workloads"
 and "Top power grid and IR at 1.25 times" in the runs).
 
-Still to be measured
---------------------
+Not measured
+------------
 
-* Standard-cell power of the three workloads and both ratios on the
-  release netlists (``make power``). Every row of the standard-cell table
-  and of the SRAM table comes from power final 1 and will be replaced.
-* The partition's sign-off IR check split by rail. The record of whole
-  run 6 gives only the worse rail.
-* The sign-off IR check and ``make ir-scaled`` on the release layouts, if
-  they differ from partition run 6 and top route 11.
 * SRAM power from a macro model with power data. The 3 mW is an estimate.
 * Glitch power (the simulation has no delays), the leakage of fill, decap
   and tap cells (no power model), scan shift and memory BIST power, and
