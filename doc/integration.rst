@@ -78,9 +78,14 @@ The block is timed with 25 ps setup and 8 ps hold uncertainty, which must
 cover the chip's jitter and the skew between the block and its neighbours.
 
 The budgets at the block's pins count from the mean clock arrival at its
-registers, which is 478.0 ps after ``clk`` at SS on top route 11 ("Top
-sign-off runs", budget trace on top route 11). The budgets therefore hold
-the block's own insertion delay, and so do its timing views.
+registers, which is 488.7 ps after ``clk`` at SS over the top's own
+13,535 registers on the released layout (own checks of the release run,
+"Release 1.0 sign-off run"). The budgets therefore hold the block's own
+insertion delay, and so do its timing views. Note that the partitions'
+registers arrive 13 to 17 ps earlier than the top's own. Counted from the
+mean of all 62,191 registers, as a flat timing of the chip would count
+them, the top's credit outputs to the hosts miss their 425 ps by up to
+11.0 ps at SS, which stays open (What is estimated or open).
 
 ==========================================  ========  =================================================
 pins                                        budget    for the neighbour
@@ -110,7 +115,8 @@ last at least 7 cycles of a running clock. We ask the chip to hold
 power-up. At power-up the block's outputs are unknown until the reset has
 reached them, so its neighbours must ignore them until ``rst_n`` has risen.
 From an unknown start, a pulse of exactly 7 cycles left no control output
-unknown in the 200 cycles after it ("Netlist simulation", on top route 2).
+unknown in the 200 cycles after it (``make reset-x-top`` on the released
+netlists in the release run).
 
 ``host_req_ready`` is 0 from the fifth edge after ``rst_n`` falls and rises
 exactly six cycles after ``rst_n`` rises. Every other ready and every valid
@@ -411,12 +417,13 @@ of the top is mirrored, so every device edge faces the die's outer edge.
   partition, and the top ORs the read data, which is 0 unless a partition
   answers.
 * Its clock pin is balanced with the spine registers to within 50 ps
-  (29.4 to 40.9 ps at SS on top route 11, "Own checks at both levels").
+  (33.6 to 42.0 ps at SS on the released layout, own checks of the release
+  run).
 * Its scan pins connect straight to the die's outer edge.
 
 **Port budgets.** The partition's budgets are set from the shares that the
-routed top takes outside each pin (``make budgets-top`` on top route 11)
-plus a 30 ps margin, as derived in the plan (Port budgets). The device
+routed top takes outside each pin (``make budgets-top`` on top routes 11
+and 13) plus a 30 ps margin, as derived in the plan (Port budgets). The device
 valids keep only 4 to 7 ps, because they form the root gate's enable ahead of
 the clock tree. Each budget counts outside the pin from the mean clock
 arrival at the registers, and what is left inside is the 851 ps period
@@ -437,16 +444,16 @@ arrival is the minimum input delay for hold.
      - 596 ps
    * - spine outputs (``birsp_ready``, ``bisnp_*``, ``crd_*``, ``cfg_r*``)
      - 390 ps
-     - 0 ps
+     - -30 ps
      - 436 ps
    * - ``req_ready``
-     - 630 ps
+     - 650 ps
      - 0 ps
-     - 196 ps
+     - 176 ps
    * - ``rst_n``
-     - 310 ps
+     - 340 ps
      - 0 ps
-     - 516 ps
+     - 486 ps
    * - ``scan_in``
      - 550 ps
      - -30 ps
@@ -460,9 +467,9 @@ arrival is the minimum input delay for hold.
      - 0 ps
      - 196 ps
    * - ``bist_done``, ``bist_fail``
-     - 290 ps
+     - 320 ps
      - 0 ps
-     - 536 ps
+     - 506 ps
    * - device valids (``dev_cpl_valid``, ``dev_bisnp_valid``)
      - 410 ps
      - -30 ps
@@ -476,15 +483,20 @@ arrival is the minimum input delay for hold.
      - 0 ps
      - 276 ps
    * - other device outputs
-     - 430 ps
+     - 440 ps
      - 0 ps
-     - 396 ps
+     - 386 ps
 
 The top's own budgets stay 425 ps at the west edge and 340 ps at the device
-edge. The partition's whole run 6 was made against the budgets before
-these (200 ps on the spine side, test pins and ``rst_n``, 370 ps on the
-device pins, 600 ps on ``req_ready``), and its sign-off against these
-budgets has not been run yet.
+edge. The partition is signed off against these budgets (release run).
+On the released top, 345 partition pins take more than their budget
+(``make budgets-top``), by up to 18.5 ps on setup (``scan_out``) and
+10.7 ps on hold (``bist_done``), while every path across a partition
+boundary keeps positive slack flat (+24.9 ps setup at SS, +23.7 ps hold at
+FF). The top is closed against the partition's timing views, so the
+budgets are a contract that the released top does not keep everywhere,
+and an integrator who places the partition elsewhere should time it
+against its views.
 
 Views and corners
 -----------------
@@ -536,17 +548,22 @@ same, because the two modes' committed constraints differ only in comments.
 What is estimated or open
 -------------------------
 
-* The top is not signed off on this design. Its last partial run (run 4 on
-  top route 11) failed the routing check on 8,464 M5 end-of-line keep-outs
-  against the joined partition abstract, and DRC and the timing audits were
-  not run ("Top sign-off runs").
-* The partition's sign-off against the budgets above has not been run.
-* The power figures were measured on netlists before the registered host
-  ready, and each SRAM's 3 mW is an estimate ("Maribor-FCH power and IR
-  drop").
-* The BIST time on the final netlists is still to be recorded (see Test).
-* The top's chains have not been traced on the netlist of top route 11, and
-  no scan capture cycle has been simulated.
+* Both levels are signed off (release run). The items below are open in
+  the project's own terms, each with its figure in the README.
+* The top's global route leaves 26 gcell edges over the router's adjusted
+  capacity after repair and the partition's 5, none short of tracks.
+  Detailed routing ends with no router marker at either level, and the
+  sign-off routing and DRC checks pass.
+* The router's check after fill finds 29 markers between the top's VDD via
+  stacks and the partition abstract's merged obstruction at the east edges
+  of partitions 2 and 6, where the merged GDS has no partition metal within
+  0.3 um.
+* 345 partition pins over their budgets on the released top (Partitions
+  inside the top), and the top's credit outputs 11.0 ps short flat when
+  counted from the mean of all registers (Clock).
+* Each SRAM's 3 mW is an estimate ("Maribor-FCH power and IR drop").
+* No scan capture cycle has been simulated. The chains are traced and
+  flushed on the final netlists.
 * BIST and replay results rest on the project's own model of the macro (an
   overwriting RAM with the LEF's pins).
 * Dynamic IR drop, the package and current density were not analysed.
