@@ -12,14 +12,17 @@ partition); their cases are Q1 to Q9. Every
 fix below is in "Maribor-FCH plan", and rule numbers refer to its section
 Ordering and replay rules.
 
-A status names the run that covers the case on the current design and what
-it gave. Bench runs are the sign-off command's bench check, both benches
-with twelve runs each, on the current RTL. Their figures come from "Bench
-runs behind the review table" (commit c8ac12a, with the RTL and benches of
-077d3ca), and the same runs passed in the partition's whole run 6
-(648531b) and the top's bench check at 077d3ca. A run on a netlist names
-its own record and layout. A case with more than one covering item stays
-open until every item has run on the current design.
+A status names the run that covers the case on the released design and
+what it gave. The release run is ``make signoff`` from a clean clone of
+commit 23c1f85 ("Release 1.0 sign-off run"). Bench runs are the sign-off
+command's bench check, both benches with twelve runs each, which passed
+in both sign-off runs of the release run (15 of 15 items at each level).
+Their figures come from "Bench runs behind the review table" (commit
+c8ac12a, with the RTL and benches of 077d3ca). The RTL has not changed
+since, and the benches have gained only the BIST cycle prints and the
+BIRsp credit watch. A run on a netlist names its own record and layout. A
+case with more than one covering item stays open until every item has run
+on the released design.
 
 .. list-table::
    :header-rows: 1
@@ -126,14 +129,12 @@ open until every item has run on the current design.
      - Reset in mid-traffic at both levels. Gate-level simulation from
        random starts. Four-state check that no control output is unknown
        after reset.
-     - open: the ``reset`` runs pass at both levels (the partition
-       accepts one cycle after each of five resets), and the sign-off
-       command's gate-level runs from random starts passed on the
-       partition's whole run 6 and the top's partial run 4 on top route
-       11. The four-state reset check (``make reset-x-port reset-x-top``)
-       and the four-state random starts (``make start-port start-top``)
-       were last recorded on top route 2 ("Netlist simulation") and have no
-       record on the current netlists
+     - passed: the ``reset`` runs pass at both levels (the partition
+       accepts one cycle after each of five resets); the sign-off command's
+       gate-level runs from random starts (24 of 24 items at each level),
+       the four-state reset check (``make reset-x-port reset-x-top``) and
+       the four-state random starts (``make start-port start-top``) on the
+       final netlists, all in the release run
    * - R9
      - Host 7 sends SPID 0x0A5 to a port that expects SPID[11:4] = 0, and
        the credit goes back to host 5. At full load both return slots are
@@ -169,10 +170,10 @@ open until every item has run on the current design.
        final netlist. Partition bench, a host's FIFO wrapped.
      - passed: ``bist_fault`` and ``fifo`` at the RTL; ``bist`` and
        ``bist_fault`` on the partition's final netlist in the sign-off
-       command's gate-level runs of whole run 6 (648531b). The run with the
-       partition netlist in all eight places (``make bist-top``) was last
-       recorded on top route 2 ("Netlist simulation"). These rest on the
-       project's model of the macro
+       command's gate-level runs, and ``make bist-port bist-top`` with the
+       partition netlist in all eight places, in the release run ("BIST on
+       the final netlists"). These rest on the project's model of the
+       macro
    * - R12
      - The partition drops its ready at edge *t*, and with two registered
        spine stages the west edge sees it in cycle *t* + 2. Up to four
@@ -198,12 +199,11 @@ open until every item has run on the current design.
        the split is 2.0% top and 0.4% partition.
      - Trial IR run on the first floorplan, then the sign-off IR check at
        both levels.
-     - passed: partition 0.28% against 0.4% (whole run 6, 648531b); top
-       0.95% on VDD and 0.93% on VSS against 2.0%, fed at 576 points a rail
-       on the M9 straps under the bumps (partial run 4 on top route 11,
-       "Top sign-off runs"); both levels added at 1.25 times full-load
-       power 1.54% and 1.72% against 3% (``make ir-scaled``, "Maribor-FCH
-       power and IR drop")
+     - passed: partition 0.35% against 0.4%; top 0.94% on VDD and 0.93%
+       on VSS against 2.0%, fed at 576 points a rail on the M9 straps under
+       the bumps; both levels added at 1.25 times full-load power
+       1.66% on VDD and 1.70% on VSS against 3% (``make ir-scaled``); all in the release run
+       ("Maribor-FCH power and IR drop")
    * - R14
      - At the west ends of partitions 0 and 4 about 2,560 spine signals are
        in the cross-section. The M6 bands carry about 1,000 and 40 um of M4
@@ -215,12 +215,11 @@ open until every item has run on the current design.
        2,500 usable tracks, so the global route decides.
      - Top global route on the trial floorplan with no overflow, recorded
        in the run records.
-     - open: no gcell edge is short of tracks, and 46 edges stay one track
-       over the router's adjusted capacity after repair (top route 11, "Top
-       router findings"). Detailed routing ends with no marker of the
-       router's own, but the sign-off routing check finds 8,464 M5
-       end-of-line keep-outs against the joined partition abstract (top
-       partial run 4, "Top sign-off runs")
+     - open: no gcell edge is short of tracks, and 26 edges stay over the
+       router's adjusted capacity after repair (top route 14 in the release
+       run, "Top router findings"). Detailed routing ends with no marker of
+       the router's own, and the sign-off routing and DRC checks pass in
+       the release run
    * - C1
      - Host 0 has 32 records and its head waits for an open BISnp. A new
        request of host 0 finds no slot in P2 and stalls P2, so the head's
@@ -298,8 +297,8 @@ open until every item has run on the current design.
      - Top bench spine model in the forced build, whose scoreboard catches
        a header that was never handed over.
      - passed: ``make ready-toggle``, the one run built with the spine
-       model. The other top runs were run in that build once, at 077d3ca,
-       and have no target for it
+       model, in CI (trial at 8e7363c). The other top runs were run in that build
+       once, at 077d3ca, and have no target for it
    * - Q3
      - The stage gates open only under the registered reset copy: a header
        taken at the edge that resets the stage is lost. Opened only under
@@ -360,9 +359,10 @@ open until every item has run on the current design.
        gcell edges and missed setup by 170 ps. The skid places moved next
        to the partitions, where the stages have room.
      - Top route 5 and later.
-     - passed: top route 11 meets setup after the ECO stage (+2.0 ps in
-       the final report), with 61 gcell edges over after global route and
-       46 after repair, against 12,433 on top route 4 (see R14)
+     - passed: top route 14 (release run) meets setup after detailed
+       routing (+13.6 ps at SS, +5.6 ps hold at FF), with 15 gcell edges
+       over after the first global route and 26 after repair, against 12,433
+       on top route 4 (see R14)
    * - Q9
      - The change's area and scan figures are not stated, and the
        partition's ready budget keeps its old reason.
@@ -371,8 +371,9 @@ open until every item has run on the current design.
        cells, 752 flops a top chain); the ready's budget is measured again
        on the routed top (Port budgets).
      - Plan; ``make budgets-top``.
-     - open: the budgets were measured on top routes 6 and 8 ("Partition
-       port budgets measured on the routed top") and are set again from the
-       routed top's shares plus 30 ps ("Maribor-FCH integration notes",
-       Partitions inside the top). The partition has not been signed off
-       against them
+     - open: the budgets are set from the shares of top routes 11 and 13
+       plus 30 ps (plan, Port budgets) and the partition is signed off
+       against them in the release run, but 345 pins of the released top
+       take more than their budget (``make budgets-top`` in the release
+       run, by up to 18.5 ps on setup and 10.7 ps on hold), while every
+       crossing path keeps positive slack flat

@@ -27,3 +27,46 @@ trial IR         n/a                    6, 554
 The sign-off command's whole runs take far longer than the flow. The
 partition's run 3 took 85 minutes at ``-j 4``, most of it in the timing
 audits of the three modes, which run on one thread each.
+
+CI at full size
+---------------
+
+A CI trial from a clean clone of commit 8e7363c with an empty HOME
+(``.ci/run``) gave ``36 passed, 0 failed in 2514 s``, 42 minutes, on this
+machine with the release run's last timing audits beside it for its first
+17 minutes. The trial at 37292f5 took about 70 minutes. Of the steps
+whose earlier times we kept, the partition's equivalence fault run now
+takes 82 s, where it had failed after 583 s in the trial at 23c1f85
+("Equivalence"), and the bench groups took about as long then (529 and
+1,361 s). The other steps' earlier times were lost with the machine. The steps
+run in this order, the two bench groups beside the rest:
+
+=====================================  ========  ==============================
+steps                                  seconds   notes
+=====================================  ========  ==============================
+bench checks, partition (``-j 3``)     579       beside the flows
+bench checks, top (``-j 8``)           1,387     beside the flows
+partition flow to GDS and views        309       4 threads
+partition checks, equivalence,         366       one after another
+simulations, early check, plan
+top flow to fill, GDS and views        985       4 threads
+hand-off set and its fault run         86
+equivalence at the top and its fault   58
+early check of the placed top          330       the longest top step
+own checks and their fault runs        187
+netlist simulations, ready toggle,     184
+BIRsp watch, fault runs
+whole CI                               2,514
+=====================================  ========  ==============================
+
+The critical path is the two flows and the checks after each, 2,514 s,
+while the bench checks end after 1,387 s. Thirty minutes is within reach
+at full size: the partition's checks can run beside the top's flow, and
+the top's checks in three groups (the early check, the own checks, the
+simulations with the hand-off and equivalence), which would leave about
+309 + 985 + 330 = 1,624 s. We did not make that change. The stage stamps
+are written through one temporary file per stage (``inputs.sha.next``), so
+two make runs in one build folder that evaluate the same stages, as the
+partition's checks and the top's flow both do, can interleave on it and
+start a stage again under the other. The stamp must first take a file name
+of its own per run.
