@@ -84,8 +84,8 @@ registers, which is 488.7 ps after ``clk`` at SS over the top's own
 insertion delay, and so do its timing views. Note that the partitions'
 registers arrive 13 to 17 ps earlier than the top's own. Counted from the
 mean of all 62,191 registers, as a flat timing of the chip would count
-them, the top's credit outputs to the hosts miss their 425 ps by up to
-11.0 ps at SS, which stays open (What is estimated or open).
+them, the top's worst output path (to ``host_crd_other[68]``) misses its
+425 ps by 11.0 ps at SS, which stays open (What is estimated or open).
 
 ==========================================  ========  =================================================
 pins                                        budget    for the neighbour
@@ -559,7 +559,7 @@ What is estimated or open
   of partitions 2 and 6, where the merged GDS has no partition metal within
   0.3 um.
 * 345 partition pins over their budgets on the released top (Partitions
-  inside the top), and the top's credit outputs 11.0 ps short flat when
+  inside the top), and the top's worst output path 11.0 ps short flat when
   counted from the mean of all registers (Clock).
 * Each SRAM's 3 mW is an estimate ("Maribor-FCH power and IR drop").
 * No scan capture cycle has been simulated. The chains are traced and

@@ -30,11 +30,11 @@ commits change only records, documents, `signoff/pending`, the CI script
 and the equivalence fault run, so every figure below belongs to the layout
 of 23c1f85.
 
-Both levels signed off does not close everything. Global routing leaves
+Signing off both levels does not close everything. Global routing leaves
 gcell edges over the router's adjusted capacity at both levels, 345
 partition pins take more than their budget on the routed top, and the
-top's credit outputs miss by 11 ps when counted flat from the mean of all
-registers (What is open).
+top's worst output path misses by 11 ps when counted flat from the mean of
+all registers (What is open).
 
 | target | required | measured | from |
 |---|---|---|---|
@@ -63,12 +63,12 @@ registers (What is open).
 
 ## What is open
 
-Each item stands in `signoff/pending` with its figure and cause. None of
-them is a check of the sign-off command.
+The routing and timing items stand in `signoff/pending` with their figures
+and causes. None of them is a check of the sign-off command.
 
 - Global-route overflow. The top leaves 26 gcell edges over the adjusted
   capacity after repair (18 at the west edge, where the hosts' return
-  chains run up the west column) and the partition 5 (in its M6 band,
+  chains run up the west column) and the partition 5 of its own (in its M6 band,
   where horizontal routes have M2 and M4 only). No edge is short of
   tracks, and detailed routing ends with no marker at either level. Three
   attempts at each level are recorded ("Top router findings", "Partition
@@ -86,8 +86,8 @@ them is a check of the sign-off command.
   -10.7 ps on `bist_done`). The top is closed against the partition's
   timing views, and every crossing path keeps positive slack flat.
 - Counted flat from the mean clock arrival of all 62,191 registers, the
-  top's credit outputs miss their 425 ps budget by up to 11.0 ps at SS
-  (`host_crd_other[68]`). The partitions' registers arrive 13 to 17 ps
+  top's worst output path (to the credit output `host_crd_other[68]`)
+  misses its 425 ps budget by 11.0 ps at SS. The partitions' registers arrive 13 to 17 ps
   before the top's own, which moves the reference 11.2 ps earlier; the rest
   of the difference to the top's own session (+12.5 ps, counted from the
   top's registers as the sign-off command does) was not traced.
@@ -131,7 +131,7 @@ stage to GDS and views, runs the sign-off command at both levels (partition
 first, `SIGNOFF_RECORD=--record` adds the figures to `runs/signoff.csv`),
 then the project's own scripts (netlist simulations, own checks, port
 budgets, power of the three workloads, the hand-off set, and IR at 1.25
-times), and fails on any failure. It takes about 2.5 hours.
+times), and fails on any failure. It took 2 hours 40 minutes in the release run.
 
 Other targets: `make synth-port place-port views-port` and
 `make synth-top place-top route-top final-top gds-top views-top` for the
