@@ -32,8 +32,8 @@ PORT_SDC = $(wildcard constraints/fch_port/*.sdc)
 # a date alone: the stamp is rewritten only when its content differs.
 define stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); sha256sum $(1); } > $@.next
-	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; fi
+	@next=$@.next.$$$$; { printf '%s\n' $(foreach v,$(2),'$(v)=$($(v))'); sha256sum $(1); } > $$next; \
+	  if cmp -s $$next $@; then rm -f $$next; else mv $$next $@; fi
 endef
 
 # Settings are handed to the stage scripts in the environment.
