@@ -80,42 +80,61 @@ step bench-port signoff run signoff/fch_port.toml --only lock,design,bench,cover
 step bench-top signoff run signoff/fch_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $OUT/bench-top &
 
 # PARTITION
-step flow-port make ci-port
-step eq-port make eq-port
-step eq-port-fault make eq-port-fault
-step checks-port make checks-port
-step sim-port make scan-port reset-x-port bist-port start-port
-step sim-port-fault make scan-port-fault reset-x-port-fault bist-port-fault start-port-fault
-step early-port signoff run signoff/fch_port.toml --early build/fch_port/place/fch_port.def --out $OUT/early-port
-step slack-port-place stage_slack fch_port place
-step slack-port-eco stage_slack fch_port eco
-step slack-port-final stage_slack fch_port final
-step eco-check-fault make eco-check-fault
-step abstract-fault make abstract-fault
-step plan-port python3 scripts/check_plan.py fch_port build/fch_port/place/fch_port.def "${PORT_PLAN_ARGS[@]}"
-step plan-fault plan_check_fault
+# The partition's views and GDS are built here, so that its checks and the
+# top's flow, which run side by side, find every partition stage done.
+step flow-port make ci-port views-port gds-port
+
+port_checks() {
+    step eq-port make eq-port
+    step eq-port-fault make eq-port-fault
+    step checks-port make checks-port
+    step sim-port make scan-port reset-x-port bist-port start-port
+    step sim-port-fault make scan-port-fault reset-x-port-fault bist-port-fault start-port-fault
+    step early-port signoff run signoff/fch_port.toml --early build/fch_port/place/fch_port.def --out $OUT/early-port
+    step slack-port-place stage_slack fch_port place
+    step slack-port-eco stage_slack fch_port eco
+    step slack-port-final stage_slack fch_port final
+    step eco-check-fault make eco-check-fault
+    step abstract-fault make abstract-fault
+    step plan-port python3 scripts/check_plan.py fch_port build/fch_port/place/fch_port.def "${PORT_PLAN_ARGS[@]}"
+    step plan-fault plan_check_fault
+}
+port_checks &
+port_group=$!
 
 # TOP
-step flow-top make ci-top-route final-top gds-top
-step handoff make handoff
-step handoff-fault make handoff-fault
-step sources-top make check-sources-top
-step sources-top-fault make sources-top-fault
-step eq-top make eq-top
-step eq-top-fault make eq-top-fault
-step early-top signoff run signoff/fch_top.toml --early build/fch_top/place/fch_top.def --out $OUT/early-top
-step slack-top-place stage_slack fch_top place
-step slack-top-groute stage_slack fch_top groute
-step slack-top-route stage_slack fch_top route
-step slack-top-eco stage_slack fch_top eco
-step plan-top python3 scripts/check_plan.py fch_top build/fch_top/place/fch_top.def "${TOP_PLAN_ARGS[@]}"
-step checks-top make checks-top
-step checks-faults make checks-faults
-step sim-top make scan-top reset-x-top bist-top start-top
-step ready-toggle make ready-toggle
-step birsp-credit make birsp-credit
-step birsp-credit-fault make birsp-credit-fault
-step sim-top-fault make scan-top-fault reset-x-top-fault bist-top-fault start-top-fault
+step flow-top make ci-top-route final-top gds-top views-top
+wait $port_group
+
+# The top's checks run in three groups side by side.
+top_early() {
+    step early-top signoff run signoff/fch_top.toml --early build/fch_top/place/fch_top.def --out $OUT/early-top
+}
+top_checks() {
+    step checks-top make checks-top
+    step checks-faults make checks-faults
+}
+top_rest() {
+    step handoff make handoff
+    step handoff-fault make handoff-fault
+    step sources-top make check-sources-top
+    step sources-top-fault make sources-top-fault
+    step eq-top make eq-top
+    step eq-top-fault make eq-top-fault
+    step slack-top-place stage_slack fch_top place
+    step slack-top-groute stage_slack fch_top groute
+    step slack-top-route stage_slack fch_top route
+    step slack-top-eco stage_slack fch_top eco
+    step plan-top python3 scripts/check_plan.py fch_top build/fch_top/place/fch_top.def "${TOP_PLAN_ARGS[@]}"
+    step sim-top make scan-top reset-x-top bist-top start-top
+    step ready-toggle make ready-toggle
+    step birsp-credit make birsp-credit
+    step birsp-credit-fault make birsp-credit-fault
+    step sim-top-fault make scan-top-fault reset-x-top-fault bist-top-fault start-top-fault
+}
+top_early &
+top_checks &
+top_rest
 
 wait
 echo
