@@ -59,14 +59,39 @@ BIRsp watch, fault runs
 whole CI                               2,514
 =====================================  ========  ==============================
 
-The critical path is the two flows and the checks after each, 2,514 s,
-while the bench checks end after 1,387 s. Thirty minutes is within reach
-at full size: the partition's checks can run beside the top's flow, and
-the top's checks in three groups (the early check, the own checks, the
-simulations with the hand-off and equivalence), which would leave about
-309 + 985 + 330 = 1,624 s. We did not make that change. The stage stamps
-are written through one temporary file per stage (``inputs.sha.next``), so
-two make runs in one build folder that evaluate the same stages, as the
-partition's checks and the top's flow both do, can interleave on it and
-start a stage again under the other. The stamp must first take a file name
-of its own per run.
+The critical path was the two flows and the checks after each, 2,514 s,
+while the bench checks ended after 1,387 s. The stage stamps were written
+through one temporary file per stage (``inputs.sha.next``), so two make
+runs in one build folder that evaluate the same stages could interleave on
+it and start a stage again under the other. Each run now writes a file of
+its own and moves it into place, which gives the same stamps. CI then runs
+the partition's checks beside the top's flow (the partition's views and
+GDS are built in its flow step, so both find every partition stage done),
+and the top's checks in three groups side by side: the early check, the
+own checks with their fault runs, and the rest.
+
+A trial from a clean clone of commit c5feb22 with an empty HOME gave
+``36 passed, 0 failed in 1664 s``, 27.7 minutes, with nothing else on the
+machine:
+
+=====================================  ========  ==============================
+steps                                  seconds   notes
+=====================================  ========  ==============================
+partition flow to GDS and views        300       4 threads
+partition checks (beside the top flow) 388       one after another
+top flow to fill, GDS and views        1,075     4 threads, 90 s slower than
+                                                 alone
+early check of the placed top          248       group 1
+own checks and their fault runs        173       group 2
+hand-off, equivalence, simulations,    289       group 3, the longest
+watch and their fault runs
+bench checks (``-j 3`` and ``-j 8``)   541,      beside the flows
+                                       1,402
+whole CI                               1,664
+=====================================  ========  ==============================
+
+The two flows now take 1,375 s of the 1,664, and the bench check of the
+top ends within the top's flow. Below this the flows themselves would have
+to shorten, which at full size means the top's clock tree (323 s in the release run)
+and global route (179 s) at more threads, and the cores are then shared with
+the bench checks.

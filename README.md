@@ -26,9 +26,9 @@ runs/). Both levels gave **SIGNOFF PASS**, the partition with 27 checks
 passed and the top with 28, and every project step passed. The sign-off
 command's lock check reads N/A in the clone, which has no locked limits
 beside it, and passes at both levels in the project's checkout. Later
-commits change only records, documents, `signoff/pending`, the CI script
-and the equivalence fault run, so every figure below belongs to the layout
-of 23c1f85.
+commits change only records, documents, `signoff/pending`, the CI script,
+the equivalence fault run and the name of the stage stamps' temporary file,
+so every figure below belongs to the layout of 23c1f85.
 
 Signing off both levels does not close everything. Global routing leaves
 gcell edges over the router's adjusted capacity at both levels, 345
@@ -98,9 +98,6 @@ and causes. None of them is a check of the sign-off command.
 - The SRAMs' 3 mW each in the IR power is an estimate, because the macro
   model is abstract. No scan capture cycle is simulated, and dynamic IR
   drop was not analysed.
-- CI takes 42 minutes at full size, not 30. Running the partition's checks
-  beside the top's flow would bring it to about 27 minutes, once the stage
-  stamps can be written by two make runs at once ("Stage run times").
 
 ## Building and testing
 
@@ -124,7 +121,10 @@ toggles every partition's ready (`make ready-toggle`); the watch on the
 BIRsp route's credit over the top's bench runs (`make birsp-credit`) and the
 copy of the IR feed points that the top's sign-off configuration reads
 (`make sources-top`). Every project check has a fault run that must fail.
-It ends with a line `N passed, N failed`. A trial from a clean clone with an empty HOME at commit 8e7363c gave 36 passed, 0 failed in 2,514 s (42 minutes; "Stage run times", section CI at full size).
+It ends with a line `N passed, N failed`. The partition's checks run
+beside the top's flow, and the top's checks in three groups. A trial from a
+clean clone with an empty HOME at commit c5feb22 gave 36 passed, 0 failed
+in 1,664 s, 27.7 minutes ("Stage run times", section CI at full size).
 
 `make signoff` rebuilds both levels from their sources through the ECO
 stage to GDS and views, runs the sign-off command at both levels (partition
