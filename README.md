@@ -108,7 +108,7 @@ The test command, which CI runs through `.ci/run`:
 It runs, at full size: the sign-off command's lock, design, bench,
 coverage and mutant checks at both levels; the partition flow through
 detailed routing, the ECO stage, GDS and views, and the top flow through
-detailed routing, the ECO stage, fill and GDS; both levels' hand-off set and
+detailed routing, the ECO stage, fill, GDS and views; both levels' hand-off set and
 its fault run (`make handoff`, `make handoff-fault`); equivalence of each
 level's final netlist with its RTL and a fault run of it; the sign-off
 command's early check on each placed DEF; each stage's setup and hold slack
