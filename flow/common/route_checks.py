@@ -123,31 +123,43 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, type=Path)
     parser.add_argument("--lef", required=True, type=Path, help="technology LEF, for layer widths and vias")
     parser.add_argument("--drc", required=True, type=Path, help="the router's violation report")
-    parser.add_argument("--layer", required=True)
-    parser.add_argument("--box", required=True, nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"))
+    parser.add_argument("--layer", help="layer of --box")
+    parser.add_argument("--box", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"))
+    parser.add_argument("--area", nargs=5, action="append", default=[], metavar=("LAYER", "X0", "Y0", "X1", "Y1"),
+                        help="a further layer and box that no signal shape may enter; may be repeated")
     parser.add_argument("--out", required=True, type=Path)
     parser.add_argument("--pending", type=Path, help="open items; router markers pass only while KEY is listed there")
     parser.add_argument("--key", help="the row of --pending that lists this level's router markers")
     args = parser.parse_args()
+    areas = [(layer, tuple(float(value) for value in box)) for layer, *box in args.area]
+    if (args.layer is None) != (args.box is None):
+        parser.error("--layer and --box go together")
+    if args.layer:
+        areas.insert(0, (args.layer, tuple(args.box)))
+    if not areas:
+        parser.error("give --layer with --box, or --area")
 
     widths, via_layers = lef_layers(args.lef)
     units, def_vias, nets_text = def_sections(args.def_file.read_text())
     via_layers.update(def_vias)
-    half_width = round(widths[args.layer] * units / 2)
-    x0, y0, x1, y1 = (round(value * units) for value in args.box)
-
-    inside = []
-    shapes = 0
-    for net, left, bottom, right, top in shapes_on(nets_text, args.layer, via_layers, half_width):
-        shapes += 1
-        if left < x1 and right > x0 and bottom < y1 and top > y0:
-            inside.append((net, left / units, bottom / units, right / units, top / units))
+    by_layer = {}
+    for layer, _ in areas:
+        if layer not in by_layer:
+            half_width = round(widths[layer] * units / 2)
+            by_layer[layer] = list(shapes_on(nets_text, layer, via_layers, half_width))
     markers = drc_markers(args.drc)
 
-    lines = [f"router markers: {markers}",
-             f"signal shapes on {args.layer}: {shapes}",
-             f"signal shapes on {args.layer} within {' '.join(f'{value:g}' for value in args.box)}: {len(inside)}"]
-    lines += [f"  {net} {left:.3f} {bottom:.3f} {right:.3f} {top:.3f}" for net, left, bottom, right, top in inside[:50]]
+    lines = [f"router markers: {markers}"]
+    lines += [f"signal shapes on {layer}: {len(shapes)}" for layer, shapes in by_layer.items()]
+    failed = False
+    for layer, box in areas:
+        x0, y0, x1, y1 = (round(value * units) for value in box)
+        inside = [(net, left / units, bottom / units, right / units, top / units)
+                  for net, left, bottom, right, top in by_layer[layer]
+                  if left < x1 and right > x0 and bottom < y1 and top > y0]
+        failed |= bool(inside)
+        lines.append(f"signal shapes on {layer} within {' '.join(f'{value:g}' for value in box)}: {len(inside)}")
+        lines += [f"  {net} {left:.3f} {bottom:.3f} {right:.3f} {top:.3f}" for net, left, bottom, right, top in inside[:50]]
     report = "\n".join(lines) + "\n"
     listed = ""
     if markers and args.pending and args.key:
@@ -156,9 +168,10 @@ def main():
         if listed:
             report += f"markers listed in {args.pending}: {listed}\n"
     sys.stdout.write(report)
-    if (markers and not listed) or inside or shapes == 0:
-        if shapes == 0:
-            sys.stdout.write(f"no signal shape on {args.layer} was found, so the reading is suspect\n")
+    empty = [layer for layer, shapes in by_layer.items() if not shapes]
+    for layer in empty:
+        sys.stdout.write(f"no signal shape on {layer} was found, so the reading is suspect\n")
+    if (markers and not listed) or failed or empty:
         sys.exit(1)
     args.out.write_text(report)
 

@@ -34,16 +34,24 @@ foreach name $partitions {
 
 # PARTITION KEEP-OUTS
 # The top may route M6 only over the third of each partition next to the spine, and M7 anywhere.
+# The keep-outs hold the router's signal wires off the partitions. The supply
+# grid keeps its own halo round each partition and lands on its supply pins,
+# so the keep-outs except the supply nets: drawn for them too, they put the
+# grid's via stacks just outside a partition's edge within spacing of an
+# obstruction that has no metal in the layout.
 set tech [ord::get_db_tech]
 set m6 [$tech findLayer M6]
 set inset [ord::microns_to_dbu $::env(TOP_KEEPOUT_INSET)]
 foreach name $partitions {
     set box [lmap value $partition_m6_closed($name) { ord::microns_to_dbu $value }]
-    odb::dbObstruction_create $block $m6 {*}$box
+    set keepouts [list [odb::dbObstruction_create $block $m6 {*}$box]]
     set outline [[$block findInst $name] getBBox]
     foreach layer $::env(TOP_KEEPOUT_LAYERS) {
-        odb::dbObstruction_create $block [$tech findLayer $layer] [$outline xMin] [expr {[$outline yMin] + $inset}] \
-            [$outline xMax] [expr {[$outline yMax] - $inset}]
+        lappend keepouts [odb::dbObstruction_create $block [$tech findLayer $layer] [$outline xMin] \
+            [expr {[$outline yMin] + $inset}] [$outline xMax] [expr {[$outline yMax] - $inset}]]
+    }
+    foreach keepout $keepouts {
+        $keepout setExceptPGNetsObstruction
     }
 }
 

@@ -285,15 +285,14 @@ $(TOP_ROUTE_DIR)/$(TOP_DESIGN).odb: $(TOP_ROUTE_DIR)/inputs.sha
 	  $(top_repair_env) RCX_RULES=$(RCX_RULES))
 
 # The router must leave no marker, and no top signal may lie on M6 over the
-# two thirds of a partition that it keeps for itself.
-top_m6_closed = $(shell python3 -c 'import json, sys; print(" ".join(name + ":" + ",".join(f"{v:.3f}" for v in part["m6_closed"]) for name, part in json.load(open(sys.argv[1]))["partitions"].items()))' $(TOP_FLOORPLAN_DIR)/plan.json)
+# two thirds of a partition that it keeps for itself, nor on the keep-out
+# layers over a partition away from its pin edges. The keep-outs except the
+# supply nets, so these checks stand for them on the signal wires.
+top_checked_areas = $(shell python3 -c 'import json, sys; inset = float(sys.argv[3]); parts = json.load(open(sys.argv[1]))["partitions"].values(); print(" ".join(["--area M6 " + " ".join(f"{v:.3f}" for v in part["m6_closed"]) for part in parts] + [f"--area {layer} {x:.3f} {y + inset:.3f} {x + w:.3f} {y + h - inset:.3f}" for part in parts for (x, y), (w, h) in [(part["origin"], part["size"])] for layer in sys.argv[2].split()]))' $(TOP_FLOORPLAN_DIR)/plan.json "$(TOP_KEEPOUT_LAYERS)" $(TOP_KEEPOUT_INSET))
 define top_route_checks
 	rm -f $(1)/checks_*.rpt
-	@for entry in $(top_m6_closed); do \
-	  python3 flow/common/route_checks.py --def $(1)/$(TOP_DESIGN).def --lef $(TECH_LEF) --drc $(1)/drc.rpt \
-	    --layer M6 --box $$(echo $${entry#*:} | tr , ' ') --out $(1)/checks_$${entry%%:*}.rpt \
-	    --pending signoff/pending --key $(if $(2),$(2),$(TOP_DESIGN)_route_drc) || exit 1; \
-	done
+	python3 flow/common/route_checks.py --def $(1)/$(TOP_DESIGN).def --lef $(TECH_LEF) --drc $(1)/drc.rpt \
+	  $(top_checked_areas) --out $(1)/checks_partitions.rpt --pending signoff/pending --key $(if $(2),$(2),$(TOP_DESIGN)_route_drc)
 	cat $(1)/checks_*.rpt > $@
 endef
 
