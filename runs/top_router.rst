@@ -256,3 +256,41 @@ of the merged GDS of route 14 found no partition shape on M4, M5 or M6
 within 0.3 um of any of the 29 markers and no spacing under 40 nm in
 those windows, so they come from the merged abstract only. They stay in
 signoff/pending, since the router's check is not clean.
+
+Keep-outs except the supply nets (top route 15)
+-----------------------------------------------
+
+Read again on the rebuild of route 14, the 29 markers after fill name an
+obstruction without an instance (``srcs: net:VDD obstruction:``), so they
+are not the abstract's. They are the top's own keep-outs, which the
+floorplan draws over each partition on M2 to M5 and over two thirds of it
+on M6. The M3 strap pair's pitch of 5.4 um puts a VDD strap at x 284.283 um,
+27 nm east of ``u_port2`` and ``u_port6`` (edge at 284.256 um), and the grid
+keeps pieces of it beside the partition where M6 straps end on it. Each of
+their via stacks (M3 to M6) then stands 27 to 49 nm from a keep-out edge.
+The partition itself keeps its M4 and M5 metal 0.19 and 0.26 um inside
+that edge, so the merged GDS is clean there, as the probe of route 14 had
+found.
+
+The keep-outs are meant for the router's signal wires; the grid keeps its
+own halo round each partition. They are now drawn to except the supply
+nets (commit 95f7f7c). Since the router's check no longer sees them for
+the supply, the route check of the top reads every keep-out layer of every
+partition copy from the routed DEF and fails on any signal shape inside
+one (40 areas in one read, 52 s on the top).
+
+=====================================  ==============  ==============
+figure                                 top route 14    top route 15
+=====================================  ==============  ==============
+router markers after detailed route    0               0
+router markers after fill              29              0
+signal shapes in the keep-outs         not checked     0 on M2 to M6
+setup after detailed route (SS)        +13.6 ps        +13.6 ps
+hold after detailed route (FF)         +5.6 ps         +5.6 ps
+gcell edges over after repair          26              26
+=====================================  ==============  ==============
+
+The netlist after fill is the same as route 14's. The same check of the
+flagged keep-outs on route 14's database (the router's check alone, with
+the flag set by script) read 0 markers, against 29 with the keep-outs as
+they were.

@@ -113,6 +113,7 @@ top_early() {
 top_checks() {
     step checks-top make checks-top
     step checks-faults make checks-faults
+    step route-checks-fault make route-checks-fault
 }
 top_rest() {
     step handoff make handoff

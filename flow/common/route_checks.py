@@ -151,13 +151,13 @@ def main():
 
     lines = [f"router markers: {markers}"]
     lines += [f"signal shapes on {layer}: {len(shapes)}" for layer, shapes in by_layer.items()]
-    failed = False
+    failed = 0
     for layer, box in areas:
         x0, y0, x1, y1 = (round(value * units) for value in box)
         inside = [(net, left / units, bottom / units, right / units, top / units)
                   for net, left, bottom, right, top in by_layer[layer]
                   if left < x1 and right > x0 and bottom < y1 and top > y0]
-        failed |= bool(inside)
+        failed += len(inside)
         lines.append(f"signal shapes on {layer} within {' '.join(f'{value:g}' for value in box)}: {len(inside)}")
         lines += [f"  {net} {left:.3f} {bottom:.3f} {right:.3f} {top:.3f}" for net, left, bottom, right, top in inside[:50]]
     report = "\n".join(lines) + "\n"
@@ -171,6 +171,8 @@ def main():
     empty = [layer for layer, shapes in by_layer.items() if not shapes]
     for layer in empty:
         sys.stdout.write(f"no signal shape on {layer} was found, so the reading is suspect\n")
+    if failed:
+        sys.stdout.write(f"FAIL  {failed} signal shapes inside the areas kept from the top's wires\n")
     if (markers and not listed) or failed or empty:
         sys.exit(1)
     args.out.write_text(report)

@@ -171,7 +171,7 @@ top_layout_run    = @env $(top_layout_env) $(call stage_env,$(2)) $(3) \
                     $(TOP_RUN) $(RUN_STAGE) --stage top_$(1) --log $(@D)/$(1).log --summary $(@D)/stage.txt -- \
                     $(PNR) flow/top/$(1).tcl
 
-.PHONY: synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top views-top ir-top \
+.PHONY: route-checks-fault synth-top floorplan-top place-top cts-top groute-top route-top eco-top final-top gds-top views-top ir-top \
         ci-top ci-top-route stages-top clean-top sources-top check-sources-top sources-top-fault
 
 # SYNTHESIS
@@ -298,6 +298,12 @@ endef
 
 $(TOP_ROUTE_DIR)/checks.rpt: $(TOP_ROUTE_DIR)/$(TOP_DESIGN).odb flow/common/route_checks.py
 	$(call top_route_checks,$(TOP_ROUTE_DIR))
+
+# Fault run: M6 over each whole partition, the third that the top may use included.
+top_m6_outlines = $(shell python3 -c 'import json, sys; print(" ".join(f"--area M6 {x:.3f} {y:.3f} {x + w:.3f} {y + h:.3f}" for part in json.load(open(sys.argv[1]))["partitions"].values() for (x, y), (w, h) in [(part["origin"], part["size"])]))' $(TOP_FLOORPLAN_DIR)/plan.json)
+route-checks-fault: $(TOP_FINAL_DIR)/checks.rpt
+	$(call check_fault,python3 flow/common/route_checks.py --def $(TOP_FINAL_DIR)/$(TOP_DESIGN).def --lef $(TECH_LEF) \
+	  --drc $(TOP_FINAL_DIR)/drc.rpt $(top_m6_outlines) --out $(CHECK_FAULT_DIR)/route_checks_out.rpt,route_checks,with M6 closed over whole partitions,FAIL  )
 
 route-top: $(TOP_ROUTE_DIR)/checks.rpt
 
