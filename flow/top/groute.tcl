@@ -15,6 +15,15 @@ repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
 source flow/common/input_buffers.tcl
 detailed_placement
 check_placement -verbose
+global_route -end_incremental
+
+# SETUP ON THE REPAIRED ROUTES
+# Hold buffers and the reroute around them cost the setup repair about 3 ps.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
+detailed_placement
+check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(STAGE_DIR)/congestion_repaired.rpt
 report_wire_length -summary -global_route
 
