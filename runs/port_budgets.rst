@@ -141,3 +141,36 @@ partition model whose arcs are the inside budgets, so that the top's flow
 cannot spend what belongs to the partition. That is not done; the misses
 stand in signoff/pending (``fch_top_port_budgets``), and
 ``make budgets-top`` reports them as open.
+
+Third setting, tried on a probe (not kept)
+------------------------------------------
+
+The third setting took the larger share of routes 13 and 14 plus 30 ps,
+rounded up to 10 ps: spine inputs 270 ps, the test inputs 210 ps, scan
+outputs 680 ps, BIST outputs 370 ps and record bits 580 ps, with the BIST
+outputs held to -30 ps and the device outputs to -20 ps for hold. The
+partition closed against it at +7.2 ps at SS and +9.7 ps at FF in the flow.
+The top was built on it from the floorplan in a build folder of its own,
+with the global route's second setup repair ("Top global-route setup").
+
+=====================================  ===============  ======================
+figure                                 top route 16     probe on the
+                                       (second setting) third setting
+=====================================  ===============  ======================
+partition pins over their budgets      632              4
+worst setup share over its budget      scan_out, 15.7   dev_birsp_data[18], 46.6
+worst hold contract missed             bist_done, 11.0  none
+setup after detailed route (SS, flow)  +15.8 ps         +0.3 ps
+hold after detailed route (FF, flow)   +5.3 ps          +3.4 ps
+=====================================  ===============  ======================
+
+Route 16 misses in the same five groups as route 14 (spine inputs by
+10.5 ps, scan outputs by 15.7, BIST outputs by 15.4, and the hold contracts
+of the BIST outputs, record bits and device outputs by up to 11.0 ps). The
+probe cut the misses to four pins, but ``dev_birsp_data[18]`` of
+``u_port2`` moved from 397.9 to 486.6 ps outside, and the device valids
+(the root gate's enable, which keeps only 7 ps over its share) read
+413.1 ps against 410. The top's own slack fell to +0.3 ps, so the setting was not taken into the
+release run. The three settings confirm the cause given above: each new
+partition layout moves the top's placement and repair, and the shares of
+pins with room follow. The row stays open with these three attempts.
