@@ -293,6 +293,57 @@ router's, in tracks, and DRC the router's own markers.
      - 0 (29 after fill)
      - 98,195 (64.0%)
 
+   * - top route 15
+     - 95f7f7c
+     - fch_top
+     - floorplan through fill, with the keep-outs excepting the supply nets
+     - -10.9 global route, +13.6 routed, +13.5 final
+     - 0 routed
+     - +5.6 FF
+     - 15 edges, 26 after repair
+     - 0 (0 after fill)
+     - 98,195 (64.0%)
+   * - top probe, setup margin 15 ps
+     - 95f7f7c with TOP_SETUP_MARGIN = 15
+     - fch_top
+     - clock tree through detailed route (not kept)
+     - -39.6 tree, -18.9 global route, +8.5 routed
+     - 0 routed
+     - +7.3 FF
+     - 9 edges, 19 after repair
+     - 0
+     - 98,255 (64.1%)
+   * - top route 16
+     - 7b6ff3b
+     - fch_top
+     - global route with a second setup repair, through fill
+     - -8.6 global route, +15.8 routed, +15.7 final
+     - 0 routed
+     - +5.3 FF
+     - 15 edges, 21 after repair
+     - 0 (0 after fill)
+     - 98,196 (64.0%)
+   * - budget probe, partition
+     - 7b6ff3b with the third budget setting
+     - fch_port
+     - synthesis through views (not kept)
+     - +7.2
+     - 0
+     - +9.7 FF
+     - 5 edges after repair
+     - 0
+     - 7,242 cells and macros (68.2%)
+   * - budget probe, top
+     - 7b6ff3b with the third budget setting
+     - fch_top
+     - floorplan through fill on the probe partition (not kept)
+     - -32.3 global route, +0.3 routed, +0.2 final
+     - 0 routed
+     - +3.4 FF
+     - 34 edges, 31 after repair
+     - 0 (0 after fill)
+     - 98,212 (64.1%)
+
 Records of the runs that decided something, by title:
 
 * Cell count and tracker depth
@@ -316,3 +367,4 @@ Records of the runs that decided something, by title:
 * Top router findings: pin-edge markers and global-route overflow
 * Partition global-route overflow
 * Release 1.0 sign-off run
+* Top global-route setup
