@@ -170,7 +170,10 @@ of the BIST outputs, record bits and device outputs by up to 11.0 ps). The
 probe cut the misses to four pins, but ``dev_birsp_data[18]`` of
 ``u_port2`` moved from 397.9 to 486.6 ps outside, and the device valids
 (the root gate's enable, which keeps only 7 ps over its share) read
-413.1 ps against 410. The top's own slack fell to +0.3 ps, so the setting was not taken into the
-release run. The three settings confirm the cause given above: each new
+413.1 ps against 410. The top's own slack fell to +0.3 ps in the flow, and the flat check of
+the probe (``make check-flat-top``) read the level's worst path at
+-19.2 ps flat and -8.3 ps on the views, though every crossing path kept
++29.7 ps of setup and +31.0 ps of hold. The setting was not taken into
+the release run. The three settings confirm the cause given above: each new
 partition layout moves the top's placement and repair, and the shares of
 pins with room follow. The row stays open with these three attempts.
