@@ -215,11 +215,11 @@ on the released design.
        2,500 usable tracks, so the global route decides.
      - Top global route on the trial floorplan with no overflow, recorded
        in the run records.
-     - open: no gcell edge is short of tracks, and 26 edges stay over the
-       router's adjusted capacity after repair (top route 14 in the release
-       run, "Top router findings"). Detailed routing ends with no marker of
-       the router's own, and the sign-off routing and DRC checks pass in
-       the release run
+     - open: no gcell edge is short of tracks, and 21 edges stay over the
+       router's adjusted capacity after repair (top route 16 in the release
+       run, "Top router findings"). The router's own check ends with no
+       marker after detailed routing and after fill, and the sign-off
+       routing and DRC checks pass in the release run
    * - C1
      - Host 0 has 32 records and its head waits for an open BISnp. A new
        request of host 0 finds no slot in P2 and stalls P2, so the head's
@@ -359,9 +359,9 @@ on the released design.
        gcell edges and missed setup by 170 ps. The skid places moved next
        to the partitions, where the stages have room.
      - Top route 5 and later.
-     - passed: top route 14 (release run) meets setup after detailed
-       routing (+13.6 ps at SS, +5.6 ps hold at FF), with 15 gcell edges
-       over after the first global route and 26 after repair, against 12,433
+     - passed: top route 16 (release run) meets setup after detailed
+       routing (+15.8 ps at SS, +5.2 ps hold at FF), with 15 gcell edges
+       over after the first global route and 21 after repair, against 12,433
        on top route 4 (see R14)
    * - Q9
      - The change's area and scan figures are not stated, and the
@@ -373,7 +373,9 @@ on the released design.
      - Plan; ``make budgets-top``.
      - open: the budgets are set from the shares of top routes 11 and 13
        plus 30 ps (plan, Port budgets) and the partition is signed off
-       against them in the release run, but 345 pins of the released top
+       against them in the release run, but 632 pins of the released top
        take more than their budget (``make budgets-top`` in the release
-       run, by up to 18.5 ps on setup and 10.7 ps on hold), while every
-       crossing path keeps positive slack flat
+       run, by up to 15.7 ps on setup and 11.0 ps on hold), while every
+       crossing path keeps positive slack flat. A third setting tried on a
+       probe left 4 pins over but cost the top its margin
+       ("Partition port budgets measured on the routed top")

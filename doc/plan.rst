@@ -723,12 +723,17 @@ the flat crossing paths keep +24.9 ps of setup and +23.7 ps of hold, above
 the partition's own +6.0 ps and the top's +13.5 ps. Five groups do not fit:
 the scan outputs take 648.5 ps, the BIST outputs 334.6 ps and the spine
 inputs 235.8 ps, and three output groups break their hold contract by up
-to 10.7 ps ("Partition port budgets measured on the routed top"). The top
-is timed against the partition's views, which give its real delays, so it
-spends whatever room a pin leaves and the shares move by up to 90 ps from
-route to route. The budgets will add up only when the top is closed
-against a model of the partition whose arcs are its inside budgets. That
-remains open.
+to 10.7 ps ("Partition port budgets measured on the routed top"). Top
+route 16 (release 1.1) misses in the same groups, by up to 15.7 ps on
+setup and 11.0 ps on hold, 632 pins in all, with the crossing paths at
++27.2 ps and +23.9 ps flat. A third setting, from routes 13 and 14 plus
+30 ps, cut the misses to four pins on a probe, but the top then moved
+``dev_birsp_data[18]`` 47 ps over its budget and kept only +0.3 ps of its
+own, so it was not kept. The top is timed against the partition's views,
+which give its real delays, so it spends whatever room a pin leaves and
+the shares move by up to 90 ps from route to route. The budgets will add
+up only when the top is closed against a model of the partition whose
+arcs are its inside budgets. That remains open.
 
 ``req_ready`` comes straight from a flop next to its pin.
 

@@ -146,7 +146,18 @@ paths that cross a partition boundary, so it passed. About half of the
 23.5 ps difference comes from the port budgets' reference. The flat session
 takes the register nearest the mean of all 62,191 registers (477.5 ps), and
 the partitions' arrive 13 to 17 ps before the top's own (mean 488.7 ps). The
-other 12 ps were not traced. It is listed as open.
+other 12 ps were not traced at first, and the path was listed as open.
+
+A later trace on the same build (both sessions, full clock paths) gives
+the whole difference. The data arrival is the same in both, 867.5 ps. The
+flat session takes ``u_port7/u_match.slot_record[94]`` as its reference
+register, clocked 12.3 ps earlier than the views session's
+``g_spine[2].u_spine.cfg_wdata[20]``, and it shares only the first two tree
+levels with the launching register, against five, so it gets 16.1 ps less
+clock reconvergence credit (12.7 against 28.8 ps). The launching register
+sits behind the credit merge's clock gate and two buffer levels, 74 ps
+after the flat reference, so the top's west-edge outputs start late in the
+tree. Release 1.1 closes the path ("Release 1.1 sign-off run").
 
 Not run
 -------
