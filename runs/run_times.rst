@@ -95,3 +95,11 @@ top ends within the top's flow. Below this the flows themselves would have
 to shorten, which at full size means the top's clock tree (323 s in the release run)
 and global route (179 s) at more threads, and the cores are then shared with
 the bench checks.
+
+A trial from a clean clone of commit cb5086c with an empty HOME, which
+adds the route check's fault run and the keep-out areas to the top's route
+checks, gave ``37 passed, 0 failed in 1760 s``, 29.3 minutes. It ran beside
+the release 1.1 run's top sign-off (``-j 10``), so the machine was
+oversubscribed for most of it: the partition's flow took 341 s, the top's
+1,046 s, the bench checks 582 and 1,475 s, the early check of the top
+289 s, and the new fault run 22 s.
