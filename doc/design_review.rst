@@ -14,7 +14,7 @@ Ordering and replay rules.
 
 A status names the run that covers the case on the released design and
 what it gave. The release run is ``make signoff`` from a clean clone of
-commit 23c1f85 ("Release 1.0 sign-off run"). Bench runs are the sign-off
+commit 7b6ff3b ("Release 1.1 sign-off run"). Bench runs are the sign-off
 command's bench check, both benches with twelve runs each, which passed
 in both sign-off runs of the release run (15 of 15 items at each level).
 Their figures come from "Bench runs behind the review table" (commit
@@ -199,10 +199,10 @@ on the released design.
        the split is 2.0% top and 0.4% partition.
      - Trial IR run on the first floorplan, then the sign-off IR check at
        both levels.
-     - passed: partition 0.35% against 0.4%; top 0.94% on VDD and 0.93%
+     - passed: partition 0.35% against 0.4%; top 0.93% on VDD and 0.93%
        on VSS against 2.0%, fed at 576 points a rail on the M9 straps under
        the bumps; both levels added at 1.25 times full-load power
-       1.66% on VDD and 1.70% on VSS against 3% (``make ir-scaled``); all in the release run
+       1.65% on VDD and 1.70% on VSS against 3% (``make ir-scaled``); all in the release run
        ("Maribor-FCH power and IR drop")
    * - R14
      - At the west ends of partitions 0 and 4 about 2,560 spine signals are

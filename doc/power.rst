@@ -18,8 +18,9 @@ We hold two kinds of figures:
 
 Every figure below names the run that made it and the commit of its
 netlist or layout. The figures are those of the release run (``make
-signoff`` from a clean clone of commit 23c1f85, "Release 1.0 sign-off run"),
-on the final netlists and parasitics that its sign-off runs passed.
+signoff`` from a clean clone of commit 7b6ff3b, "Release 1.1 sign-off run"),
+on the final netlists and parasitics that its sign-off runs passed. The
+release 1.0 run (commit 23c1f85) gave the same power figures.
 
 Workloads
 ---------
@@ -77,20 +78,18 @@ Netlists behind the figures
 ---------------------------
 
 * Standard-cell power of the three workloads: the partition's final netlist
-  of partition route 11 and the top's final netlist of top route 14, both
-  rebuilt by the release run at commit 23c1f85 (``make power`` in that run).
+  of partition route 11 and the top's final netlist of top route 16, both
+  rebuilt by the release run at commit 7b6ff3b (``make power`` in that run).
 * Power behind the IR figures: the release run's two sign-off runs, which
   read the same layouts.
 
-The power table of the release run names its tree as ``23c1f85-dirty``.
-The only difference from the commit is ``runs/signoff.csv``, to which the
-partition's sign-off run had added its figures (``--record``) before the
-power step read the commit.
+The power table of the release run names its tree as
+``v1.0-21-g7b6ff3b``, the description of commit 7b6ff3b.
 
 Standard-cell power
 -------------------
 
-Release run (``make power`` at commit 23c1f85), typical corner, in mW:
+Release run (``make power`` at commit 7b6ff3b), typical corner, in mW:
 
 =================================  ======  =======  =====
 level                              full    partial  idle
@@ -165,14 +164,14 @@ counts each of its eight copies at those 28.04 mW. Both are above the
 figures of ``make power`` (23.4 mW for the busiest partition with its
 SRAMs), so the IR figures err high.
 
-Sign-off IR check at the workload's power, in the release run (commit
-23c1f85), read from the command's own voltage files:
+Sign-off IR check at the workload's power, in the release 1.1 run (commit
+7b6ff3b), read from the command's own voltage files:
 
 =========  =================  =================  ======
 level      VDD                VSS                limit
 =========  =================  =================  ======
 partition  0.35% (2.46 mV)    0.28% (1.99 mV)    0.4%
-top        0.94% (6.55 mV)    0.93% (6.48 mV)    2.0%
+top        0.93% (6.50 mV)    0.93% (6.48 mV)    2.0%
 =========  =================  =================  ======
 
 Own analysis at 1.25 times full-load power, on the power tables of the
@@ -182,8 +181,8 @@ same two runs (``make ir-scaled`` in the release run):
 level      VDD                VSS
 =========  =================  =================
 partition  0.443% (3.10 mV)   0.413% (2.89 mV)
-top        1.214% (8.50 mV)   1.286% (9.01 mV)
-sum        1.658% (11.60 mV)  1.700% (11.90 mV)
+top        1.210% (8.47 mV)   1.286% (9.01 mV)
+sum        1.653% (11.57 mV)  1.700% (11.90 mV)
 limit      3.0%               3.0%
 =========  =================  =================
 

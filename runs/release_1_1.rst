@@ -10,7 +10,8 @@ into an empty folder under /var/cache and ran::
 
     SIGNOFF_RECORD=--record make signoff
 
-from 20:22 to @END@ UTC, @DURATION@.
+from 20:22 to 23:12 UTC, 2 hours 50 minutes, with a CI trial beside the
+top's sign-off for 29 minutes ("Stage run times").
 
 Verdicts
 --------
@@ -18,7 +19,7 @@ Verdicts
 ::
 
     SIGNOFF PASS fch_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
-    @TOP_VERDICT@
+    SIGNOFF PASS fch_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 =================  =======  =======  ==========================================
 step               verdict  time     what it ran
@@ -27,7 +28,7 @@ layout-port        pass     296 s    ``make ci-port views-port``
 layout-top         pass     1,010 s  ``make ci-top-route final-top gds-top
                                      views-top``, beside signoff-port
 signoff-port       pass     2,299 s  ``signoff run signoff/fch_port.toml``
-signoff-top        @STV@  @STT@  ``signoff run signoff/fch_top.toml``
+signoff-top        pass     7,586 s  ``signoff run signoff/fch_top.toml``
 netlist-sim        pass     161 s    scan flush, reset from X, BIST, random
                                      starts at both levels, beside
                                      signoff-top
@@ -35,8 +36,8 @@ checks             pass     185 s    own checks at both levels
 budgets            pass     49 s     ``make budgets-top budgets-top-fault``
                                      (632 pins over, listed as open)
 power              pass     493 s    ``make power``
-handoff            @HV@     @HT@     ``make handoff``
-ir                 @IV@     @IT@     ``make ir-scaled ir-scaled-fault``
+handoff            pass     58 s     ``make handoff``
+ir                 pass     29 s     ``make ir-scaled ir-scaled-fault``
 =================  =======  =======  ==========================================
 
 The lock check reads N/A in the clone, because no locked limits lie beside
@@ -68,7 +69,28 @@ adjusted capacity after its first route and 21 after the repair. The
 router's check found no marker after detailed routing and none after
 fill, and no signal shape lies in a partition keep-out.
 
-@TOP_SIGNOFF@
+Every check of the top's sign-off run passed, in 2 hours 6 minutes at
+``-j 10``, DRC (320 windows) most of it::
+
+    figures: bench_grants_per_kcycle=2000 bench_cycles=2100 synth_cells=40881 die_area_um2=1.5465e+05
+             cell_area_um2=12835 wire_length_um=1.3578e+06 power_mw=262.44 period_ns=0.851
+             setup_slack_ns=0.013538 hold_slack_ns=0.005092 timed_endpoints=98796 exceptions=10
+
+==========================  ==============  ==============
+figure                      release 1.0     release 1.1
+==========================  ==============  ==============
+setup slack (SS)            +14.6 ps        +13.5 ps
+hold slack (FF)             +5.6 ps         +5.1 ps
+die                         374.1 x 413.4   374.1 x 413.4 um
+utilization                 64.0%           64.0%
+power (full load, TT)       262.44 mW       262.44 mW
+IR drop, VDD and VSS        0.94%, 0.93%    0.93%, 0.93% (6.50, 6.48 mV)
+clock skew, slew            43.4, 29.3 ps   43.1, 29.3 ps
+lines, branches             99.9%, 99.2%    99.9%, 99.2%
+mutants, control            86.7%, 80%      86.7%, 80%
+router markers after fill   29              0
+overflow after repair       26              21
+==========================  ==============  ==============
 
 Own checks
 ----------
@@ -88,7 +110,7 @@ worst path of the top, flat     +8.7 ps setup at SS, +3.8 ps hold at FF
 port budgets                    632 pins over, listed as open
 idle and partial power          1.9% and 27.0% of 178.44 mW
 scan, reset, BIST, starts       every run BENCH PASS or SCAN PASS at both levels
-IR at 1.25 times, added         @IR@
+IR at 1.25 times, added         1.65% VDD, 1.70% VSS (at most 3%)
 ==============================  =====================================================
 
 The top's worst setup path counted flat from the mean of all 62,191
@@ -100,6 +122,17 @@ release 1.0 the difference between the sessions was traced to the budget's
 reference register, which flat is clocked 12.3 ps earlier and gets 16.1 ps
 less reconvergence credit ("Release 1.0 sign-off run"). The new worst path
 was not traced.
+
+The IR step adds each rail's worst drop of the two levels at 1.25 times the
+power of the two sign-off runs (``build/fch_top/ir_scaled/sum.rpt``)::
+
+    rail   level       drop_mV  drop_pct  worst at
+    VDD    partition      3.10    0.443%  PHY_EDGE_ROW_226_3_Left_1090 (49.5720, 61.2900)
+    VDD    top            8.47    1.210%  clkbuf_leaf_11_clk (22.8960, 275.4000)
+    PASS  VDD sum of the levels 11.57 mV, 1.653% (limit 3.0%)
+    VSS    partition      2.89    0.413%  clkbuf_0__06216_ (50.6520, 61.0200)
+    VSS    top            9.01    1.286%  u_port3 (337.0120, 336.6840)
+    PASS  VSS sum of the levels 11.90 mV, 1.700% (limit 3.0%)
 
 Not run
 -------

@@ -344,6 +344,27 @@ router's, in tracks, and DRC the router's own markers.
      - 0 (0 after fill)
      - 98,212 (64.1%)
 
+   * - release 1.1 run, partition
+     - 7b6ff3b
+     - fch_port
+     - clean clone through GDS and views, whole sign-off (SIGNOFF PASS, 27 checks)
+     - +5.6 (sign-off)
+     - 0
+     - +8.8 FF (sign-off)
+     - 5 edges after repair
+     - 0
+     - 7,158 cells and macros (67.4%; 68.0% with taps)
+   * - release 1.1 run, top
+     - 7b6ff3b
+     - fch_top
+     - clean clone through fill, GDS and views (top route 16), whole sign-off (SIGNOFF PASS, 28 checks)
+     - +13.5 (sign-off), -8.6 global route
+     - 0
+     - +5.1 FF (sign-off)
+     - 15 edges, 21 after repair
+     - 0 (0 after fill)
+     - 98,196 (64.0%)
+
 Records of the runs that decided something, by title:
 
 * Cell count and tracker depth
@@ -368,3 +389,4 @@ Records of the runs that decided something, by title:
 * Partition global-route overflow
 * Release 1.0 sign-off run
 * Top global-route setup
+* Release 1.1 sign-off run

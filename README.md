@@ -10,46 +10,48 @@ The top (`fch_top`) carries the host spine with a request queue next to
 each partition, the fabric-manager configuration, and the merge of snoops
 and credit returns. The design is full size: 333,473 synthesized cells (8 x 36,574 in the partitions and 40,881 at the top) and 16 SRAMs.
 
-![Routed top level of release 1.0: eight partitions in two rows of four, the south row mirrored, with the spine's buses between the rows and the host pins on the west edge](doc/images/fch_top_final.png)
+![Routed top level of release 1.1: eight partitions in two rows of four, the south row mirrored, with the spine's buses between the rows and the host pins on the west edge](doc/images/fch_top_final.png)
 
 The routed partition, with its two SRAMs on the west side and its M6 band (south third) free of signal wires:
 
-![Routed partition of release 1.0](doc/images/fch_port_final.png)
+![Routed partition of releases 1.0 and 1.1](doc/images/fch_port_final.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 23c1f85 (tag `v1.0`). `make signoff` was run once
-from a clean clone of it into an empty build folder on a new machine, from
-14:11 to 16:51 UTC. It rebuilt both levels from their sources to GDS, signed
-each off and ran the project's own checks ("Release 1.0 sign-off run" in
-runs/). Both levels gave **SIGNOFF PASS**, the partition with 27 checks
-passed and the top with 28, and every project step passed. The sign-off
-command's lock check reads N/A in the clone, which has no locked limits
-beside it, and passes at both levels in the project's checkout. Later
-commits change only records, documents, `signoff/pending`, the CI script,
-the equivalence fault run and the name of the stage stamps' temporary file,
-so every figure below belongs to the layout of 23c1f85.
+Release 1.1 is commit 7b6ff3b (tag `v1.1`). Against release 1.0 (23c1f85)
+it changes the top's layout only: the top's keep-outs over the partitions
+except the supply nets, which clears the router's markers after fill, and
+the top's global route repairs setup a second time after its hold repair.
+`make signoff` was run once from a clean clone of it into an empty build
+folder, from 20:22 to 23:12 UTC ("Release 1.1 sign-off run" in runs/). It
+rebuilt both levels from their sources to GDS, signed each off and ran the
+project's own checks. Both levels gave **SIGNOFF PASS**, the partition with
+27 checks passed and the top with 28, and every project step passed. The
+sign-off command's lock check reads N/A in the clone, which has no locked
+limits beside it, and passes at both levels in the project's checkout.
+Later commits change only records, documents and `signoff/pending`, so
+every figure below belongs to the layout of 7b6ff3b.
 
 Signing off both levels does not close everything. Global routing leaves
-gcell edges over the router's adjusted capacity at both levels, 345
-partition pins take more than their budget on the routed top, and the
-top's worst output path misses by 11 ps when counted flat from the mean of
-all registers (What is open).
+gcell edges over the router's adjusted capacity at both levels, the top's
+global route misses setup by 8.6 ps before detailed routing meets it, and
+632 partition pins take more than their budget on the routed top (What is
+open). In the table, the release run is the release 1.1 run.
 
 | target | required | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels | release run (23c1f85) |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels | release 1.1 run (7b6ff3b) |
 | grants per 1,000 cycles, full load | at least 2,000 | 2,000 (partition), 2,000 in every partition (top) | release run, bench checks |
 | request to grant, no contention | at most 5 cycles | 4 at the partition's ports | release run, partition bench check |
 | partition setup and hold, routed | no negative slack | +5.6 ps at SS, +8.8 ps at FF (three modes) | release run, partition sign-off |
-| top setup and hold, routed | no negative slack | +14.6 ps at SS, +5.6 ps at FF (three modes); the flow after detailed routing +13.6 ps at SS, +5.6 ps at FF | release run, top sign-off and top route 14 |
-| crossing paths, flat across the hierarchy | no negative slack | setup +24.9 ps at SS, hold +23.7 ps at FF (also in scan shift) | release run, own checks |
-| router markers | none | 0 at both levels after detailed routing; top 29 in the router's check after fill, none in the merged GDS | release run |
-| global-route overflow | none | partition 5 gcell edges, top 26 after repair, none short of tracks | release run (open) |
+| top setup and hold, routed | no negative slack | +13.5 ps at SS, +5.1 ps at FF (three modes); the flow after detailed routing +15.8 ps at SS, +5.2 ps at FF | release run, top sign-off and top route 16 |
+| crossing paths, flat across the hierarchy | no negative slack | setup +27.2 ps at SS, hold +23.9 ps at FF (also in scan shift); the top's worst path flat +8.7 ps at SS | release run, own checks |
+| router markers | none | 0 at both levels, after detailed routing and after fill | release run |
+| global-route overflow | none | partition 5 gcell edges, top 21 after repair, none short of tracks | release run (open) |
 | clock slew | at most 60 ps at TT | partition 24.3 ps, top 29.3 ps | release run, sign-off clocks checks |
-| skew between the levels | at most 50 ps (plan) | 33.6 to 42.0 ps at SS | release run, own checks |
-| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.35% (VDD) and 0.28% (VSS), top 0.94% and 0.93% | release run, sign-off IR checks |
-| IR at 1.25 times full load, levels added | at most 3% per rail | 1.66% on VDD (11.60 mV) and 1.70% on VSS (11.90 mV) | release run, `make ir-scaled` |
+| skew between the levels | at most 50 ps (plan) | 34.7 to 43.1 ps at SS | release run, own checks |
+| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.35% (VDD) and 0.28% (VSS), top 0.93% and 0.93% | release run, sign-off IR checks |
+| IR at 1.25 times full load, levels added | at most 3% per rail | 1.65% on VDD (11.57 mV) and 1.70% on VSS (11.90 mV) | release run, `make ir-scaled` |
 | partition die area | at most 10,615 um2 | 10,614 um2 | release run, partition sign-off |
 | SLVT share of cells | at most 28% | 0% at both levels | release run, own checks |
 | flops behind clock gates | at least 95%, root and unit gates | partition 99.98%, whole design 99.90% | release run, own checks |
@@ -66,31 +68,26 @@ all registers (What is open).
 The routing and timing items stand in `signoff/pending` with their figures
 and causes. None of them is a check of the sign-off command.
 
-- Global-route overflow. The top leaves 26 gcell edges over the adjusted
-  capacity after repair (18 at the west edge, where the hosts' return
-  chains run up the west column) and the partition 5 of its own (in its M6 band,
-  where horizontal routes have M2 and M4 only). No edge is short of
-  tracks, and detailed routing ends with no marker at either level. Three
-  attempts at each level are recorded ("Top router findings", "Partition
-  global-route overflow"); the partition's band blockage cleared every edge
-  but cost the root clock gate's enable 39.5 ps.
-- The router's check after fill finds 29 markers between the top's VDD via
-  stacks and the partition abstract's merged obstruction at the east edges
-  of partitions 2 and 6. The merged GDS has no partition metal within
-  0.3 um of them, and the sign-off DRC passes.
-- Setup after the top's global route misses by 10.9 ps at SS (BISnp merge
-  to `host_bisnp_valid[2]`). Detailed routing meets it (+13.6 ps).
-- Partition port budgets. On the released top 345 partition pins take more
-  than their budget (`make budgets-top`: `scan_out` 648.5 ps against 630,
-  `bist_done` 334.6 against 320, `req_valid` 235.8 against 230; hold up to
-  -10.7 ps on `bist_done`). The top is closed against the partition's
-  timing views, and every crossing path keeps positive slack flat.
-- Counted flat from the mean clock arrival of all 62,191 registers, the
-  top's worst output path (to the credit output `host_crd_other[68]`)
-  misses its 425 ps budget by 11.0 ps at SS. The partitions' registers arrive 13 to 17 ps
-  before the top's own, which moves the reference 11.2 ps earlier; the rest
-  of the difference to the top's own session (+12.5 ps, counted from the
-  top's registers as the sign-off command does) was not traced.
+- Global-route overflow. The top leaves 21 gcell edges over the adjusted
+  capacity after repair (14 of the 19 in its report at the west edge,
+  where the host pins' repeater chains run up the west column) and the
+  partition 5 of its own (in its M6 band, where horizontal routes have M2
+  and M4 only). No edge is short of tracks, and detailed routing ends with
+  no marker at either level. Three attempts at each level are recorded
+  ("Top router findings", "Partition global-route overflow"); the
+  partition's band blockage cleared every edge but cost the root clock
+  gate's enable 39.5 ps.
+- Setup after the top's global route misses by 8.6 ps at SS (BIRsp entry
+  gates, and the device valids, whose slack follows the estimate of the
+  top's clock latency). Detailed routing meets it (+15.8 ps). Two attempts
+  are recorded ("Top global-route setup").
+- Partition port budgets. On the released top 632 partition pins take more
+  than their budget (`make budgets-top`: `req_valid` 240.5 ps against 230,
+  `scan_out` 645.7 against 630, `bist_done` 335.4 against 320; hold up to
+  -11.0 ps on `bist_done`). The top is closed against the partition's
+  timing views, and every crossing path keeps positive slack flat. Three
+  budget settings are recorded ("Partition port budgets measured on the
+  routed top").
 - Mutant top 11 (host 8's BIRsp granted to a partition without a free
   place) survives. No sequence at the top's ports takes every place next to
   a partition, and `make birsp-credit` shows the route's credit at 1 or more
@@ -123,15 +120,16 @@ copy of the IR feed points that the top's sign-off configuration reads
 (`make sources-top`). Every project check has a fault run that must fail.
 It ends with a line `N passed, N failed`. The partition's checks run
 beside the top's flow, and the top's checks in three groups. A trial from a
-clean clone with an empty HOME at commit c5feb22 gave 36 passed, 0 failed
-in 1,664 s, 27.7 minutes ("Stage run times", section CI at full size).
+clean clone with an empty HOME at commit cb5086c gave 37 passed, 0 failed
+in 1,760 s, 29.3 minutes, beside the release run's top sign-off ("Stage
+run times", section CI at full size).
 
 `make signoff` rebuilds both levels from their sources through the ECO
 stage to GDS and views, runs the sign-off command at both levels (partition
 first, `SIGNOFF_RECORD=--record` adds the figures to `runs/signoff.csv`),
 then the project's own scripts (netlist simulations, own checks, port
 budgets, power of the three workloads, the hand-off set, and IR at 1.25
-times), and fails on any failure. It took 2 hours 40 minutes in the release run.
+times), and fails on any failure. It took 2 hours 50 minutes in the release 1.1 run.
 
 Other targets: `make synth-port place-port views-port` and
 `make synth-top place-top route-top final-top gds-top views-top` for the
@@ -170,5 +168,6 @@ In doc/:
 - "Maribor-FCH power and IR drop": power of the three workloads and static
   IR drop per rail, with the run behind each figure.
 
-In runs/: "Runs", the table of runs, "Release 1.0 sign-off run", and a
+In runs/: "Runs", the table of runs, "Release 1.1 sign-off run" and
+"Release 1.0 sign-off run", and a
 record of each run that decided something.
