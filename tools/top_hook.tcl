@@ -11,3 +11,10 @@ set_net_routing -layers M6-M7 [get_nets -of_objects [get_pins -of_objects [get_c
 # -close_reachable they stop the repair of the paths that can close, the
 # partition readys among them.
 set_opt_config -area_per_period 10 -close_reachable 1
+
+# ESTIMATES
+# Where a stage names the extraction rules, the wire estimates foretell the
+# extraction from them in place of the platform's values for each layer.
+if {[info exists ::env(ESTIMATE_RULES)]} {
+    set_extraction_rules_file -flow $::env(ESTIMATE_RULES)
+}
