@@ -260,14 +260,19 @@ $(TOP_CTS_DIR)/$(TOP_DESIGN).odb: $(TOP_CTS_DIR)/inputs.sha
 cts-top: $(TOP_CTS_DIR)/$(TOP_DESIGN).odb
 
 # GLOBAL ROUTE
-# From here on the SDC is read with the tree built.
+# From here on the SDC is read with the tree built. The estimates on the
+# global routes foretell the extraction from the kit's rules (ESTIMATE_RULES):
+# with the platform's values for each layer they put the top's clock latency
+# at 570 ps against 523 ps extracted after detailed routing, the partitions'
+# clock pins 30 to 43 ps late, and the repair paid for misses that the
+# extraction did not have.
 $(TOP_GROUTE_DIR)/inputs.sha: FORCE | $(TOP_CTS_DIR)/$(TOP_DESIGN).odb
 	$(call stamp,$(TOP_CTS_DIR)/$(TOP_DESIGN).odb flow/top/groute.tcl flow/common/input_buffers.tcl $(TOP_REPORT_SCRIPTS) $(TOP_SDC_FILES) \
-	  $(TOP_REPAIR_LIBS),$(TOP_LAYOUT_VARS) $(TOP_REPAIR_VARS) TOP_INPUT_BUFFER_CELL)
+	  $(TOP_REPAIR_LIBS) $(RCX_RULES),$(TOP_LAYOUT_VARS) $(TOP_REPAIR_VARS) TOP_INPUT_BUFFER_CELL RCX_RULES)
 
 $(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb: $(TOP_GROUTE_DIR)/inputs.sha
 	$(call top_layout_run,groute,$(TOP_REPAIR_VARS),STAGE_INPUT=$(TOP_CTS_DIR)/$(TOP_DESIGN).odb CLOCK_TREE_BUILT=1 \
-	  INPUT_BUFFER_CELL=$(TOP_INPUT_BUFFER_CELL) $(top_repair_env))
+	  INPUT_BUFFER_CELL=$(TOP_INPUT_BUFFER_CELL) ESTIMATE_RULES=$(RCX_RULES) $(top_repair_env))
 
 groute-top: $(TOP_GROUTE_DIR)/$(TOP_DESIGN).odb
 
