@@ -97,3 +97,59 @@ The ECO, fill, GDS, views, equivalence and sign-off were not run on any
 attempt. The detailed route of 21be624 was not run, and none of the attempts
 was tried with a second placement seed. The pin-edge strip and cell padding
 in the band were not tried.
+
+Attempts after release 1.1
+--------------------------
+
+Four more probes, each rebuilt from the floorplan in a copy of the release
+1.1 build folder (partition route 11, commit 7b6ff3b) at four threads. None
+was taken further than the ECO stage, and none was kept.
+
+* Reference re-read (local branch probe-reference, f5d6c34). The port
+  delays count from the register whose clock arrives nearest the mean
+  (``at_mean_arrival`` in the SDC), and every stage read the SDC before it
+  set any parasitics, so that register was chosen on the cells' delays
+  alone. The probe reads the SDC again each time a stage behind the tree
+  sets new parasitics.
+* Pin-edge keep-out, four rows (local branch probe-pin-edge, 199efa2). The
+  two pin-edge edges lie in the first gcell row beside the spine's pins,
+  where port and hold buffers fill the rows to 0.81 and more. A hard
+  placement blockage over the first four rows (1.08 um, two gcell rows),
+  cut round the taps and end caps, keeps every cell out of them.
+* Pin-edge keep-out, two rows (0.54 um).
+* Both the re-read and the four-row keep-out.
+
+============================  ==========  ==========  ==========  ==========  ==========
+figure                        release     re-read     keep-out 4  keep-out 2  both
+                              1.1
+============================  ==========  ==========  ==========  ==========  ==========
+overflow, first route         6           6           1           5           1
+overflow, after repair        5           1           1           5           1
+groute SS setup WNS           +2.4 ps     -6.1 ps     -12.3 ps    -34.5 ps    -16.9 ps
+route SS setup WNS            +6.1 ps     +0.7 ps     -8.8 ps     -4.0 ps     -5.7 ps
+after the ECO stage           +6.1 ps     +0.7 ps     +2.1 ps     -4.0 ps,    +7.7 ps
+                                                                  stage fails
+route worst hold (FF)         +9.0 ps     +7.2 ps     +9.8 ps     +9.5 ps     +9.7 ps
+router markers                0           0           0           0           0
+utilization                   68.0%       68.0%       68.0%       68.1%       67.9%
+============================  ==========  ==========  ==========  ==========  ==========
+
+* The four-row keep-out clears both pin-edge edges and the three in the
+  band's middle. One edge is left at x 47.9 um, y 43.9 um, just inside the
+  band's north edge (46.8 um), in both runs that have it.
+* Two rows move the pin-edge congestion no further than the next gcell row
+  and leave four edges at x 65 to 68 um, y 94 to 96 um.
+* Every keep-out run misses at the global route on the device valids into
+  the root gate enable and the tracker (``dev_cpl_valid[1]`` to
+  ``u_root_gate.u_icg/ENA``, -12.3 ps with four rows, -34.5 ps with two),
+  the path that also failed the band blockages above. The ECO mends the
+  four-row runs after detailed routing but not the two-row one, whose miss
+  it finds no edit for.
+* The re-read leaves one edge after repair (x 53.6 um, y 0.6 to 1.1 um, at
+  the pin edge) but moves the worst path to ``req_ready`` at +0.7 ps after
+  detailed routing, 5.4 ps less than the release.
+
+The row ``fch_port_groute_overflow`` stays at 5 edges. The keep-out is the
+first change that takes the pin edge and the band's middle to zero, and
+what stands between it and a layout that closes is the root gate enable's
+sensitivity to placement, which no attempt has addressed.
