@@ -364,6 +364,66 @@ router's, in tracks, and DRC the router's own markers.
      - 15 edges, 21 after repair
      - 0 (0 after fill)
      - 98,196 (64.0%)
+   * - reference probe, top
+     - f5d6c34 (probe-reference)
+     - fch_top
+     - global placement through detailed route on the release 1.1 partition (not kept)
+     - -8.9 global route, +13.1 routed
+     - 0 routed
+     - +5.6 FF
+     - 15 edges, 12 after repair
+     - 0
+     - 98,242 (64.1%)
+   * - estimate probe, top
+     - 16aea5d
+     - fch_top
+     - global placement through detailed route on the release 1.1 partition (kept)
+     - +4.7 global route, +19.5 routed
+     - 0
+     - +7.8 FF
+     - 17 edges, 13 after repair
+     - 0
+     - 97,784 (63.8%)
+   * - reference probe, partition
+     - f5d6c34 (probe-reference)
+     - fch_port
+     - floorplan through ECO (not kept)
+     - -6.1 global route, +0.7 routed
+     - 0 routed
+     - +7.2 FF
+     - 6 edges, 1 after repair
+     - 0
+     - 7,222 cells and macros (68.0%)
+   * - pin-edge probe, four rows
+     - 199efa2 (probe-pin-edge)
+     - fch_port
+     - floorplan through ECO (not kept)
+     - -12.3 global route, -8.8 routed, +2.1 after the ECO
+     - -22.6 routed
+     - +9.8 FF
+     - 1 edge, 1 after repair
+     - 0
+     - 7,221 cells and macros (68.0%)
+   * - pin-edge probe, two rows
+     - 199efa2 with 0.54 um
+     - fch_port
+     - floorplan through ECO, which failed (not kept)
+     - -34.5 global route, -4.0 routed and after the ECO
+     - -4.0 routed
+     - +9.5 FF
+     - 5 edges, 5 after repair
+     - 0
+     - 7,232 cells and macros (68.1%)
+   * - reference and pin-edge probe
+     - f5d6c34 and 199efa2
+     - fch_port
+     - floorplan through ECO (not kept)
+     - -16.9 global route, -5.7 routed, +7.7 after the ECO
+     - -5.7 routed
+     - +9.7 FF
+     - 1 edge, 1 after repair
+     - 0
+     - 7,205 cells and macros (67.9%)
 
 Records of the runs that decided something, by title:
 

@@ -72,7 +72,7 @@ figure                                      release     reference   estimates
 register clock mean after global route      570.1 ps    568.5 ps    519.4 ps
 register clock mean after detailed route    522.9 ps    521.9 ps    521.7 ps
 partition clock pins after global route     276 to 295  276 to 295  245 to 254
-partition clock pins after detailed route   246 to 256  not read    246 to 255
+partition clock pins after detailed route   246 to 256  246 to 255  246 to 255
 setup after global route (SS)               -8.6 ps     -8.9 ps     +4.7 ps
 failing endpoints after global route        15          11          0
 gcell edges over, first route               15          15          17
@@ -80,8 +80,8 @@ gcell edges over after repair               21          12          13
 setup after detailed route (SS)             +15.8 ps    +13.1 ps    +19.5 ps
 hold after detailed route (FF)              +5.2 ps     +5.6 ps     +7.8 ps
 router markers after detailed route         0           0           0
-instances                                   118,165     not read    113,523
-cell and macro area                         98,196 um2  not read    97,784 um2
+instances                                   118,165     117,982     113,523
+cell and macro area                         98,196 um2  98,242 um2  97,784 um2
 ==========================================  ==========  ==========  ==========
 
 The clock means and pin arrivals after global route are the flow's
