@@ -294,3 +294,39 @@ The netlist after fill is the same as route 14's. The same check of the
 flagged keep-outs on route 14's database (the router's check alone, with
 the flag set by script) read 0 markers, against 29 with the keep-outs as
 they were.
+
+Overflow after release 1.1
+--------------------------
+
+Two later runs bear on the overflow, each rebuilt in a copy of a build
+folder at four threads.
+
+* The estimate probe (16aea5d, kept as release 1.2's layout; "Top
+  global-route setup") changes only the global route stage's estimates.
+  With less hold and setup repair behind them, the first route ends with
+  17 edges and the repair with 13: 10 vertical at the west edge (x 0.6 to
+  12 um, y 103 to 142 um and one at y 275 um) and 3 horizontal at the
+  spine's west entrance and at x 218 um.
+* Pin order probe (on the estimate probe; not kept). The nets over the
+  west-edge edges of the estimate probe are mostly the south hosts' BIRsp
+  inputs on their way from pins at y 99 to 114 um up to the BIRsp route in
+  the spine (43 of 177 net names on the ten vertical edges), then repeater
+  chains of the request lanes' west stage and the snoop outputs. The probe
+  put every host's BIRsp valid, data and ready pins at the end of its third
+  next to the middle third, and the other returns beyond them. The vertical
+  edges went (0 after repair), but the BIRsp nets then run east along
+  their own rows into the spine: the first route ended with 52 edges and
+  the repair with 17, all horizontal, at x 19 to 95 um, y 174 to 234 um and
+  one at x 148 um. Detailed routing met +13.1 ps at SS and +3.3 ps at FF.
+
+A vertical count of the release 1.1 guides across the column (x 0 to
+41 um) shows why the west edge stays near its capacity: 1,583 nets cross
+y = 137 um and 1,656 cross y = 141.6 um, about 95% of the column's
+adjusted vertical tracks there, and the densest gcells (27 to 31 nets
+against 27) are those within 12 um of the pins, while the rest of the
+column carries 15 to 25. Most of the crossing nets are the request lanes'
+own west-stage logic around the boundary of the middle third (about 1,000
+of 1,749 at y = 141.6 um) and the return paths of the outer thirds. The
+column is 41.04 um, the one width below 82 um on both the 0.432 um
+placement grid and the 0.57 um gcells; a wider column needs the gcells
+aligned to the partitions in another way, which was not tried.
