@@ -384,6 +384,16 @@ router's, in tracks, and DRC the router's own markers.
      - 17 edges, 13 after repair
      - 0
      - 97,784 (63.8%)
+   * - pin order probe, top
+     - fba6577 (probe-pin-order)
+     - fch_top
+     - floorplan through detailed route on the release 1.1 partition (not kept)
+     - +20.4 global route, +13.1 routed
+     - 0
+     - +3.3 FF
+     - 52 edges, 17 after repair
+     - 0
+     - 97,599 (63.7%)
    * - reference probe, partition
      - f5d6c34 (probe-reference)
      - fch_port

@@ -307,7 +307,7 @@ folder at four threads.
   17 edges and the repair with 13: 10 vertical at the west edge (x 0.6 to
   12 um, y 103 to 142 um and one at y 275 um) and 3 horizontal at the
   spine's west entrance and at x 218 um.
-* Pin order probe (on the estimate probe; not kept). The nets over the
+* Pin order probe (fba6577 on the local branch probe-pin-order, on the estimate probe; not kept). The nets over the
   west-edge edges of the estimate probe are mostly the south hosts' BIRsp
   inputs on their way from pins at y 99 to 114 um up to the BIRsp route in
   the spine (43 of 177 net names on the ten vertical edges), then repeater
