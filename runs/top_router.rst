@@ -307,8 +307,8 @@ folder at four threads.
   17 edges and the repair with 13: 10 vertical at the west edge (x 0.6 to
   12 um, y 103 to 142 um and one at y 275 um) and 3 horizontal at the
   spine's west entrance and at x 218 um.
-* Pin order probe (fba6577 on the local branch probe-pin-order, on the estimate probe; not kept). The nets over the
-  west-edge edges of the estimate probe are mostly the south hosts' BIRsp
+* Pin order probe (fba6577 on the local branch probe-pin-order, on the
+  estimate probe; not kept). The nets over the west-edge edges of the estimate probe are mostly the south hosts' BIRsp
   inputs on their way from pins at y 99 to 114 um up to the BIRsp route in
   the spine (43 of 177 net names on the ten vertical edges), then repeater
   chains of the request lanes' west stage and the snoop outputs. The probe
