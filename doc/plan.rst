@@ -726,7 +726,10 @@ inputs 235.8 ps, and three output groups break their hold contract by up
 to 10.7 ps ("Partition port budgets measured on the routed top"). Top
 route 16 (release 1.1) misses in the same groups, by up to 15.7 ps on
 setup and 11.0 ps on hold, 632 pins in all, with the crossing paths at
-+27.2 ps and +23.9 ps flat. A third setting, from routes 13 and 14 plus
++27.2 ps and +23.9 ps flat. Top route 17 (release 1.2) misses by up to
+16.0 ps on setup (``bist_done``, and ``rst_n`` by 9.6 ps) and 23.0 ps on
+hold (``bist_fail``), 446 pins, with the crossing paths at +25.8 ps and
++15.7 ps flat. A third setting, from routes 13 and 14 plus
 30 ps, cut the misses to four pins on a probe, but the top then moved
 ``dev_birsp_data[18]`` 47 ps over its budget and kept only +0.3 ps of its
 own, so it was not kept. The top is timed against the partition's views,

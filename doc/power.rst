@@ -18,9 +18,10 @@ We hold two kinds of figures:
 
 Every figure below names the run that made it and the commit of its
 netlist or layout. The figures are those of the release run (``make
-signoff`` from a clean clone of commit 7b6ff3b, "Release 1.1 sign-off run"),
+signoff`` from a clean clone of commit dbb9efe, "Release 1.2 sign-off run"),
 on the final netlists and parasitics that its sign-off runs passed. The
-release 1.0 run (commit 23c1f85) gave the same power figures.
+partition's figures are those of the release 1.0 and 1.1 runs, whose
+partition layout it repeats.
 
 Workloads
 ---------
@@ -78,33 +79,33 @@ Netlists behind the figures
 ---------------------------
 
 * Standard-cell power of the three workloads: the partition's final netlist
-  of partition route 11 and the top's final netlist of top route 16, both
-  rebuilt by the release run at commit 7b6ff3b (``make power`` in that run).
+  of partition route 11 and the top's final netlist of top route 17, both
+  rebuilt by the release run at commit dbb9efe (``make power`` in that run).
 * Power behind the IR figures: the release run's two sign-off runs, which
   read the same layouts.
 
 The power table of the release run names its tree as
-``v1.0-21-g7b6ff3b``, the description of commit 7b6ff3b.
+``v1.0-31-gdbb9efe``, the description of commit dbb9efe.
 
 Standard-cell power
 -------------------
 
-Release run (``make power`` at commit 7b6ff3b), typical corner, in mW:
+Release run (``make power`` at commit dbb9efe), typical corner, in mW:
 
 =================================  ======  =======  =====
 level                              full    partial  idle
 =================================  ======  =======  =====
 one partition, its own testbench   21.14            0.09
 eight partitions, top's runs       139.44  35.41    0.70
-top's own cells                    39.00   12.85    2.70
-whole design                       178.44  48.26    3.40
+top's own cells                    38.70   12.85    2.69
+whole design                       178.14  48.26    3.39
 =================================  ======  =======  =====
 
 =======  ========================  =======  ======
 ratio    release run               limit    result
 =======  ========================  =======  ======
 idle     1.9% of full load         15%      pass
-partial  27.0% of full load        38%      pass
+partial  27.1% of full load        38%      pass
 =======  ========================  =======  ======
 
 An idle partition takes about 0.1 mW, leakage and the clock up to its root
@@ -118,9 +119,10 @@ toggle more bits per cycle.
 
 Power final 1 (commit edd4a2b, before the request queues and the
 registered host ready) gave 174.35 mW at full load with the same ratios
-(1.9% and 27.1%). Between the two layouts the top's own cells rose from
-35.21 to 39.00 mW at full load and the eight partitions by 0.3 mW. We did
-not split the rise by change.
+(1.9% and 27.1%). Between that layout and release 1.1 the top's own cells
+rose from 35.21 to 39.00 mW at full load and the eight partitions by
+0.3 mW. We did not split the rise by change. Release 1.2's top, with 4,642
+fewer repair cells, takes 38.70 mW.
 
 SRAMs
 -----
@@ -135,9 +137,9 @@ only the power behind the IR figures.
 figure                             value      from
 =================================  =========  ==========================
 SRAMs at full load (16 x 3 mW)     48 mW      estimate
-whole design at full load          226.4 mW   release run plus the
+whole design at full load          226.1 mW   release run plus the
                                               SRAMs
-the same at 1.25 times             283.1 mW   release run plus the
+the same at 1.25 times             282.7 mW   release run plus the
                                               SRAMs
 busiest partition with its SRAMs   23.4 mW    release run plus the
                                               SRAMs

@@ -103,3 +103,12 @@ the release 1.1 run's top sign-off (``-j 10``), so the machine was
 oversubscribed for most of it: the partition's flow took 341 s, the top's
 1,046 s, the bench checks 582 and 1,475 s, the early check of the top
 289 s, and the new fault run 22 s.
+
+A trial from a clean clone of commit d338387 with an empty HOME, whose
+flow and CI files are those of release 1.2 (the global route's estimates
+from the extraction rules), gave ``37 passed, 0 failed in 2035 s``,
+33.9 minutes. It ran beside the release 1.2 run's partition sign-off and
+top layout: the partition's flow took 485 s, the top's 1,174 s, the bench
+checks 757 and 1,722 s, and the early checks 196 and 327 s. Its top global
+route met setup (``slack-top-groute``: WNS 0, the figure that the stage's
+report gives for a met setup), as in the release run.

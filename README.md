@@ -10,81 +10,81 @@ The top (`fch_top`) carries the host spine with a request queue next to
 each partition, the fabric-manager configuration, and the merge of snoops
 and credit returns. The design is full size: 333,473 synthesized cells (8 x 36,574 in the partitions and 40,881 at the top) and 16 SRAMs.
 
-![Routed top level of release 1.1: eight partitions in two rows of four, the south row mirrored, with the spine's buses between the rows and the host pins on the west edge](doc/images/fch_top_final.png)
+![Routed top level of release 1.2: eight partitions in two rows of four, the south row mirrored, with the spine's buses between the rows and the host pins on the west edge](doc/images/fch_top_final.png)
 
 The routed partition, with its two SRAMs on the west side and its M6 band (south third) free of signal wires:
 
-![Routed partition of releases 1.0 and 1.1](doc/images/fch_port_final.png)
+![Routed partition of releases 1.0 to 1.2](doc/images/fch_port_final.png)
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is commit 7b6ff3b (tag `v1.1`). Against release 1.0 (23c1f85)
-it changes the top's layout only: the top's keep-outs over the partitions
-except the supply nets, which clears the router's markers after fill, and
-the top's global route repairs setup a second time after its hold repair.
-`make signoff` was run once from a clean clone of it into an empty build
-folder, from 20:22 to 23:12 UTC ("Release 1.1 sign-off run" in runs/). It
-rebuilt both levels from their sources to GDS, signed each off and ran the
-project's own checks. Both levels gave **SIGNOFF PASS**, the partition with
-27 checks passed and the top with 28, and every project step passed. The
-sign-off command's lock check reads N/A in the clone, which has no locked
-limits beside it, and passes at both levels in the project's checkout.
-Later commits change only records, documents and `signoff/pending`, so
-every figure below belongs to the layout of 7b6ff3b.
+Release 1.2 is commit dbb9efe (tag `v1.2`). Against release 1.1 (7b6ff3b)
+it changes the top's global route only: its wire estimates now foretell the
+extraction from the kit's extraction rules, which takes the global route's
+estimate of the top's clock latency from 570 ps to 519 ps against 522 ps
+extracted, and its setup from -8.6 to +4.7 ps. `make signoff` was run once
+from a clean clone of it into an empty build folder, from 00:52 to @END@
+UTC ("Release 1.2 sign-off run" in runs/). It rebuilt both levels from
+their sources to GDS, signed each off and ran the project's own checks.
+Both levels gave **SIGNOFF PASS**, the partition with 27 checks passed and
+the top with @TOPN@, and every project step passed. The partition's layout
+is byte for byte that of releases 1.0 and 1.1. The sign-off command's lock
+check reads N/A in the clone, which has no locked limits beside it, and
+passes at both levels in the project's checkout. Later commits change only
+records, documents and `signoff/pending`, so every figure below belongs to
+the layout of dbb9efe.
 
 Signing off both levels does not close everything. Global routing leaves
-gcell edges over the router's adjusted capacity at both levels, the top's
-global route misses setup by 8.6 ps before detailed routing meets it, and
-632 partition pins take more than their budget on the routed top (What is
-open). In the table, the release run is the release 1.1 run.
+gcell edges over the router's adjusted capacity at both levels, and 446
+partition pins take more than their budget on the routed top (What is
+open). In the table, the release run is the release 1.2 run.
 
 | target | required | measured | from |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at both levels | PASS at both levels | release 1.1 run (7b6ff3b) |
+| sign-off | SIGNOFF PASS at both levels | PASS at both levels | release 1.2 run (dbb9efe) |
 | grants per 1,000 cycles, full load | at least 2,000 | 2,000 (partition), 2,000 in every partition (top) | release run, bench checks |
 | request to grant, no contention | at most 5 cycles | 4 at the partition's ports | release run, partition bench check |
 | partition setup and hold, routed | no negative slack | +5.6 ps at SS, +8.8 ps at FF (three modes) | release run, partition sign-off |
-| top setup and hold, routed | no negative slack | +13.5 ps at SS, +5.1 ps at FF (three modes); the flow after detailed routing +15.8 ps at SS, +5.2 ps at FF | release run, top sign-off and top route 16 |
-| crossing paths, flat across the hierarchy | no negative slack | setup +27.2 ps at SS, hold +23.9 ps at FF (also in scan shift); the top's worst path flat +8.7 ps at SS | release run, own checks |
+| top setup and hold, routed | no negative slack | @TS@ ps at SS, @TH@ ps at FF (three modes); the flow +4.7 ps at SS after global route, +19.5 ps at SS and +7.8 ps at FF after detailed routing | release run, top sign-off and top route 17 |
+| crossing paths, flat across the hierarchy | no negative slack | setup +25.8 ps at SS, hold +15.7 ps at FF (also in scan shift); the top's worst path flat +4.1 ps at SS | release run, own checks |
 | router markers | none | 0 at both levels, after detailed routing and after fill | release run |
-| global-route overflow | none | partition 5 gcell edges, top 21 after repair, none short of tracks | release run (open) |
-| clock slew | at most 60 ps at TT | partition 24.3 ps, top 29.3 ps | release run, sign-off clocks checks |
-| skew between the levels | at most 50 ps (plan) | 34.7 to 43.1 ps at SS | release run, own checks |
-| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.35% (VDD) and 0.28% (VSS), top 0.93% and 0.93% | release run, sign-off IR checks |
-| IR at 1.25 times full load, levels added | at most 3% per rail | 1.65% on VDD (11.57 mV) and 1.70% on VSS (11.90 mV) | release run, `make ir-scaled` |
+| global-route overflow | none | partition 5 gcell edges, top 13 after repair, none short of tracks | release run (open) |
+| clock slew | at most 60 ps at TT | partition 24.3 ps, top @SLEW@ ps | release run, sign-off clocks checks |
+| skew between the levels | at most 50 ps (plan) | 33.5 to 41.9 ps at SS | release run, own checks |
+| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.35% (VDD) and 0.28% (VSS), top @IRT@ | release run, sign-off IR checks |
+| IR at 1.25 times full load, levels added | at most 3% per rail | @IRS@ | release run, `make ir-scaled` |
 | partition die area | at most 10,615 um2 | 10,614 um2 | release run, partition sign-off |
 | SLVT share of cells | at most 28% | 0% at both levels | release run, own checks |
 | flops behind clock gates | at least 95%, root and unit gates | partition 99.98%, whole design 99.90% | release run, own checks |
 | top channels | under 12 um | 8.21 um between partitions, 6.05 to 6.21 um at the edges | release run, own checks |
-| idle power against full load | at most 15%, no SRAM selected | 1.9% of 178.4 mW, no SRAM selected | release run, `make power` |
-| partial power against full load | at most 38% | 27.0% | release run, `make power` |
-| coverage | 90% of lines and branches | partition 99.8% and 99.3%, top 99.9% and 99.2% | release run, coverage checks |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% and 70%, top 86.7% and 80% | release run, mutant checks |
+| idle power against full load | at most 15%, no SRAM selected | 1.9% of 178.1 mW, no SRAM selected | release run, `make power` |
+| partial power against full load | at most 38% | 27.1% | release run, `make power` |
+| coverage | 90% of lines and branches | partition 99.8% and 99.3%, top @COV@ | release run, coverage checks |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% and 70%, top @MUT@ | release run, mutant checks |
 | equivalence | final netlists proved equal to the RTL | proved at both levels | release run, equivalence checks; CI |
-| BIST on the final netlists | 5,120 cycles (plus at most 16 at the partition), faults reported | 5,121 cycles at the partition, 5,126 at the top's pins; stuck bits in two partitions at once reported with partition, bank and address | release run, `make bist-port bist-top` |
+| BIST on the final netlists | 5,120 cycles (plus at most 16 at the partition), faults reported | 5,121 cycles at the partition, 5,126 at the top's pins; stuck bits in two partitions at once reported with partition, bank and address | release run, netlist simulations |
 
 ## What is open
 
 The routing and timing items stand in `signoff/pending` with their figures
 and causes. None of them is a check of the sign-off command.
 
-- Global-route overflow. The top leaves 21 gcell edges over the adjusted
-  capacity after repair (14 of the 19 in its report at the west edge,
-  where the host pins' repeater chains run up the west column) and the
-  partition 5 of its own (in its M6 band, where horizontal routes have M2
-  and M4 only). No edge is short of tracks, and detailed routing ends with
-  no marker at either level. Three attempts at each level are recorded
-  ("Top router findings", "Partition global-route overflow"); the
-  partition's band blockage cleared every edge but cost the root clock
-  gate's enable 39.5 ps.
-- Setup after the top's global route misses by 8.6 ps at SS (BIRsp entry
-  gates, and the device valids, whose slack follows the estimate of the
-  top's clock latency). Detailed routing meets it (+15.8 ps). Two attempts
-  are recorded ("Top global-route setup").
-- Partition port budgets. On the released top 632 partition pins take more
-  than their budget (`make budgets-top`: `req_valid` 240.5 ps against 230,
-  `scan_out` 645.7 against 630, `bist_done` 335.4 against 320; hold up to
-  -11.0 ps on `bist_done`). The top is closed against the partition's
+- Global-route overflow. The top leaves 13 gcell edges over the adjusted
+  capacity after repair (10 vertical at the west edge, where the south
+  hosts' BIRsp inputs, the request lanes' west stage and the snoop outputs
+  cross into the middle third of the west column, whose vertical tracks
+  are about 95% taken there) and the partition 5 of its own (in its M6
+  band, where horizontal routes have M2 and M4 only). No edge is short of
+  tracks, and detailed routing ends with no marker at either level. The
+  attempts are recorded ("Top router findings", "Partition global-route
+  overflow"): at the partition, a keep-out of four rows along the spine pin
+  edge leaves 1 edge but costs the root clock gate's enable 12 ps at global
+  route; at the top, moving the BIRsp pins next to the middle third takes
+  the west edge to none and puts 17 edges into the spine.
+- Partition port budgets. On the released top 446 partition pins take more
+  than their budget (`make budgets-top`: `rst_n` 349.6 ps against 340,
+  `bist_done` 336.0 against 320, `req_valid` 231.1 against 230; hold up to
+  -23.0 ps on `bist_fail`). The top is closed against the partition's
   timing views, and every crossing path keeps positive slack flat. Three
   budget settings are recorded ("Partition port budgets measured on the
   routed top").
@@ -120,16 +120,16 @@ copy of the IR feed points that the top's sign-off configuration reads
 (`make sources-top`). Every project check has a fault run that must fail.
 It ends with a line `N passed, N failed`. The partition's checks run
 beside the top's flow, and the top's checks in three groups. A trial from a
-clean clone with an empty HOME at commit cb5086c gave 37 passed, 0 failed
-in 1,760 s, 29.3 minutes, beside the release run's top sign-off ("Stage
-run times", section CI at full size).
+clean clone with an empty HOME at commit d338387 gave 37 passed, 0 failed
+in 2,035 s, 34 minutes, beside the release 1.2 run's partition sign-off
+("Stage run times", section CI at full size).
 
 `make signoff` rebuilds both levels from their sources through the ECO
 stage to GDS and views, runs the sign-off command at both levels (partition
 first, `SIGNOFF_RECORD=--record` adds the figures to `runs/signoff.csv`),
 then the project's own scripts (netlist simulations, own checks, port
 budgets, power of the three workloads, the hand-off set, and IR at 1.25
-times), and fails on any failure. It took 2 hours 50 minutes in the release 1.1 run.
+times), and fails on any failure. It took @DUR@ in the release 1.2 run.
 
 Other targets: `make synth-port place-port views-port` and
 `make synth-top place-top route-top final-top gds-top views-top` for the
@@ -168,6 +168,6 @@ In doc/:
 - "Maribor-FCH power and IR drop": power of the three workloads and static
   IR drop per rail, with the run behind each figure.
 
-In runs/: "Runs", the table of runs, "Release 1.1 sign-off run" and
-"Release 1.0 sign-off run", and a
+In runs/: "Runs", the table of runs, the sign-off runs of releases 1.2,
+1.1 and 1.0, and a
 record of each run that decided something.
