@@ -199,10 +199,10 @@ on the released design.
        the split is 2.0% top and 0.4% partition.
      - Trial IR run on the first floorplan, then the sign-off IR check at
        both levels.
-     - passed: partition 0.35% against 0.4%; top 0.93% on VDD and 0.93%
+     - passed: partition 0.35% against 0.4%; top 0.95% on VDD and 0.93%
        on VSS against 2.0%, fed at 576 points a rail on the M9 straps under
        the bumps; both levels added at 1.25 times full-load power
-       1.65% on VDD and 1.70% on VSS against 3% (``make ir-scaled``); all in the release run
+       1.68% on VDD and 1.70% on VSS against 3% (``make ir-scaled``); all in the release run
        ("Maribor-FCH power and IR drop")
    * - R14
      - At the west ends of partitions 0 and 4 about 2,560 spine signals are

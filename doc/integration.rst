@@ -418,7 +418,7 @@ of the top is mirrored, so every device edge faces the die's outer edge.
   partition, and the top ORs the read data, which is 0 unless a partition
   answers.
 * Its clock pin is balanced with the spine registers to within 50 ps
-  (34.7 to 43.1 ps at SS on the released layout, own checks of the release
+  (33.5 to 41.9 ps at SS on the released layout, own checks of the release
   run).
 * Its scan pins connect straight to the die's outer edge.
 

@@ -845,13 +845,13 @@ level      workload                  power        sign-off at 1.0     own at 1.2
                                                   (VDD, VSS)          (VDD, VSS)
 =========  ========================  ===========  ==================  ==================
 partition  own testbench, full load  28.0 mW      0.35%, 0.28%        0.44%, 0.41%
-top        ``test=workload``         each copy    0.93%, 0.93%        1.21%, 1.29%
+top        ``test=workload``         each copy    0.95%, 0.93%        1.23%, 1.29%
                                      at 28.0 mW
-sum                                                                   1.65%, 1.70%
+sum                                                                   1.68%, 1.70%
 =========  ========================  ===========  ==================  ==================
 
 Both sums are within the 3%. The figures come from the release run
-(``make signoff`` at commit 7b6ff3b, "Release 1.1 sign-off run"): the
+(``make signoff`` at commit dbb9efe, "Release 1.2 sign-off run"): the
 sign-off IR checks of both levels, read from the command's voltage files,
 and the own analysis at 1.25 times on the two runs' power tables (``make
 ir-scaled``).

@@ -166,14 +166,14 @@ counts each of its eight copies at those 28.04 mW. Both are above the
 figures of ``make power`` (23.4 mW for the busiest partition with its
 SRAMs), so the IR figures err high.
 
-Sign-off IR check at the workload's power, in the release 1.1 run (commit
-7b6ff3b), read from the command's own voltage files:
+Sign-off IR check at the workload's power, in the release 1.2 run (commit
+dbb9efe), read from the command's own voltage files:
 
 =========  =================  =================  ======
 level      VDD                VSS                limit
 =========  =================  =================  ======
 partition  0.35% (2.46 mV)    0.28% (1.99 mV)    0.4%
-top        0.93% (6.50 mV)    0.93% (6.48 mV)    2.0%
+top        0.95% (6.65 mV)    0.93% (6.48 mV)    2.0%
 =========  =================  =================  ======
 
 Own analysis at 1.25 times full-load power, on the power tables of the
@@ -183,8 +183,8 @@ same two runs (``make ir-scaled`` in the release run):
 level      VDD                VSS
 =========  =================  =================
 partition  0.443% (3.10 mV)   0.413% (2.89 mV)
-top        1.210% (8.47 mV)   1.286% (9.01 mV)
-sum        1.653% (11.57 mV)  1.700% (11.90 mV)
+top        1.232% (8.63 mV)   1.286% (9.00 mV)
+sum        1.676% (11.73 mV)  1.700% (11.90 mV)
 limit      3.0%               3.0%
 =========  =================  =================
 

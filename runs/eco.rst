@@ -115,15 +115,15 @@ buffers that feed them and met all four in its own timing:
     replace_cell [get_cells {input_restore95095}] BUFx12f_ASAP7_75t_L
     replace_cell [get_cells {input_restore95093}] BUFx10_ASAP7_75t_L
 
-=============================  ======================  =========
-figure                         after detailed route    after ECO
-=============================  ======================  =========
-setup at SS                    4 ends, -13.3 ps, -27.5 0
-hold at FF                     0 (+2.3 ps)             0 (+2.3 ps)
-slew, capacitance              0, 0                    0, 0
-router markers                 104                     104
-run time                                               11 s report, 69 s apply
-=============================  ======================  =========
+=============================  ========================  =========
+figure                         after detailed route      after ECO
+=============================  ========================  =========
+setup at SS                    4 ends, -13.3 ps, -27.5   0
+hold at FF                     0 (+2.3 ps)               0 (+2.3 ps)
+slew, capacitance              0, 0                      0, 0
+router markers                 104                       104
+run time                                                 11 s report, 69 s apply
+=============================  ========================  =========
 
 The finish stage then read +2.4 ps at SS and +2.3 ps at FF, and the sign-off
 command's slack check on the final layout (``--only slack,electrical``)

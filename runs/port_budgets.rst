@@ -153,16 +153,16 @@ partition closed against it at +7.2 ps at SS and +9.7 ps at FF in the flow.
 The top was built on it from the floorplan in a build folder of its own,
 with the global route's second setup repair ("Top global-route setup").
 
-=====================================  ===============  ======================
-figure                                 top route 16     probe on the
-                                       (second setting) third setting
-=====================================  ===============  ======================
-partition pins over their budgets      632              4
-worst setup share over its budget      scan_out, 15.7   dev_birsp_data[18], 46.6
-worst hold contract missed             bist_done, 11.0  none
-setup after detailed route (SS, flow)  +15.8 ps         +0.3 ps
-hold after detailed route (FF, flow)   +5.3 ps          +3.4 ps
-=====================================  ===============  ======================
+=====================================  ================  ======================
+figure                                 top route 16      probe on the
+                                       (second setting)  third setting
+=====================================  ================  ======================
+partition pins over their budgets      632               4
+worst setup share over its budget      scan_out, 15.7    dev_birsp_data[18], 46.6
+worst hold contract missed             bist_done, 11.0   none
+setup after detailed route (SS, flow)  +15.8 ps          +0.3 ps
+hold after detailed route (FF, flow)   +5.3 ps           +3.4 ps
+=====================================  ================  ======================
 
 Route 16 misses in the same five groups as route 14 (spine inputs by
 10.5 ps, scan outputs by 15.7, BIST outputs by 15.4, and the hold contracts

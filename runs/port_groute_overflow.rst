@@ -128,7 +128,7 @@ overflow, after repair        5           1           1           5           1
 groute SS setup WNS           +2.4 ps     -6.1 ps     -12.3 ps    -34.5 ps    -16.9 ps
 route SS setup WNS            +6.1 ps     +0.7 ps     -8.8 ps     -4.0 ps     -5.7 ps
 after the ECO stage           +6.1 ps     +0.7 ps     +2.1 ps     -4.0 ps,    +7.7 ps
-                                                                  stage fails
+                                                                  fails
 route worst hold (FF)         +9.0 ps     +7.2 ps     +9.8 ps     +9.5 ps     +9.7 ps
 router markers                0           0           0           0           0
 utilization                   68.0%       68.0%       68.0%       68.1%       67.9%

@@ -34,20 +34,20 @@ The verdict was SIGNOFF FAIL, with 26 checks passed and three failed::
 
 The other checks passed. Figures of run 1:
 
-=========================  ===============================
-figure                     value
-=========================  ===============================
-setup slack, SS            +30.8 ps
-hold slack, FF             +9.4 ps
-clock latency, skew        251 ps, 9.2 ps
-clock slew                 24.9 ps
+==========================================================  =================================
+figure                                                      value
+==========================================================  =================================
+setup slack, SS                                             +30.8 ps
+hold slack, FF                                              +9.4 ps
+clock latency, skew                                         251 ps, 9.2 ps
+clock slew                                                  24.9 ps
 power (full-load workload) 28.0 mW, 6.3 mW of it the SRAMs
-IR drop                    0.46% VDD, 0.53% VSS
-utilization                67.8%
-router markers, DRC        0, 0
-coverage                   99.8% lines, 99.3% branches
-mutants                    93.3% of 30, 70% of 20 in control
-=========================  ===============================
+IR drop                                                     0.46% VDD, 0.53% VSS
+utilization                                                 67.8%
+router markers, DRC                                         0, 0
+coverage                                                    99.8% lines, 99.3% branches
+mutants                                                     93.3% of 30, 70% of 20 in control
+==========================================================  =================================
 
 IR trial (commit d10bde0)
 -------------------------

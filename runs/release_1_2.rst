@@ -12,7 +12,7 @@ records and documents. We cloned dbb9efe into an empty folder under
 
     SIGNOFF_RECORD=--record make signoff
 
-from 00:52 to @END@ UTC, @DURATION@, with a CI trial beside the partition's
+from 00:52 to 03:48 UTC, 2 hours 56 minutes, with a CI trial beside the partition's
 sign-off for 34 minutes ("Stage run times").
 
 Verdicts
@@ -20,7 +20,8 @@ Verdicts
 
 ::
 
-@VERDICTS@
+    SIGNOFF PASS fch_port: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fch_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 =================  =======  =======  ==========================================
 step               verdict  time     what it ran
@@ -29,7 +30,7 @@ layout-port        pass     352 s    ``make ci-port views-port``
 layout-top         pass     1,225 s  ``make ci-top-route final-top gds-top
                                      views-top``, beside signoff-port
 signoff-port       pass     2,718 s  ``signoff run signoff/fch_port.toml``
-signoff-top        @STOP@  @STOPT@  ``signoff run signoff/fch_top.toml``
+signoff-top        pass     7,402 s  ``signoff run signoff/fch_top.toml``
 netlist-sim        pass     168 s    scan flush, reset from X, BIST, random
                                      starts at both levels, beside
                                      signoff-top
@@ -38,7 +39,7 @@ budgets            pass     44 s     ``make budgets-top budgets-top-fault``
                                      (446 pins over, listed as open)
 power              pass     526 s    ``make power``
 handoff            pass     68 s     ``make handoff``
-ir                 @IR@   @IRT@    ``make ir-scaled ir-scaled-fault``
+ir                 pass     36 s     ``make ir-scaled ir-scaled-fault``
 =================  =======  =======  ==========================================
 
 The lock check reads N/A in the clone, because no locked limits lie beside
@@ -81,7 +82,32 @@ instances                                   118,165         113,523
 cell and macro area (utilization)           98,196 (64.0%)  97,784 (63.8%)
 ==========================================  ==============  ==============
 
-@TOPSIGNOFF@
+Every check of the top's sign-off run passed, in 2 hours 3 minutes at
+``-j 10``, DRC (320 windows) and mutants most of it::
+
+    figures: bench_grants_per_kcycle=2000 bench_cycles=2100 synth_cells=40881 die_area_um2=1.5465e+05
+             cell_area_um2=12422 wire_length_um=1.3607e+06 power_mw=262.18 period_ns=0.851
+             setup_slack_ns=0.017296 hold_slack_ns=0.007798 timed_endpoints=98796 exceptions=10
+
+==========================  ==============  ==============
+figure                      release 1.1     release 1.2
+==========================  ==============  ==============
+setup slack (SS)            +13.5 ps        +17.3 ps
+hold slack (FF)             +5.1 ps         +7.8 ps
+die                         374.1 x 413.4   374.1 x 413.4 um
+cell area (sign-off)        12,835 um2      12,422 um2
+power (full load, TT)       262.44 mW       262.18 mW
+IR drop, VDD and VSS        0.93%, 0.93%    0.95%, 0.93% (6.65, 6.48 mV)
+clock skew, slew            43.1, 29.3 ps   41.6, 30.2 ps
+lines, branches             99.9%, 99.2%    99.9%, 99.2%
+mutants, control            86.7%, 80%      86.7%, 80%
+router markers after fill   0               0
+overflow after repair       21              13
+==========================  ==============  ==============
+
+The IR figures per rail are read from the command's own voltage files
+(``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of the run); its own
+figure is the worse of the two, 0.95% (6.65 mV).
 
 Own checks
 ----------
@@ -105,7 +131,7 @@ idle and partial power          1.9% and 27.1% of 178.14 mW
 scan, reset, BIST, starts       every run BENCH PASS, SCAN PASS or RESET PASS;
                                 BIST 5,121 cycles at the partition, 5,126 at
                                 the top's pins
-IR at 1.25 times, added         @IRSUM@
+IR at 1.25 times, added         1.68% VDD, 1.70% VSS (at most 3%)
 ==============================  =====================================================
 
 Against release 1.1 the crossing paths kept less margin: flat setup from
@@ -125,7 +151,16 @@ against 320); the hold misses are ``bist_fail`` and ``bist_done`` (to
 device records (-5.0 ps) and outputs (-4.7 ps). ``scan_out``, over by up
 to 18.5 ps in release 1.1, now keeps 98.7 ps.
 
-@IRTABLE@
+The IR step adds each rail's worst drop of the two levels at 1.25 times the
+power of the two sign-off runs (``build/fch_top/ir_scaled/sum.rpt``)::
+
+    rail   level       drop_mV  drop_pct  worst at
+    VDD    partition      3.10    0.443%  PHY_EDGE_ROW_226_3_Left_1090 (49.5720, 61.2900)
+    VDD    top            8.63    1.232%  clkbuf_leaf_11_clk (22.8960, 275.4000)
+    PASS  VDD sum of the levels 11.73 mV, 1.676% (limit 3.0%)
+    VSS    partition      2.89    0.413%  clkbuf_0__06216_ (50.6520, 61.0200)
+    VSS    top            9.00    1.286%  u_port3 (337.0120, 336.6840)
+    PASS  VSS sum of the levels 11.90 mV, 1.700% (limit 3.0%)
 
 Not run
 -------

@@ -74,21 +74,21 @@ A trial from a clean clone of commit c5feb22 with an empty HOME gave
 ``36 passed, 0 failed in 1664 s``, 27.7 minutes, with nothing else on the
 machine:
 
-=====================================  ========  ==============================
-steps                                  seconds   notes
-=====================================  ========  ==============================
-partition flow to GDS and views        300       4 threads
-partition checks (beside the top flow) 388       one after another
-top flow to fill, GDS and views        1,075     4 threads, 90 s slower than
-                                                 alone
-early check of the placed top          248       group 1
-own checks and their fault runs        173       group 2
-hand-off, equivalence, simulations,    289       group 3, the longest
+======================================  ========  ==============================
+steps                                   seconds   notes
+======================================  ========  ==============================
+partition flow to GDS and views         300       4 threads
+partition checks (beside the top flow)  388       one after another
+top flow to fill, GDS and views         1,075     4 threads, 90 s slower than
+                                                  alone
+early check of the placed top           248       group 1
+own checks and their fault runs         173       group 2
+hand-off, equivalence, simulations,     289       group 3, the longest
 watch and their fault runs
-bench checks (``-j 3`` and ``-j 8``)   541,      beside the flows
-                                       1,402
-whole CI                               1,664
-=====================================  ========  ==============================
+bench checks (``-j 3`` and ``-j 8``)    541,      beside the flows
+                                        1,402
+whole CI                                1,664
+======================================  ========  ==============================
 
 The two flows now take 1,375 s of the 1,664, and the bench check of the
 top ends within the top's flow. Below this the flows themselves would have

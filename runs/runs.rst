@@ -434,6 +434,26 @@ router's, in tracks, and DRC the router's own markers.
      - 1 edge, 1 after repair
      - 0
      - 7,205 cells and macros (67.9%)
+   * - release 1.2 run, partition
+     - dbb9efe
+     - fch_port
+     - clean clone through GDS and views, whole sign-off (SIGNOFF PASS, 27 checks); layout as release 1.1
+     - +5.6 (sign-off)
+     - 0
+     - +8.8 FF (sign-off)
+     - 5 edges after repair
+     - 0
+     - 7,158 cells and macros (67.4%; 68.0% with taps)
+   * - release 1.2 run, top
+     - dbb9efe
+     - fch_top
+     - clean clone through fill, GDS and views (top route 17), whole sign-off (SIGNOFF PASS, 28 checks)
+     - +17.3 (sign-off), +4.7 global route
+     - 0
+     - +7.8 FF (sign-off)
+     - 17 edges, 13 after repair
+     - 0 (0 after fill)
+     - 97,784 (63.8%)
 
 Records of the runs that decided something, by title:
 
@@ -460,3 +480,4 @@ Records of the runs that decided something, by title:
 * Release 1.0 sign-off run
 * Top global-route setup
 * Release 1.1 sign-off run
+* Release 1.2 sign-off run

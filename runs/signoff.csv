@@ -17,16 +17,16 @@ fch_top,bench_cycles,2100
 fch_top,bench_grants_per_kcycle,2000
 fch_top,bench_steady_from_ns,193
 fch_top,bench_steady_to_ns,1469
-fch_top,cell_area_um2,12834.6
+fch_top,cell_area_um2,12422.1
 fch_top,core_area_um2,153329
 fch_top,die_area_um2,154647
 fch_top,excepted_endpoints,6
 fch_top,exceptions,10
-fch_top,hold_slack_ns,0.005092
+fch_top,hold_slack_ns,0.007798
 fch_top,max_delays_ns,10.851
 fch_top,period_ns,0.851
-fch_top,power_mw,262.441
-fch_top,setup_slack_ns,0.013538
+fch_top,power_mw,262.179
+fch_top,setup_slack_ns,0.017296
 fch_top,synth_cells,40881
 fch_top,timed_endpoints,98796
-fch_top,wire_length_um,1.35783e+06
+fch_top,wire_length_um,1.36074e+06

@@ -117,17 +117,17 @@ spine entrance and west column                   9      M2 and M4
 What we tried:
 
 ======================  ==========================================  ==========================  =================
-attempt                 change                                      first / repaired global      run time
+attempt                 change                                      first / repaired global     run time
                                                                     route, edges over
 ======================  ==========================================  ==========================  =================
 top route 6             merged abstract (before)                    29 / 26                     not kept
 top route 7             opened abstract (0ff6afd)                   28 / 22                     route failed
-router trial 1             joined abstract (92e9423)                   60 / 32                     626 s to route
+router trial 1          joined abstract (92e9423)                   60 / 32                     626 s to route
 region probe            west region cut to the spine's height       43 before the tree (17)     place only, 78 s
-adjustment probe        0.15, 0.20, 0.30 on router trial 1's tree          18, 44, 172 (60 at 0.25)    7 s each
+adjustment probe        0.15, 0.20, 0.30 on router trial 1's tree   18, 44, 172 (60 at 0.25)    7 s each
 iteration probe         ``-congestion_iterations 50``               60                          7 s
-router trial 2             M3 pair 0.594 um apart (329e84c)            31 / 31                     499 s to route
-router trial 3            VSS strap halfway between VDD straps        71 / 38                     609 s to route
+router trial 2          M3 pair 0.594 um apart (329e84c)            31 / 31                     499 s to route
+router trial 3          VSS strap halfway between VDD straps        71 / 38                     609 s to route
 ======================  ==========================================  ==========================  =================
 
 Run times are those of the stages from floorplan to detailed route. Top
@@ -157,7 +157,7 @@ Timing
 ------
 
 ==================  ===========  ===========  ===========  ===========  ===========
-figure              route 6      route 7      router trial 1      router trial 2      router trial 3
+figure              route 6      route 7      trial 1      trial 2      trial 3
 ==================  ===========  ===========  ===========  ===========  ===========
 GR setup WNS (SS)   -13.4 ps     -20.2 ps     -46.3 ps     -20.2 ps     -42.3 ps
 GR setup TNS        -84.0 ps     -773.5 ps    -624.9 ps    -929.8 ps    -1,325.7 ps

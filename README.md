@@ -22,16 +22,17 @@ Release 1.2 is commit dbb9efe (tag `v1.2`). Against release 1.1 (7b6ff3b)
 it changes the top's global route only: its wire estimates now foretell the
 extraction from the kit's extraction rules, which takes the global route's
 estimate of the top's clock latency from 570 ps to 519 ps against 522 ps
-extracted, and its setup from -8.6 to +4.7 ps. `make signoff` was run once
-from a clean clone of it into an empty build folder, from 00:52 to @END@
+extracted, and the global route's setup at SS from -8.6 to +4.7 ps. `make signoff` was run once
+from a clean clone of it into an empty build folder, from 00:52 to 03:48
 UTC ("Release 1.2 sign-off run" in runs/). It rebuilt both levels from
 their sources to GDS, signed each off and ran the project's own checks.
 Both levels gave **SIGNOFF PASS**, the partition with 27 checks passed and
-the top with @TOPN@, and every project step passed. The partition's layout
+the top with 28, and every project step passed. The partition's layout
 is byte for byte that of releases 1.0 and 1.1. The sign-off command's lock
 check reads N/A in the clone, which has no locked limits beside it, and
 passes at both levels in the project's checkout. Later commits change only
-records, documents and `signoff/pending`, so every figure below belongs to
+records, documents, `signoff/pending` and an analysis script
+(`scripts/rc_fit.py`), none of the flow, so every figure below belongs to
 the layout of dbb9efe.
 
 Signing off both levels does not close everything. Global routing leaves
@@ -45,22 +46,22 @@ open). In the table, the release run is the release 1.2 run.
 | grants per 1,000 cycles, full load | at least 2,000 | 2,000 (partition), 2,000 in every partition (top) | release run, bench checks |
 | request to grant, no contention | at most 5 cycles | 4 at the partition's ports | release run, partition bench check |
 | partition setup and hold, routed | no negative slack | +5.6 ps at SS, +8.8 ps at FF (three modes) | release run, partition sign-off |
-| top setup and hold, routed | no negative slack | @TS@ ps at SS, @TH@ ps at FF (three modes); the flow +4.7 ps at SS after global route, +19.5 ps at SS and +7.8 ps at FF after detailed routing | release run, top sign-off and top route 17 |
+| top setup and hold, routed | no negative slack | +17.3 ps at SS, +7.8 ps at FF (three modes); the flow +4.7 ps at SS after global route, +19.5 ps at SS and +7.8 ps at FF after detailed routing | release run, top sign-off and top route 17 |
 | crossing paths, flat across the hierarchy | no negative slack | setup +25.8 ps at SS, hold +15.7 ps at FF (also in scan shift); the top's worst path flat +4.1 ps at SS | release run, own checks |
 | router markers | none | 0 at both levels, after detailed routing and after fill | release run |
 | global-route overflow | none | partition 5 gcell edges, top 13 after repair, none short of tracks | release run (open) |
-| clock slew | at most 60 ps at TT | partition 24.3 ps, top @SLEW@ ps | release run, sign-off clocks checks |
+| clock slew | at most 60 ps at TT | partition 24.3 ps, top 30.2 ps | release run, sign-off clocks checks |
 | skew between the levels | at most 50 ps (plan) | 33.5 to 41.9 ps at SS | release run, own checks |
-| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.35% (VDD) and 0.28% (VSS), top @IRT@ | release run, sign-off IR checks |
-| IR at 1.25 times full load, levels added | at most 3% per rail | @IRS@ | release run, `make ir-scaled` |
+| static IR drop at the workload | 0.4% partition, 2.0% top | partition 0.35% (VDD) and 0.28% (VSS), top 0.95% and 0.93% | release run, sign-off IR checks |
+| IR at 1.25 times full load, levels added | at most 3% per rail | 1.68% on VDD (11.73 mV) and 1.70% on VSS (11.90 mV) | release run, `make ir-scaled` |
 | partition die area | at most 10,615 um2 | 10,614 um2 | release run, partition sign-off |
 | SLVT share of cells | at most 28% | 0% at both levels | release run, own checks |
 | flops behind clock gates | at least 95%, root and unit gates | partition 99.98%, whole design 99.90% | release run, own checks |
 | top channels | under 12 um | 8.21 um between partitions, 6.05 to 6.21 um at the edges | release run, own checks |
 | idle power against full load | at most 15%, no SRAM selected | 1.9% of 178.1 mW, no SRAM selected | release run, `make power` |
 | partial power against full load | at most 38% | 27.1% | release run, `make power` |
-| coverage | 90% of lines and branches | partition 99.8% and 99.3%, top @COV@ | release run, coverage checks |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% and 70%, top @MUT@ | release run, mutant checks |
+| coverage | 90% of lines and branches | partition 99.8% and 99.3%, top 99.9% and 99.2% | release run, coverage checks |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 93.3% and 70%, top 86.7% and 80% | release run, mutant checks |
 | equivalence | final netlists proved equal to the RTL | proved at both levels | release run, equivalence checks; CI |
 | BIST on the final netlists | 5,120 cycles (plus at most 16 at the partition), faults reported | 5,121 cycles at the partition, 5,126 at the top's pins; stuck bits in two partitions at once reported with partition, bank and address | release run, netlist simulations |
 
@@ -129,7 +130,7 @@ stage to GDS and views, runs the sign-off command at both levels (partition
 first, `SIGNOFF_RECORD=--record` adds the figures to `runs/signoff.csv`),
 then the project's own scripts (netlist simulations, own checks, port
 budgets, power of the three workloads, the hand-off set, and IR at 1.25
-times), and fails on any failure. It took @DUR@ in the release 1.2 run.
+times), and fails on any failure. It took 2 hours 56 minutes in the release 1.2 run.
 
 Other targets: `make synth-port place-port views-port` and
 `make synth-top place-top route-top final-top gds-top views-top` for the
