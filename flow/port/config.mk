@@ -94,6 +94,14 @@ M6_STRAP         = 0.288 0.096 5.4 0.513
 
 # PLACEMENT
 PLACE_DENSITY    = 0.70
+
+# The band has no M6 for the partition's signals, so it keeps about 70% of the
+# horizontal tracks of the rest of the core (M2 and M4 against M2, M4 and M6).
+# A partial blockage holds the placer's cell density there below the target.
+# The placer counts the blockage against its target, so 90 holds the band near
+# 0.9 x 0.70 = 0.63.
+BAND_MAX_DENSITY = 90
+
 SCAN_CHAINS      = 12
 SCAN_OUT_BUFFER  = BUFx2_ASAP7_75t_L
 
@@ -108,10 +116,13 @@ SCAN_FLOPS       = DFFHQNx1_ASAP7_75t_L:SDFHx1_ASAP7_75t_L \
 # for hold, in one session.
 REPAIR_CORNERS   = slow fast
 
-# The root gate goes to the middle of the die, between the device valids on
-# the north edge and the spine valids on the south edge that make its enable.
+# The root gate goes between the device valids on the north edge and the
+# spine valids on the south edge that make its enable. The middle of the die
+# lies inside u_bank1 (x 30.78 to 47.5 um), so the gate goes into the channel
+# between the banks, where the tree builder had put it on the rebuild at
+# 23c1f85.
 ROOT_GATE        = u_root_gate.u_icg
-ROOT_GATE_AT     = 37.8 70.2
+ROOT_GATE_AT     = 27.65 63.18
 
 # Each SRAM's clock pin gets a buffer 0.3 um east of it, behind its bank gate.
 SRAM_BANKS       = u_bank0 u_bank1

@@ -39,6 +39,11 @@ foreach bank $::env(SRAM_BANKS) {
 }
 detailed_placement
 
+# The tree builder moves clock gates, and took the root gate from the channel
+# to east of u_bank1 once the band was placed at a lower density, 27 um from
+# the cell that drives its enable. The gate is held where it was put.
+$root setPlacementStatus FIRM
+
 # CLOCK TREE
 clock_tree_synthesis {*}$::env(CTS_ARGS)
 report_cts -out_file $::env(STAGE_DIR)/cts.rpt

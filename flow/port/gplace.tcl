@@ -1,8 +1,14 @@
 # DESIGN
 source flow/port/load.tcl
 
+# M6 BAND
+# The legalizer takes a partial blockage as a full one, so the blockage is
+# removed once the cells are spread.
+set band_blockage [create_blockage -region $::env(M6_BAND) -max_density $::env(BAND_MAX_DENSITY)]
+
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
+odb::dbBlockage_destroy $band_blockage
 
 # SCAN FLOP PLACES
 # The chains are ordered from these places before the detailed placement.
