@@ -80,8 +80,8 @@ synth-port: $(PORT_NETLIST)
 # LAYOUT STAGES
 LAYOUT_LIBS = $(LIBS_SLOW)
 LAYOUT_VARS = PNR_VERSION THREADS PORT_DESIGN PLATFORM_DIR TECH_LEF CELL_LEFS SRAM_LEF SRAM_MASTER TRACKS_TCL SETRC_TCL \
-              SITE LAYOUT_LIBS LAYOUT_DONT_USE CLOCK_GATE_CELL M6_BAND
-LOAD_SCRIPTS = flow/port/load.tcl flow/port/routing.tcl
+              SITE LAYOUT_LIBS LAYOUT_DONT_USE HOLD_DELAY_CELLS CLOCK_GATE_CELL M6_BAND
+LOAD_SCRIPTS = flow/port/load.tcl flow/port/routing.tcl flow/common/hold_repair.tcl
 layout_run = @env $(call stage_env,$(LAYOUT_VARS) $(2)) $(3) STAGE_DIR=$(@D) \
   $(RUN_STAGE) --stage $(1) --log $(@D)/$(1).log --summary $(@D)/stage.txt -- $(PNR) flow/port/$(1).tcl
 

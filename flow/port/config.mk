@@ -42,6 +42,11 @@ SYNTH_EFFORT     = medium
 # Repairs may size the scan flops but never bring plain flops back.
 LAYOUT_DONT_USE  = *_ASAP7_75t_R DFF* DHL* DLL* ICG* *x1p*_ASAP7* *xp*_ASAP7*
 
+# Hold repair alone may use the delay cells, which give about twice the delay
+# of a buffer of their area. The x1p and xp bar above keeps them out of every
+# other repair.
+HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
+
 # FLOORPLAN
 # The outline is fixed at RTL freeze from 63% utilization of cells and macros
 # after synthesis and scan. The frozen RTL gives 62.7%, so the first cut stays.

@@ -33,4 +33,5 @@ source $::env(SETRC_TCL)
 set_wire_rc -clock -layer M5
 
 set_dont_use $::env(LAYOUT_DONT_USE)
+source flow/common/hold_repair.tcl
 source flow/port/routing.tcl

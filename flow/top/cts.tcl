@@ -17,7 +17,7 @@ estimate_parasitics -placement
 # REPAIR
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_hold $::env(TOP_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 

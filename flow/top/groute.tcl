@@ -10,7 +10,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(TOP_HOLD_MARGIN)
+repair_hold $::env(TOP_HOLD_MARGIN)
 
 source flow/common/input_buffers.tcl
 detailed_placement

@@ -33,6 +33,7 @@ source $::env(SETRC_TCL)
 set_wire_rc -clock -layer M5
 
 set_dont_use $::env(LAYOUT_DONT_USE)
+source flow/common/hold_repair.tcl
 source flow/top/routing.tcl
 
 # Settings that only the place-and-route tool takes stand in its hook.

@@ -160,11 +160,11 @@ TOP_LAYOUT_LIBS   = $(TOP_CORNER_LIBS_slow)
 TOP_TYPICAL_LIBS  = $(TOP_CORNER_LIBS_typical)
 # The tool's own settings for the top, where the tools' folder has them.
 TOP_PNR_HOOK      = $(wildcard tools/top_hook.tcl)
-TOP_LOAD_SCRIPTS  = flow/top/load.tcl flow/top/routing.tcl $(TOP_PNR_HOOK)
+TOP_LOAD_SCRIPTS  = flow/top/load.tcl flow/top/routing.tcl flow/common/hold_repair.tcl $(TOP_PNR_HOOK)
 TOP_REPORT_SCRIPTS = $(TOP_LOAD_SCRIPTS) flow/top/summary.tcl flow/common/timing_report.tcl
-TOP_LAYOUT_VARS   = PNR_VERSION THREADS TECH_LEF CELL_LEFS TRACKS_TCL SETRC_TCL SITE LAYOUT_DONT_USE \
+TOP_LAYOUT_VARS   = PNR_VERSION THREADS TECH_LEF CELL_LEFS TRACKS_TCL SETRC_TCL SITE LAYOUT_DONT_USE HOLD_DELAY_CELLS \
                     TOP_LAYOUT_LIBS PARTITION_LEF TOP_SDC TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENT
-top_layout_env    = $(call stage_env,THREADS TECH_LEF CELL_LEFS TRACKS_TCL SETRC_TCL SITE LAYOUT_DONT_USE PARTITION_LEF \
+top_layout_env    = $(call stage_env,THREADS TECH_LEF CELL_LEFS TRACKS_TCL SETRC_TCL SITE LAYOUT_DONT_USE HOLD_DELAY_CELLS PARTITION_LEF \
                     TOP_SDC TOP_SIGNAL_LAYERS TOP_CLOCK_LAYERS TOP_GRT_ADJUSTMENT TOP_PNR_HOOK) LAYOUT_LIBS='$(TOP_LAYOUT_LIBS)' \
                     STAGE_DIR=$(@D)
 top_layout_run    = @env $(top_layout_env) $(call stage_env,$(2)) $(3) \
