@@ -129,8 +129,11 @@ TOP_CORNER_LIBS_fast    = $(LIBS_FAST) $(PARTITION_VIEWS)/fch_port_fast.lib
 TOP_REPAIR_CORNERS = slow fast
 
 # The tree keeps the skew bound of the partition, because the registers on
-# port paths must stay within 30 ps of the mean arrival.
-TOP_CTS_ARGS      = $(CTS_ARGS)
+# port paths must stay within 30 ps of the mean arrival. Where blocks cover
+# much of the core the tree builder puts a double-spacing rule on every level
+# of the tree, and each trunk along an M6 strap row then took the row's last
+# M4 track, so only the root keeps the rule.
+TOP_CTS_ARGS      = $(CTS_ARGS) -apply_ndr root_only
 
 # Hold keeps 5 ps beyond the 8 ps of uncertainty for the step from estimated
 # to extracted wires.
