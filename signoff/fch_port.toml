@@ -40,7 +40,7 @@ load_ff = 5.0
 [[timing.port]]
 name = ["req_valid*", "req_hdr*", "birsp_*", "bisnp_*", "crd_*", "cfg_*"]
 modes = ["func", "mbist"]
-input_ns = [0.010, 0.230]
+input_ns = [0.0, 0.230]
 output_ns = [-0.030, 0.390]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5.0

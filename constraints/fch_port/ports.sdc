@@ -11,9 +11,7 @@ set outside [at_mean_arrival clk]
 set spine_inputs [get_ports {req_valid* req_hdr* birsp_valid birsp_data* bisnp_ready cfg_*} -filter "direction == input"]
 set spine_outputs [get_ports {birsp_ready bisnp_valid bisnp_data* crd_* cfg_*} -filter "direction == output"]
 set_input_delay {*}$outside -max 230 $spine_inputs
-# The spine inputs come from the top's registers, which the routed top holds
-# at least 19.5 ps past the mean arrival at FF; the minimum keeps 10 ps of it.
-set_input_delay {*}$outside -min 10 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
 set_output_delay {*}$outside -max 390 $spine_outputs
 set_output_delay {*}$outside -min -30 $spine_outputs
 
