@@ -88,7 +88,7 @@ layout_run = @env $(call stage_env,$(LAYOUT_VARS) $(2)) $(3) STAGE_DIR=$(@D) \
 # FLOORPLAN
 FLOORPLAN_VARS = DIE_WIDTH DIE_HEIGHT SRAM_ORIENT SRAM_WEST_X SRAM_CHANNEL SRAM_HALO TAP_CELL \
                  TAP_DISTANCE RAIL_WIDTH M5_STRAP M6_STRAP PIN_LAYER PIN_MARGIN NORTH_PINS PIN_BESIDE \
-                 SCAN_FLOPS SYNTH_SDC
+                 SCAN_FLOPS SYNTH_SDC SOUTH_PIN_KEEPOUT
 
 $(FLOORPLAN_DIR)/inputs.sha: FORCE | $(PORT_NETLIST)
 	$(call stamp,$(PORT_NETLIST) flow/port/floorplan.tcl flow/port/macros.tcl flow/port/pdn.tcl \

@@ -68,6 +68,13 @@ TAP_DISTANCE     = 25
 # third nearest the spine, so no partition signal uses M6 there.
 M6_BAND          = 0 0 $(DIE_WIDTH) 46.8
 
+# Two rows along the south pin edge are kept free of cells, so that the pins'
+# wires turn into the core over free M2 and M4. The port, input and hold
+# buffers had filled the first gcell row beside the pins, where the global
+# route overflowed. Four rows also cleared it, but left setup misses that
+# the ECO stage could not mend.
+SOUTH_PIN_KEEPOUT = 0.54
+
 # PINS
 # Device ports and the scan chain ports on the north edge, so that the chains
 # reach the die's edge without entering the spine, the rest on the south edge.

@@ -32,6 +32,34 @@ source flow/port/pdn.tcl
 # PINS
 source $::env(PIN_SCRIPT)
 
+# SPINE PIN EDGE
+# The south edge carries the spine's pins, and in the band the horizontal
+# routes have M2 and M4 only. No cell stands in the rows along that edge, so
+# that the pins' wires turn into the core over free M2 and M4.
+# The taps and end caps in those rows stay, so the blockage spans the gaps
+# between them.
+set block [ord::get_db_block]
+set depth [ord::microns_to_dbu $::env(SOUTH_PIN_KEEPOUT)]
+set fixed {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && [$box yMin] < $depth} {
+        lappend fixed [list [$box xMin] [$box xMax]]
+    }
+}
+set x 0
+foreach span [lsort -integer -index 0 $fixed] {
+    lassign $span low high
+    if {$low > $x} {
+        odb::dbBlockage_create $block $x 0 $low $depth
+    }
+    set x [expr {max($x, $high)}]
+}
+set die_width [ord::microns_to_dbu $::env(DIE_WIDTH)]
+if {$x < $die_width} {
+    odb::dbBlockage_create $block $x 0 $die_width $depth
+}
+
 # SCAN FLOPS
 source flow/common/scan_swap.tcl
 
