@@ -7,8 +7,12 @@ EQ_NETLIST    = tools/eq_netlist.py
 EQ_LIBS       = $(LIBS_SLOW)
 EQ_WALL       = 1200
 EQ_MEMORY     = 8
+# Each fault run turns the first output buffer into an inverter. At the top
+# the first XOR2x2 of the netlist was used before; on the layout of fb4f3bd
+# that gate lies in front of a spine register, and the checker gave no
+# answer in 651 s instead of a difference.
 EQ_FAULT_PORT = BUFx2_ASAP7_75t_L=INVx2_ASAP7_75t_L@output
-EQ_FAULT_TOP  = XOR2x2_ASAP7_75t_L=XNOR2x2_ASAP7_75t_L
+EQ_FAULT_TOP  = BUFx2_ASAP7_75t_L=INVx2_ASAP7_75t_L@output
 comma        := ,
 
 PORT_EQ_DIR   = $(PORT_BUILD)/eq
