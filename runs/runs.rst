@@ -454,6 +454,56 @@ router's, in tracks, and DRC the router's own markers.
      - 17 edges, 13 after repair
      - 0 (0 after fill)
      - 97,784 (63.8%)
+   * - partition probes after release 1.2
+     - 4c1b79a
+     - fch_port
+     - global route to ECO, eleven probes ("Partition global-route overflow")
+     - +6.2 to -32.8 global route, +0.1 to +8.7 after the ECO
+     - not kept
+     - +6.5 to +10.1 FF
+     - 0 to 8 edges first, 0 to 4 after repair
+     - 0
+     - not kept
+   * - top probes after release 1.2
+     - 4c1b79a
+     - fch_top
+     - global route to ECO, eight probes ("Top router findings")
+     - -19.1 to +11.3 global route
+     - not kept
+     - +1.9 to +8.3 FF
+     - 2 to 23 edges first, 5 to 21 after repair
+     - 0
+     - 102,946 to 114,014 instances
+   * - budget model probes
+     - c2e5801
+     - both
+     - top timed against the partition's budgets, five steps ("Partition port budgets measured on the routed top")
+     - -31.3 to -3.4 after detailed route
+     - not kept
+     - -3.8 to +8.2 FF
+     - 10 to 26 edges after repair
+     - 0
+     - not kept
+   * - release 1.3 run, partition
+     - fb4f3bd
+     - fch_port
+     - clean clone through the ECO stage, GDS and views, whole sign-off (SIGNOFF PASS, 27 checks)
+     - +3.0 (sign-off), -20.7 global route, -19.5 detailed route
+     - 0
+     - +9.3 FF (sign-off)
+     - 0 edges, 0 after repair
+     - 0
+     - 7,167 cells and macros (67.5% with taps)
+   * - release 1.3 run, top
+     - fb4f3bd
+     - fch_top
+     - clean clone through fill, GDS and views (top route 18), whole sign-off (SIGNOFF PASS, 28 checks)
+     - +33.9 (sign-off), +9.6 global route
+     - 0
+     - +8.1 FF (sign-off)
+     - 21 edges, 1 after repair
+     - 0 (0 after fill)
+     - 96,764 (63.1%)
 
 Records of the runs that decided something, by title:
 
@@ -481,3 +531,4 @@ Records of the runs that decided something, by title:
 * Top global-route setup
 * Release 1.1 sign-off run
 * Release 1.2 sign-off run
+* Release 1.3 sign-off run
