@@ -82,7 +82,18 @@ that any start shows at a pin. It is found in frame 2, in 60 s::
 
     "why":"the designs differ at birsp_ready in frame 2; suspect cell output3646 (INVx2_ASAP7_75t_L)"
 
-The top's fault run keeps the ``XOR2x2`` change, which has passed there.
+The top's fault run kept the ``XOR2x2`` change until the layout of
+fb4f3bd, whose first ``XOR2x2`` (``_044632_``) lies in front of a spine
+register. The checker then paired no registers and ended without an answer
+after 651 s (exit 2), which the target counts as a failure, so the CI trial
+at that commit failed it::
+
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+Since c862f4e the top's fault run also turns its first output buffer into
+an inverter, and the checker reports the difference in 7 s on the same
+netlist (``Verdict: NOT-EQUIVALENT (exit 1)``). The proof of the unchanged
+netlists passed in that trial at both levels.
 ``tools/eq_netlist.py --change-gate FROM=TO@PREFIX`` picks the first
 instance of ``FROM`` whose name starts with ``PREFIX``, and fails when there
 is none.

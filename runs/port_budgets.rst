@@ -177,3 +177,59 @@ the probe (``make check-flat-top``) read the level's worst path at
 the release run. The three settings confirm the cause given above: each new
 partition layout moves the top's placement and repair, and the shares of
 pins with room follow. The row stays open with these three attempts.
+
+Budget model at the top (fourth attempt, not kept)
+--------------------------------------------------
+
+The record above ends on the cause: the top is closed against the
+partition's real timing views, so it takes whatever room the real paths
+leave. The fourth attempt closed the top against the budgets themselves. A
+budget model of the partition was written from each corner's timing view,
+with every port arc set from the budget in the partition's written SDC,
+counted from the reference register's clock arrival at that corner (237 ps
+at SS, 143 ps at FF): an input's setup arc is the period less the setup
+uncertainty, the reference arrival and the input budget, its hold arc the
+reference arrival plus the minimum less the hold uncertainty, and an
+output's delay is the reference arrival plus the period less the
+uncertainty and the output budget (the minimum at FF). The top's layout
+stages read the model, with the top's 5% derates taken off its arcs, while
+sign-off and the checks kept the real views. The probe lives on the local
+branch ``probe-budget-model`` (c2e5801), and each step below rebuilt the
+top from its floorplan on the release 1.2 layout.
+
+* Against the budgets as released, the top's partition outputs to the
+  device pins missed by up to 11.5 ps (``dev_grant_rec``, 466 endpoints):
+  the top padded them with hold buffers because the budgets promised no
+  minimum delay at the outputs, while the real partition holds every
+  output 42 to 117 ps past its reference at FF.
+* With the output minimums at -30 ps (the spine outputs at -50 ps, BIST
+  outputs 370 ps, the reset 370 ps, spine inputs 250 ps and device input
+  minimums at -50 ps, each inside what the real views allow with 7 ps or
+  more to spare), the outputs closed, but the device valids missed by
+  17.0 ps after detailed routing. Their budget of 410 ps lets the top take
+  the 340 ps device budget, the input buffer and nothing more, and the
+  model counts the 5% derates on the top's reference (late) and the
+  partition's clock pin (early), 32 ps together, which the flat budget
+  check counts from the mean and leaves out. The partition cannot give
+  more, because the same valids make its root clock gate's enable.
+* Taking the model's insertion delay from the reference register's arrival
+  lined the partitions' mean arrival up with the top's registers (partition
+  pins at 228 to 241 ps for a top mean of 477 ps), which is what the budgets
+  count from, but the tree still put the partitions about 25 ps early
+  after routing.
+* Each new partition and each model moved the top's placement, and the
+  host BIRsp valids into ``u_birsp_route``'s entry clock gates, +21 ps or
+  more in release 1.2, missed by 13 to 31 ps.
+
+The attempt shows that the partition's budgets, measured against the mean
+arrival, leave no room for the top's own derates on the device valids, so
+the two levels' budgets cannot both hold under the derates as long as the
+root gate's enable takes those valids in the same cycle. None of it went
+into the flow. A spine input minimum of 10 ps, which the routed top leaves
+room for (19.5 ps or more past the mean at FF), was committed on its own
+(bfdde1e) and taken back (bf7c95a), because the sign-off command's
+constraint check accepts no input minimum above 0 ps at a port::
+
+    FAIL  sdc          27 of 29 items passed, 89 s
+            fail input_delay/func: birsp_data[0], birsp_data[10], birsp_data[11] and 276 more:
+            [0.01, 0.23] ns as written at SS (min at most 0, max at least 0.2)

@@ -153,3 +153,69 @@ The row ``fch_port_groute_overflow`` stays at 5 edges. The keep-out is the
 first change that takes the pin edge and the band's middle to zero, and
 what stands between it and a layout that closes is the root gate enable's
 sensitivity to placement, which no attempt has addressed.
+
+Attempts after release 1.2
+--------------------------
+
+Each probe below changed one thing against commit 4c1b79a and rebuilt the
+partition from the stage it touches, in a copy of a build that repeats the
+release 1.2 layout exactly (6 edges, then 5 after repair). All ran at four
+threads through the ECO stage; none of them was signed off.
+
+We first counted what the repair puts next to the spine pin edge. In the
+first 2.3 um of rows between x 44 and 62 um the cells fill 100% of the
+rows after the global-route repair: 72 hold buffers, 68 output buffers and
+18 input buffers. Of the partition's 2,545 hold buffers, 347 pad an input
+port, and 157 of them pad ``req_hdr``. The partition pads those inputs
+because its minimum input delay on the spine side was 0 ps, while the
+routed top (``make budgets-top`` on release 1.2) holds every spine input at
+least 19.5 ps past the partition's mean clock arrival at FF.
+
+===============================  =====  ========  ========  ========  ========  ========
+probe                            first  repaired  groute    route     ECO       route hold
+                                                  WNS (ps)  WNS (ps)  WNS (ps)  FF (ps)
+===============================  =====  ========  ========  ========  ========  ========
+release 1.2 rebuilt              6      5         +2.4      +6.1      +6.1      +9.0
+route without timing weights     1      3         +3.3      +6.1      +6.1      +8.6
+the same, routability placement  8      4         -32.8     not run   not run   not run
+the same, four-row keep-out      1      1         -15.3     -12.2     +1.0      +9.7
+spine minimum +10 ps             3      1         -7.7      +5.6      +5.6      +8.6
+the same, unweighted route       2      1         -12.1     +0.4      +0.4      +10.1
+the same, band at 90%            0      1         +2.6      +6.2      +6.2      +7.6
+the same, band at 95%            0      2         -4.6      +7.9      +7.9      +9.3
+band at 90%, unweighted route    1      1         +2.6      +8.7      +8.7      +6.5
+band at 90%, delay cells         1      0         -11.7     -8.2      +5.3      +6.8
+spine minimum, delay cells       3      2         -24.5     -15.8     +0.1      +9.5
+band 90%, delay cells, min 0     0      2         -17.8     -13.5     +8.0      +9.6
+the same, unweighted route       0      2         -26.2     -17.9     -25.5     +6.3
+the same, band at 85%            0      2         -29.4     -6.3      +0.8      +10.0
+the same, four-row keep-out      0      0         -29.7     -14.6     -2.4      +8.1
+the same, two-row keep-out       0      0         -20.7     -19.5     +3.8      +9.2
+===============================  =====  ========  ========  ========  ========  ========
+
+"Band at 90%" is the blockage and the held root gate of the earlier
+attempts (a003dcb, 21be624, 96a618a); "delay cells" frees the kit's HB1xp67
+to HB4xp67 for hold repair alone; "unweighted" routes the first global
+route with ``-critical_nets_percentage 0``. The global-route and route
+misses are the root gate enable again (``dev_bisnp_valid`` and
+``dev_cpl_valid[1]`` to ``u_root_gate.u_icg/ENA``), which the ECO stage mends in
+every kept probe.
+
+* Routing without timing weights helps the first route (6 to 1 edges) but
+  not the repaired one, and the repair's own cells at the pin edge bring
+  the edges back. A second full route after the repair left 4.
+* The spine inputs' minimum of +10 ps takes the ``req_hdr`` hold buffers
+  from 157 to 35 and clears the pin edge in the first route. With the
+  band held at 90% the first route has no edge left, and with the delay
+  cells, which pad hold in fewer cells, the repaired route has none either.
+  The sign-off command's constraint check refuses an input minimum above
+  0 ps, though, so that minimum was taken back (bf7c95a), and the same set
+  without it leaves two edges at the pin edge (x 54 to 59 um, y 0 to 4 um).
+* Keeping the first rows along the pin edge free of cells clears those
+  two. Four rows left -2.4 ps after the ECO stage; two rows (0.54 um) end
+  with no edge over the adjusted capacity in either route, and the ECO
+  stage mends the three scan inputs that miss after detailed routing
+  (``scan_in[10]`` into the tracker, -19.5 ps). The band at 90%, the held
+  root gate, the delay cells and the two rows went into the flow (commits
+  c6ca163, 212b28e and fb4f3bd), and the release 1.3 run repeats the last
+  row.

@@ -112,3 +112,14 @@ top layout: the partition's flow took 485 s, the top's 1,174 s, the bench
 checks 757 and 1,722 s, and the early checks 196 and 327 s. Its top global
 route met setup (``slack-top-groute``: WNS 0, the figure that the stage's
 report gives for a met setup), as in the release run.
+
+A trial from a clean clone of commit fb4f3bd with an empty HOME, the first
+with the delay cells, the tree rule on the root and the partition's band
+blockage and pin-edge rows, gave ``36 passed, 1 failed in 1563 s``. The
+failure was the top's equivalence fault run (no answer in 651 s on its
+faulted gate, "Equivalence"), which c862f4e moved to an output buffer. A
+trial from a clean clone of c862f4e gave ``37 passed, 0 failed in 1156 s``,
+19.3 minutes, beside the release 1.3 run's top sign-off. The layouts are
+faster with fewer cells: in the release 1.3 run the partition's layout took
+174 s and the top's 362 s to views, against 352 s and 1,225 s in release
+1.2.

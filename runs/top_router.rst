@@ -330,3 +330,65 @@ of 1,749 at y = 141.6 um) and the return paths of the outer thirds. The
 column is 41.04 um, the one width below 82 um on both the 0.432 um
 placement grid and the 0.57 um gcells; a wider column needs the gcells
 aligned to the partitions in another way, which was not tried.
+
+Attempts after release 1.2
+--------------------------
+
+Each probe changed one thing against commit 4c1b79a and reran the top from
+the stage it touches, at four threads, in a copy of a build that repeats
+release 1.2 exactly (17 edges after the first global route, 13 after the
+repairs, +4.7 ps at global route and +19.5 ps after detailed routing). The
+counts are the first route, the route after the first repair and the final
+one; the slacks are setup at SS and hold at FF.
+
+============================================  ===========  =========  =========  =========  =========
+probe                                         edges        groute     route      route      cells
+                                                           WNS (ps)   WNS (ps)   hold (ps)
+============================================  ===========  =========  =========  =========  =========
+release 1.2 rebuilt                           17, 16, 13   +4.7       +19.5      +7.8       113,523
+first route without timing weights            6, 14, 8     -19.1      +15.2      +7.3       113,867
+the same, weights back for the repairs        6, 22, 21    -6.2       +17.8      +4.0       114,014
+delay cells for hold repair                   23, 21, 21   +5.2       +10.2      +8.3       105,288
+delay cells for hold repair alone             14, 22, 9    +5.7       +15.0      +6.5       105,565
+the same, clock on M2 to M6                   23, 19, 14   +11.3      +17.7      +1.9       102,946
+the same, tree rule on half the levels        7, 11, 17    +0.9       not run    not run    not run
+the same, tree rule on the root alone         2, 5, 7      +2.6       +10.1      +6.5       107,051
+with the partition of 0e54f99                 5, 9, 5      +10.7      +12.6      +8.2       102,240
+with the partition of fb4f3bd (release)       21, 6, 1     +9.6       +29.8      +8.7       103,069
+============================================  ===========  =========  =========  =========  =========
+
+The rows above the last two run on the release 1.2 partition; the last two
+run on partitions of the attempts in "Partition global-route overflow",
+whose views and abstract differ. On the partition of 0e54f99 the same top
+without the tree rule ended with 18 edges.
+
+Global-route-only probes on the release's clock-tree database gave 22, 25
+and 24 edges with the south hosts' BIRsp chains (1,490 nets) held to M6-M7,
+M5-M7 and M4-M7 against 17 in release 1.2, and 3,455 with every return bus on
+M6-M7, because the column's M7 is far too small for them.
+
+* The west column held 14,600 hold buffers, nearly all on the request
+  header inputs: each ``host_req_hdr`` bit waits at FF for the 5% derates
+  on its reference's early arrival and its capturing flop's late one (44 ps)
+  plus 8 ps of uncertainty, which four or five BUFx2 and BUFx4 pad. The
+  kit's delay cells give about twice a buffer's delay for their area, and
+  with them the top has 8,000 fewer cells. Freed for every repair they
+  slow setup paths too, so they are freed for hold repair alone.
+* The strap-row class was the clock trunks: with the partitions over a
+  quarter of the core the tree builder puts its double-spacing rule on
+  every level, and a trunk along an M6 strap row took the last M4 track.
+  With the rule on the root alone the class went.
+* The west-edge class stays, down to one edge in the release 1.3 layout
+  (x 0.6 um, y 124.8 um, 28 tracks used against 27). Its nets are the
+  south hosts' BISnp data outputs, BIRsp data inputs and credit outputs,
+  whose repeater chains run up the column next to the pins, and the cut at
+  y 125 um carries them all.
+  The guides show 36 to 50 tracks a gcell within 10 um of the pins against
+  15 to 20 at x 25 to 40 um, so the column has room that the pattern routes
+  do not use, and the router stops once no gcell is short of real tracks.
+* A probe on the release 1.3 layout kept a 2.28 um strip beside the
+  end caps (x 0.97 to 3.25 um, y 60 to 140 um) free of cells, so that the
+  chains' repeaters stand further in. Its first global route had no edge
+  over the adjusted capacity, but the repairs put 16 and then 12 back, with
+  +30.3 ps at SS and +6.0 ps at FF after detailed routing, so it was not
+  kept.
