@@ -14,7 +14,7 @@ Ordering and replay rules.
 
 A status names the run that covers the case on the released design and
 what it gave. The release run is ``make signoff`` from a clean clone of
-commit dbb9efe ("Release 1.2 sign-off run"). Bench runs are the sign-off
+commit fb4f3bd ("Release 1.3 sign-off run"). Bench runs are the sign-off
 command's bench check, both benches with twelve runs each, which passed
 in both sign-off runs of the release run (15 of 15 items at each level).
 Their figures come from "Bench runs behind the review table" (commit
@@ -199,10 +199,10 @@ on the released design.
        the split is 2.0% top and 0.4% partition.
      - Trial IR run on the first floorplan, then the sign-off IR check at
        both levels.
-     - passed: partition 0.35% against 0.4%; top 0.95% on VDD and 0.93%
+     - passed: partition 0.28% against 0.4%; top 0.89% on VDD and 0.92%
        on VSS against 2.0%, fed at 576 points a rail on the M9 straps under
        the bumps; both levels added at 1.25 times full-load power
-       1.68% on VDD and 1.70% on VSS against 3% (``make ir-scaled``); all in the release run
+       1.48% on VDD and 1.66% on VSS against 3% (``make ir-scaled``); all in the release run
        ("Maribor-FCH power and IR drop")
    * - R14
      - At the west ends of partitions 0 and 4 about 2,560 spine signals are
@@ -215,8 +215,8 @@ on the released design.
        2,500 usable tracks, so the global route decides.
      - Top global route on the trial floorplan with no overflow, recorded
        in the run records.
-     - open: no gcell edge is short of tracks, and 13 edges stay over the
-       router's adjusted capacity after repair (top route 17 in the release
+     - open: no gcell edge is short of tracks, and 1 edge stays over the
+       router's adjusted capacity after repair (top route 18 in the release
        run, "Top router findings"). The router's own check ends with no
        marker after detailed routing and after fill, and the sign-off
        routing and DRC checks pass in the release run
@@ -359,9 +359,9 @@ on the released design.
        gcell edges and missed setup by 170 ps. The skid places moved next
        to the partitions, where the stages have room.
      - Top route 5 and later.
-     - passed: top route 17 (release run) meets setup after detailed
-       routing (+19.5 ps at SS, +7.8 ps hold at FF), with 17 gcell edges
-       over after the first global route and 13 after repair, against 12,433
+     - passed: top route 18 (release run) meets setup after detailed
+       routing (+29.8 ps at SS, +8.7 ps hold at FF), with 21 gcell edges
+       over after the first global route and 1 after repair, against 12,433
        on top route 4 (see R14)
    * - Q9
      - The change's area and scan figures are not stated, and the
@@ -373,9 +373,10 @@ on the released design.
      - Plan; ``make budgets-top``.
      - open: the budgets are set from the shares of top routes 11 and 13
        plus 30 ps (plan, Port budgets) and the partition is signed off
-       against them in the release run, but 446 pins of the released top
-       take more than their budget (``make budgets-top`` in the release
-       run, by up to 16.0 ps on setup and 23.0 ps on hold), while every
-       crossing path keeps positive slack flat. A third setting tried on a
-       probe left 4 pins over but cost the top its margin
-       ("Partition port budgets measured on the routed top")
+       against them in the release run, but 54 pins of the released top
+       take more than their hold budget (``make budgets-top`` in the
+       release run, by up to 0.9 ps, none on setup), while every crossing
+       path keeps positive slack flat. A third setting tried on a probe
+       left 4 pins over but cost the top its margin, and a budget model at
+       the top missed the device valids by 17 ps ("Partition port budgets
+       measured on the routed top")

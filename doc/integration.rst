@@ -78,15 +78,14 @@ The block is timed with 25 ps setup and 8 ps hold uncertainty, which must
 cover the chip's jitter and the skew between the block and its neighbours.
 
 The budgets at the block's pins count from the mean clock arrival at its
-registers, which is 488.4 ps after ``clk`` at SS over the top's own
+registers, which is 441.5 ps after ``clk`` at SS over the top's own
 13,535 registers on the released layout (own checks of the release run,
-"Release 1.2 sign-off run"). The budgets therefore hold the block's own
+"Release 1.3 sign-off run"). The budgets therefore hold the block's own
 insertion delay, and so do its timing views. Note that the partitions'
-registers arrive 9 to 17 ps earlier than the top's own. Counted from the
-mean of all 62,191 registers, as a flat timing of the chip would count
-them, the top's worst path (``u_credit_merge`` to ``host_crd_other[55]``)
-keeps +4.1 ps at SS, against +16.9 ps counted from the top's own
-registers.
+registers arrive within 7 ps of the top's own (means of 435.0 to 448.6 ps).
+Counted from the mean of all 62,191 registers, as a flat timing of the chip
+would count them, the top's worst path keeps +20.4 ps at SS, against
++25.7 ps on the partitions' views.
 
 ==========================================  ========  =================================================
 pins                                        budget    for the neighbour
@@ -418,7 +417,7 @@ of the top is mirrored, so every device edge faces the die's outer edge.
   partition, and the top ORs the read data, which is 0 unless a partition
   answers.
 * Its clock pin is balanced with the spine registers to within 50 ps
-  (33.5 to 41.9 ps at SS on the released layout, own checks of the release
+  (24.1 to 35.0 ps at SS on the released layout, own checks of the release
   run).
 * Its scan pins connect straight to the die's outer edge.
 
@@ -490,11 +489,10 @@ arrival is the minimum input delay for hold.
 
 The top's own budgets stay 425 ps at the west edge and 340 ps at the device
 edge. The partition is signed off against these budgets (release run).
-On the released top, 446 partition pins take more than their budget
-(``make budgets-top``), by up to 16.0 ps on setup (``bist_done``) and
-23.0 ps on hold (``bist_fail``), while every path across a partition
-boundary keeps positive slack flat (+25.8 ps setup at SS, +15.7 ps hold at
-FF). The top is closed against the partition's timing views, so the
+On the released top, 54 partition pins take more than their hold budget
+(``make budgets-top``), by up to 0.9 ps (``bist_fail``), and none more than
+its setup budget, while every path across a partition boundary keeps
+positive slack flat (+35.1 ps setup at SS, +20.4 ps hold at FF). The top is closed against the partition's timing views, so the
 budgets are a contract that the released top does not keep everywhere,
 and an integrator who places the partition elsewhere should time it
 against its views.
@@ -551,12 +549,13 @@ What is estimated or open
 
 * Both levels are signed off (release run). The items below are open in
   the project's own terms, each with its figure in the README.
-* The top's global route leaves 13 gcell edges over the router's adjusted
-  capacity after repair and the partition's 5, none short of tracks.
+* The top's global route leaves 1 gcell edge over the router's adjusted
+  capacity after repair, none short of tracks. The partition's leaves
+  none.
   The router's check ends with no marker at either level, after detailed
   routing and after fill, and the sign-off routing and DRC checks pass.
-* 446 partition pins over their budgets on the released top (Partitions
-  inside the top).
+* 54 partition pins over their hold budgets on the released top, by at
+  most 0.9 ps (Partitions inside the top).
 * Each SRAM's 3 mW is an estimate ("Maribor-FCH power and IR drop").
 * No scan capture cycle has been simulated. The chains are traced and
   flushed on the final netlists.

@@ -484,6 +484,16 @@ rows keep this relation.
   over them and between the M5 straps.
 * Over the inner third (46.8 um) the M6 tracks are left to the top. The
   partition keeps its M6 power straps there and routes no signal on M6.
+  With M2 and M4 only for its horizontal wires, the band keeps about 70% of
+  the horizontal tracks of the rest of the core, so global placement holds
+  its cell density at 90% of the target there, and the root clock gate is
+  held in the channel between the macros.
+* The two rows along the spine pin edge (0.54 um) hold no cells, so that
+  the pins' wires turn into the core over free M2 and M4 instead of
+  crossing rows filled with port and hold buffers.
+* Hold repair alone may pad with the kit's delay cells (HB1xp67 to
+  HB4xp67), which give about twice the delay of a buffer of their area, at
+  both levels. Every other repair keeps to buffers.
 
 =====================  =====  ============  ===========================
 edge                   pins   M5 tracks     tracks per pin
@@ -612,6 +622,11 @@ change later than the partition's uncertainty allows gets the same
 treatment: the top's credit and snoop registers are clocked up to 20 ps
 after the partition's mean, so the spine outputs must change no earlier
 than 28 ps after it (-11.5 ps measured on ``crd_valid[0]`` of ``u_port7``).
+The spine inputs keep a minimum of 0 ps, although the routed top holds them
+at least 19.5 ps past the mean at FF (top route 17). A minimum of 10 ps
+would have cut the partition's hold padding on ``req_hdr`` along its spine
+pin edge from 157 cells to 35, but the sign-off command accepts no input
+minimum above 0 ps at a port.
 
 .. list-table::
    :header-rows: 1
@@ -729,14 +744,22 @@ setup and 11.0 ps on hold, 632 pins in all, with the crossing paths at
 +27.2 ps and +23.9 ps flat. Top route 17 (release 1.2) misses by up to
 16.0 ps on setup (``bist_done``, and ``rst_n`` by 9.6 ps) and 23.0 ps on
 hold (``bist_fail``), 446 pins, with the crossing paths at +25.8 ps and
-+15.7 ps flat. A third setting, from routes 13 and 14 plus
++15.7 ps flat. Top route 18 (release 1.3) misses on hold alone, 54 pins by
+at most 0.9 ps (``bist_fail``), with the crossing paths at +35.1 ps and
++20.4 ps flat. A third setting, from routes 13 and 14 plus
 30 ps, cut the misses to four pins on a probe, but the top then moved
 ``dev_birsp_data[18]`` 47 ps over its budget and kept only +0.3 ps of its
 own, so it was not kept. The top is timed against the partition's views,
 which give its real delays, so it spends whatever room a pin leaves and
-the shares move by up to 90 ps from route to route. The budgets will add
-up only when the top is closed against a model of the partition whose
-arcs are its inside budgets. That remains open.
+the shares move by up to 90 ps from route to route. A fourth attempt
+closed the top against a model of the partition whose arcs are its
+budgets. With the output minimums moved to what the real partition holds,
+every group fitted but the device valids, which missed by 17 ps. The model
+counts the top's 5% derates on its reference and on the partition's clock
+pin (32 ps), which the budgets, counted from the mean, leave out, and the
+valids cannot get more inside while they make the root gate's enable in
+the same cycle ("Partition port budgets measured on the routed top"). That
+remains open.
 
 ``req_ready`` comes straight from a flop next to its pin.
 
@@ -750,7 +773,9 @@ register tree, so they are balanced with the registers that drive them. The
 clock is routed on M5 and estimated with ``set_wire_rc -clock -layer M5``.
 The top balances each partition's clock pin against the partition's own
 insertion delay, to keep the skew between the levels within the 50 ps that
-the spine-side budget allows.
+the spine-side budget allows. The top's tree keeps its double-spacing rule
+on the root alone, because on every level its trunks took the last M4
+track along the M6 strap rows of the west column.
 
 The root gate's enable is computed in the same cycle from the input valids.
 It must meet the gate's clock pin, which is ahead of the tree, so it has
@@ -844,14 +869,14 @@ run's power.
 level      workload                  power        sign-off at 1.0     own at 1.25
                                                   (VDD, VSS)          (VDD, VSS)
 =========  ========================  ===========  ==================  ==================
-partition  own testbench, full load  28.0 mW      0.35%, 0.28%        0.44%, 0.41%
-top        ``test=workload``         each copy    0.95%, 0.93%        1.23%, 1.29%
-                                     at 28.0 mW
-sum                                                                   1.68%, 1.70%
+partition  own testbench, full load  27.9 mW      0.27%, 0.28%        0.39%, 0.38%
+top        ``test=workload``         each copy    0.89%, 0.92%        1.10%, 1.28%
+                                     at 27.9 mW
+sum                                                                   1.48%, 1.66%
 =========  ========================  ===========  ==================  ==================
 
 Both sums are within the 3%. The figures come from the release run
-(``make signoff`` at commit dbb9efe, "Release 1.2 sign-off run"): the
+(``make signoff`` at commit fb4f3bd, "Release 1.3 sign-off run"): the
 sign-off IR checks of both levels, read from the command's voltage files,
 and the own analysis at 1.25 times on the two runs' power tables (``make
 ir-scaled``).

@@ -18,10 +18,10 @@ We hold two kinds of figures:
 
 Every figure below names the run that made it and the commit of its
 netlist or layout. The figures are those of the release run (``make
-signoff`` from a clean clone of commit dbb9efe, "Release 1.2 sign-off run"),
+signoff`` from a clean clone of commit fb4f3bd, "Release 1.3 sign-off run"),
 on the final netlists and parasitics that its sign-off runs passed. The
-partition's figures are those of the release 1.0 and 1.1 runs, whose
-partition layout it repeats.
+partition's layout is new in release 1.3 (its band blockage, pin-edge rows
+and delay cells), so its figures differ slightly from earlier releases.
 
 Workloads
 ---------
@@ -78,34 +78,35 @@ SRAM is selected in that window either.
 Netlists behind the figures
 ---------------------------
 
-* Standard-cell power of the three workloads: the partition's final netlist
-  of partition route 11 and the top's final netlist of top route 17, both
-  rebuilt by the release run at commit dbb9efe (``make power`` in that run).
+* Standard-cell power of the three workloads: the partition's and the
+  top's final netlists (top route 18), both built by the release run at
+  commit fb4f3bd (``make power`` in that run).
 * Power behind the IR figures: the release run's two sign-off runs, which
   read the same layouts.
 
-The power table of the release run names its tree as
-``v1.0-31-gdbb9efe``, the description of commit dbb9efe.
+The power table of the release run names its tree as ``fb4f3bd-dirty``,
+because the sign-off runs before it had added their figures to
+``runs/signoff.csv`` in the clone.
 
 Standard-cell power
 -------------------
 
-Release run (``make power`` at commit dbb9efe), typical corner, in mW:
+Release run (``make power`` at commit fb4f3bd), typical corner, in mW:
 
 =================================  ======  =======  =====
 level                              full    partial  idle
 =================================  ======  =======  =====
-one partition, its own testbench   21.14            0.09
-eight partitions, top's runs       139.44  35.41    0.70
-top's own cells                    38.70   12.85    2.69
-whole design                       178.14  48.26    3.39
+one partition, its own testbench   20.94            0.09
+eight partitions, top's runs       138.64  35.25    0.75
+top's own cells                    35.97   12.54    3.03
+whole design                       174.61  47.79    3.78
 =================================  ======  =======  =====
 
 =======  ========================  =======  ======
 ratio    release run               limit    result
 =======  ========================  =======  ======
-idle     1.9% of full load         15%      pass
-partial  27.1% of full load        38%      pass
+idle     2.2% of full load         15%      pass
+partial  27.4% of full load        38%      pass
 =======  ========================  =======  ======
 
 An idle partition takes about 0.1 mW, leakage and the clock up to its root
@@ -114,7 +115,7 @@ its clock gates and the few registers outside them see every clock edge.
 At partial load the top's cells take a third of their full load, since the
 spine, merges and configuration stay clocked for the two busy partitions.
 A partition under its own testbench takes more than in the top's full load
-(21.14 against 17.44 mW for ``u_port0``), because that testbench's headers
+(20.94 against 17.34 mW for ``u_port0``), because that testbench's headers
 toggle more bits per cycle.
 
 Power final 1 (commit edd4a2b, before the request queues and the
@@ -122,7 +123,10 @@ registered host ready) gave 174.35 mW at full load with the same ratios
 (1.9% and 27.1%). Between that layout and release 1.1 the top's own cells
 rose from 35.21 to 39.00 mW at full load and the eight partitions by
 0.3 mW. We did not split the rise by change. Release 1.2's top, with 4,642
-fewer repair cells, takes 38.70 mW.
+fewer repair cells, takes 38.70 mW, and release 1.3's, whose hold padding
+uses delay cells (10,454 fewer instances), 35.97 mW. Its idle share rose
+from 1.9% to 2.2%: the top's idle power went from 2.69 to 3.03 mW while its
+full load fell.
 
 SRAMs
 -----
@@ -137,11 +141,11 @@ only the power behind the IR figures.
 figure                             value      from
 =================================  =========  ==========================
 SRAMs at full load (16 x 3 mW)     48 mW      estimate
-whole design at full load          226.1 mW   release run plus the
+whole design at full load          222.6 mW   release run plus the
                                               SRAMs
-the same at 1.25 times             282.7 mW   release run plus the
+the same at 1.25 times             278.3 mW   release run plus the
                                               SRAMs
-busiest partition with its SRAMs   23.4 mW    release run plus the
+busiest partition with its SRAMs   23.3 mW    release run plus the
                                               SRAMs
 =================================  =========  ==========================
 
@@ -161,19 +165,19 @@ adds each rail's worst drop of the two levels.
 
 The power behind both is the sign-off runs' own, not ``make power``. The
 partition is taken at its own testbench's full load with its two SRAMs,
-28.04 mW in the release run's partition sign-off, and the top's power table
-counts each of its eight copies at those 28.04 mW. Both are above the
-figures of ``make power`` (23.4 mW for the busiest partition with its
+27.91 mW in the release run's partition sign-off, and the top's power table
+counts each of its eight copies at those 27.91 mW. Both are above the
+figures of ``make power`` (23.3 mW for the busiest partition with its
 SRAMs), so the IR figures err high.
 
-Sign-off IR check at the workload's power, in the release 1.2 run (commit
-dbb9efe), read from the command's own voltage files:
+Sign-off IR check at the workload's power, in the release 1.3 run (commit
+fb4f3bd), read from the command's own voltage files:
 
 =========  =================  =================  ======
 level      VDD                VSS                limit
 =========  =================  =================  ======
-partition  0.35% (2.46 mV)    0.28% (1.99 mV)    0.4%
-top        0.95% (6.65 mV)    0.93% (6.48 mV)    2.0%
+partition  0.27% (1.87 mV)    0.28% (1.97 mV)    0.4%
+top        0.89% (6.24 mV)    0.92% (6.45 mV)    2.0%
 =========  =================  =================  ======
 
 Own analysis at 1.25 times full-load power, on the power tables of the
@@ -182,9 +186,9 @@ same two runs (``make ir-scaled`` in the release run):
 =========  =================  =================
 level      VDD                VSS
 =========  =================  =================
-partition  0.443% (3.10 mV)   0.413% (2.89 mV)
-top        1.232% (8.63 mV)   1.286% (9.00 mV)
-sum        1.676% (11.73 mV)  1.700% (11.90 mV)
+partition  0.385% (2.70 mV)   0.375% (2.62 mV)
+top        1.099% (7.69 mV)   1.281% (8.96 mV)
+sum        1.484% (10.38 mV)  1.656% (11.59 mV)
 limit      3.0%               3.0%
 =========  =================  =================
 
