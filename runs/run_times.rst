@@ -123,3 +123,8 @@ trial from a clean clone of c862f4e gave ``37 passed, 0 failed in 1156 s``,
 faster with fewer cells: in the release 1.3 run the partition's layout took
 174 s and the top's 362 s to views, against 352 s and 1,225 s in release
 1.2.
+
+A trial from a clean clone of commit 2fd65d6 with an empty HOME, whose flow
+is that of c862f4e and whose later changes are records, documents and
+``signoff/pending``, gave ``37 passed, 0 failed in 948 s``, 15.8 minutes,
+with nothing else on the machine.
