@@ -168,10 +168,11 @@ to 54 pins over, all on the hold contract of outputs: ``bist_fail`` of
 closed against the partition's views, so these shares will move again with
 the next layout.
 
-The notes on the tool traps were corrected after release 1.2 to ask for a
-partition's timing views written one corner a session. The flow has done so
-since release 1.0: ``views.tcl`` runs once for each corner with that
-corner's libraries alone, from an SDC without the driving cells.
+The sign-off command's help on closing was corrected after release 1.2 to
+ask for each of a partition's timing views to be written with one corner
+loaded. The flow has done so since release 1.0: ``views.tcl`` runs once for
+each corner with that corner's libraries alone, from an SDC without the
+driving cells.
 
 Not checked
 -----------
