@@ -119,7 +119,9 @@ unknown in the 200 cycles after it (``make reset-x-top`` on the released
 netlists in the release run).
 
 ``host_req_ready`` is 0 from the fifth edge after ``rst_n`` falls and rises
-exactly six cycles after ``rst_n`` rises. Every other ready and every valid
+exactly six cycles after ``rst_n`` rises. ``host_birsp_ready`` and
+``fm_req_ready`` fall and rise one cycle earlier: 0 from the fourth edge
+after ``rst_n`` falls, 1 five cycles after it rises. Every other ready and every valid
 output is 0 while the block is in reset, and the block takes no transfer.
 After ``rst_n`` rises, each ready rises one cycle after the logic behind it
 leaves reset. Every partition and every spine stage enters and leaves reset
@@ -136,8 +138,8 @@ block:
   drops a BIRsp whose entry is not open, but an entry reused after the reset
   would be closed by a late answer,
 * devices expect no BIRsp for a BISnp sent before the reset,
-* a completion for a grant made before the reset is dropped by the block and
-  returns no credit.
+* devices send no completion for a grant made before the reset, because it
+  would close a later grant with the same host and tag.
 
 The first access after reset can be offered in the first cycle after
 ``rst_n`` rises. The neighbour holds it, and it is taken at the first edge
@@ -179,7 +181,11 @@ what a host sends. A host that holds at most 32 credits in all can never
 fill its retry FIFO in any partition, so it can never hold that partition's
 lanes for other hosts. With more credits a host can, until its records
 drain. A header whose SPID check failed returns no credit, because its
-host is unknown. ERR_COUNT is the FM's signal to restore such credits.
+host is unknown. ERR_KIND.spid tells the FM that such a credit was lost, but
+not whose or how many, since ERR_COUNT counts every failed header, those
+whose credit returned included. The block cannot return a lost credit: the
+chip restores it with a reset of the block and the link state (see Reset),
+after which hosts restart from their initial credits.
 
 **BISnp.** ``host_bisnp_*`` is valid-only and credited. Every host starts
 with 4 BISnp credits after reset and returns one per cycle at most on
@@ -228,10 +234,14 @@ is stated in "Maribor-FCH interfaces" (Partition behaviour at the ports).
   and holds it until ``devN_bisnp_ready``.
 * The partition keeps up to 16 open. The ready is 0 while all are open or
   while the path to the hosts is full.
-* A BISnp is open from the edge at which it is taken, and from then no grant
-  is made to its line until its BIRsp has passed.
+* A BISnp taken at edge *n* is open from edge *n* + 1, and from then no
+  grant is made to its line until its BIRsp has passed. A grant seen in
+  cycle *m* can therefore be on the line of a BISnp taken at edge *m* - 1
+  ("Maribor-FCH interfaces", Partition behaviour at the ports).
 * A grant that the device has already received and a BISnp that the device
-  sends afterwards on the same line are ordered by the device.
+  sends afterwards on the same line are ordered by the device. A grant seen
+  in the cycle after the edge that takes the BISnp is ordered by the device
+  like one it had already received.
 
 **BIRsp.** The BIRsp reaches the device on ``devN_birsp_*`` with the
 device's own tag restored. It is valid-only, so the device must take it.
@@ -247,7 +257,7 @@ pair on the west edge.
 2. ``fm_req_ready`` stays 0 from the acceptance until the response, so one
    request is in flight at a time.
 3. For a partition register, the top sends the access on the shared
-   configuration bus, and the partition answers two cycles later.
+   configuration bus, and the partition answers a read two cycles later.
 4. The response arrives on ``fm_rsp_*`` within 8 cycles of the acceptance.
    It is valid-only and echoes the sequence number.
 
@@ -260,8 +270,9 @@ of 16. Before the hosts send traffic, the FM writes each partition's ROUTE
 with its DPID, SPID[11:4] and address bits 51:46, and ATTR, CKID and CREDIT
 where they differ. CREDIT is written only while the partition is idle
 (``STATUS.idle``), after its traffic has been stopped and has drained. ROUTE,
-ATTR and CKID can be written under traffic, and apply to headers taken two or
-more cycles after the write.
+ATTR and CKID can be written under traffic, and apply to headers that enter
+the partition two or more cycles after the write reaches it, so a header
+still waiting in the spine can be judged by the new value.
 
 **Errors.** ERR_COUNT saturates and clears on any write. ERR_KIND bits clear
 where a one is written. GRANT_COUNT wraps.
@@ -325,10 +336,11 @@ destroys the retry store, so it runs only on an idle block.
 1. Stop the hosts' traffic to the block and wait for the outstanding
    completions and BIRsps.
 2. Read ``STATUS`` of every partition until ``idle`` is 1.
-3. Raise ``bist_start``. Its rising edge starts every partition, and
-   ``host_req_ready`` is 0 while BIST runs. Pairs already taken wait in the
-   spine, at most three a partition, and enter after the run.
-4. Wait for ``bist_done``. A run lasts 5,120 cycles plus at most 16 after
+3. Raise ``bist_start``. Its rising edge starts every partition.
+   ``host_req_ready`` falls once three pairs wait for a partition, and those
+   pairs enter after the run.
+4. Wait for ``bist_done``, which falls within 8 cycles of the rising edge of
+   ``bist_start`` and shows the previous run's result until then. A run lasts 5,120 cycles plus at most 16 after
    the start (4.37 us).
 5. Read ``bist_fail``, then the top's BIST register for each partition's
    done and fail bits, and BIST_RESULT of a failing partition for its first

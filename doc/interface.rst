@@ -101,8 +101,9 @@ cfg_write      in   1      1 write, 0 read
 cfg_sel        in   3      partition addressed; the others ignore the access
 cfg_addr       in   8      register number
 cfg_wdata      in   32     write data
-cfg_rvalid     out  1      read data valid, exactly two cycles after the
-                           access is seen (cycle n access, cycle n+2 data)
+cfg_rvalid     out  1      read data valid, two cycles after a read is
+                           seen (cycle n read, cycle n+2 data); a write
+                           gets none
 cfg_rdata      out  32     read data, zero when cfg_rvalid is 0
 =============  ===  =====  =====================================================
 
@@ -142,7 +143,8 @@ Partition registers
 -------------------
 
 Every register resets to the value shown. An access to an unlisted number
-reads zero and writes nothing.
+reads zero and writes nothing, and bits outside a register's listed fields
+read zero.
 
 ======  ===========  ====  =========================================  ==========
 number  name         type  fields                                     reset
@@ -160,7 +162,9 @@ number  name         type  fields                                     reset
 0x05    ERR_COUNT    RO    headers that failed a check, saturating    0
                            at 0xFFFFFFFF; any write clears it
 0x06    ERR_KIND     W1C   [0] dpid, [1] spid, [2] addr, [3] snoop,   0
-                           [4] meta, [5] ckid, [6] tc, [7] opcode
+                           [4] meta, [5] ckid, [6] tc, [7] opcode; a
+                           header sets the bit of every check that
+                           it fails
 0x07    GRANT_COUNT  RO    grants issued, wrapping; any write clears  0
 0x08    BIST_RESULT  RO    [8] bank, [7:0] address of the first       0
                            failing word of the last run, [16] valid
@@ -199,7 +203,10 @@ Partition behaviour at the ports
   together are at most ``pool``, and all outstanding grants are at most
   ``TRACKER_DEPTH``.
 * Each accepted BISnp leaves once on ``bisnp_*`` with the rewritten tag,
-  and each BIRsp leaves once on ``dev_birsp_*`` with the device's tag.
+  and each BIRsp leaves once on ``dev_birsp_*`` with the device's tag. A
+  BISnp taken at edge *n* is on ``bisnp_valid`` in cycle *n* + 2 when
+  ``bisnp_ready`` is 1 and none is ahead of it, and a BIRsp taken at edge
+  *n* is on ``dev_birsp_valid`` in cycle *n* + 1.
 * Every ready comes from a flip-flop that ``rst_n`` clears directly. The
   rest of the partition is reset by ``rst_n`` registered once, a cycle
   later. So every ready is 0 in each cycle after an edge at which ``rst_n``
@@ -214,7 +221,8 @@ Partition behaviour at the ports
   registers.
 * A BIRsp whose BISnp entry is not open (after a reset, say) is dropped.
 * ``bist_start`` is accepted only while the port is idle; otherwise
-  ``STATUS.bist_refused`` is set and nothing else changes. While BIST runs
+  ``STATUS.bist_refused`` is set and nothing else changes. A start while
+  BIST runs is refused. While BIST runs
   ``req_ready`` is 0. A run lasts 5,120 cycles plus at most 16, and ends
   with ``bist_done`` set and the retry pointers cleared.
 
@@ -231,7 +239,13 @@ BISnp allocated in the cycle in which a     the BISnp is open first; the
 request on its line is in P2, or earlier    request becomes a record
 BISnp accepted while a grant on its line    the BISnp is accepted and forwarded;
 is already decided                          ordering is the device's
-replay and new request for one credit       the replay is older and goes first
+replay and new request for one credit       a new request taken at the edge
+                                            that takes the completion
+                                            returning the credit, or one cycle
+                                            later, is granted first and the
+                                            record waits for the next return;
+                                            from two cycles later the record
+                                            goes first
 replay and new request of one host          the new request becomes a record
 two rejects into one SRAM bank              both enter the bank's write buffer,
                                             lane 0 first
@@ -301,7 +315,9 @@ scan_out       out  114
 scan_en        in   1
 test_mode      in   1
 bist_start     in   1      level; a rising edge starts BIST in every partition
-bist_done      out  1      every partition done
+bist_done      out  1      every partition done; falls within 8 cycles
+                           of the rising edge of ``bist_start`` and shows
+                           the previous run's result until then
 bist_fail      out  1      any partition failed
 =============  ===  =====  =====================================================
 
@@ -322,9 +338,12 @@ bits       field
 =========  ========================================================
 
 Response (``fm_rsp_data``): [63:62] opcode echoed, [61] error (reserved
-opcode or unlisted top register), [60:58] partition, [47:40] register,
-[39:32] sequence number, [31:0] read data (0 for a write). Other bits are
-0. Each request gets exactly one response, within 8 cycles.
+opcode or unlisted top register), [60:58] and [47:40] echo the request,
+also for the top's registers, [39:32] sequence number, [31:0] read data (0
+for a write). Other bits are 0. Each request gets exactly one response,
+within 8 cycles. A reserved opcode accesses no register, and its response
+carries data 0. A reset drops an FM request that has not been answered,
+without a response.
 
 Top registers: 0x00 ID (RO, 0x46434801), 0x01 BIST (RO, [7:0] done and
 [15:8] fail of each partition).

@@ -215,13 +215,17 @@ the completion frees it. That is about 4 cycles of the partition's own (the
 grant register, the completion's input register and lookup, and the free
 count seen by P2) plus the device's turnaround *L*, counted from the grant
 seen on ``dev_grant_valid`` to its completion offered on ``dev_cpl_valid``.
-Two grants a cycle therefore need 2 x (4 + *L*) entries.
+Two grants a cycle therefore need 2 x (4 + *L*) entries. A full tracker
+turns over in 5 + *L* cycles instead, because its entries are refilled by
+replays: at a full tracker every request becomes a record (rule 4), so each
+freed entry is taken by a replay that the completion wakes (rule 7) and that
+needs its read and P1 before P2.
 
 ==================  ===========================  ============================
 ``TRACKER_DEPTH``   longest *L* at two grants    grants per cycle at *L* = 6
                     a cycle
 ==================  ===========================  ============================
-8                   none (0 would be needed)     0.8
+8                   none (0 would be needed)     0.73
 24 (first plan)     8 cycles                     2
 28 (chosen)         10 cycles                    2
 ==================  ===========================  ============================
@@ -297,9 +301,10 @@ clock gate is forced open while either reset is low. An earlier version
 ANDed each ready with ``rst_n``, which put the top's reset flop into the
 ready's path across the spine and missed setup at the top by 43 ps.
 
-After a reset, completions for grants made before it find no entry and are
-dropped, and no credit returns for them. BIRsps for BISnps accepted before it
-are not defined at the ports. The chip therefore resets the hosts' and
+Devices send no completion for a grant made before a reset, because the
+partition looks completions up by host and tag, so such a completion would
+close a later grant with the same host and tag. BIRsps for BISnps accepted
+before a reset are not defined at the ports. The chip therefore resets the hosts' and
 devices' link state together with the block (see "Maribor-FCH integration
 notes").
 
