@@ -221,15 +221,28 @@ $(ECO_DIR)/checks.rpt: $(PORT_ECO) flow/common/route_checks.py
 
 eco-port: $(ECO_DIR)/eco.rpt $(ECO_DIR)/checks.rpt
 
-# Fault run: a setup miss that signoff/pending does not list must fail the check.
+# Fault runs: the check must fail on a setup miss that no pending row lists;
+# on the routed partition's misses before its ECO, taken as remaining, against
+# a row smaller than them; and on the partition after its ECO against a row
+# whose setup miss is gone.
 ECO_FAULT_DIR = build/eco_fault
-eco-check-fault:
-	@mkdir -p $(ECO_FAULT_DIR)
-	printf 'kind\tcorner\tslack_ps\tendpoint\tstart\nsetup\tslow\t-5.00\tq_reg/D\tp_reg/CLK\n' > $(ECO_FAULT_DIR)/after.tsv
-	cp $(ECO_FAULT_DIR)/after.tsv $(ECO_FAULT_DIR)/before.tsv
-	: > $(ECO_FAULT_DIR)/before_electrical.rpt; : > $(ECO_FAULT_DIR)/after_electrical.rpt; : > $(ECO_FAULT_DIR)/drc.rpt
-	: > $(ECO_FAULT_DIR)/edits.tcl; : > $(ECO_FAULT_DIR)/pending
-	$(call check_fault,$(subst signoff/pending,$(ECO_FAULT_DIR)/pending,$(call eco_check,fault,$(ECO_FAULT_DIR),$(ECO_FAULT_DIR))),eco_check,on a setup miss that no pending row lists,not listed under fault_eco_setup)
+eco-check-fault: $(ECO_DIR)/eco.rpt
+	@mkdir -p $(ECO_FAULT_DIR)/synthetic $(ECO_FAULT_DIR)/routed
+	printf 'kind\tcorner\tslack_ps\tendpoint\tstart\nsetup\tslow\t-5.00\tq_reg/D\tp_reg/CLK\n' > $(ECO_FAULT_DIR)/synthetic/after.tsv
+	cp $(ECO_FAULT_DIR)/synthetic/after.tsv $(ECO_FAULT_DIR)/synthetic/before.tsv
+	cd $(ECO_FAULT_DIR)/synthetic && : > before_electrical.rpt && : > after_electrical.rpt && : > drc.rpt && : > edits.tcl && : > pending
+	$(call check_fault,$(subst signoff/pending,$(ECO_FAULT_DIR)/synthetic/pending,$(call eco_check,fault,$(ECO_FAULT_DIR)/synthetic,$(ECO_FAULT_DIR)/synthetic)),eco_check,on a setup miss that no pending row lists,fault_eco_setup: .* misses and no row)
+	cp $(ECO_DIR)/before.tsv $(ECO_DIR)/before_electrical.rpt $(ECO_FAULT_DIR)/routed/
+	cp $(ECO_DIR)/before.tsv $(ECO_FAULT_DIR)/routed/after.tsv
+	cp $(ECO_DIR)/before_electrical.rpt $(ECO_FAULT_DIR)/routed/after_electrical.rpt
+	cp $(ROUTE_DIR)/drc.rpt $(ECO_FAULT_DIR)/routed/drc.rpt; : > $(ECO_FAULT_DIR)/routed/edits.tcl
+	$(subst signoff/pending,$(ECO_FAULT_DIR)/synthetic/pending,$(call eco_check,$(PORT_DESIGN),$(ECO_FAULT_DIR)/routed,$(ROUTE_DIR))) \
+	  > $(ECO_FAULT_DIR)/routed/measured.rpt || true
+	$(PYTHON) scripts/checks/pending.py smaller --report $(ECO_FAULT_DIR)/routed/measured.rpt \
+	  --key $(PORT_DESIGN)_eco_setup --out $(ECO_FAULT_DIR)/routed/pending
+	$(call check_fault,$(subst signoff/pending,$(ECO_FAULT_DIR)/routed/pending,$(call eco_check,$(PORT_DESIGN),$(ECO_FAULT_DIR)/routed,$(ROUTE_DIR))),eco_check_smaller,on the routed misses against a smaller row,is worse than the row)
+	printf '$(PORT_DESIGN)_eco_setup  [count=1 worst_ps=-1.0]  fault run: a row whose miss is gone\n' > $(ECO_FAULT_DIR)/gone
+	$(call check_fault,$(subst signoff/pending,$(ECO_FAULT_DIR)/gone,$(subst --out $(ECO_DIR)/eco.rpt,--out $(ECO_FAULT_DIR)/eco_gone.rpt,$(call eco_check,$(PORT_DESIGN),$(ECO_DIR),$(ROUTE_DIR)))),eco_check_gone,on a row whose setup miss is gone,a miss that no longer exists)
 
 # FILL, PARASITICS AND FINAL DATABASE
 FINAL_VARS = $(REPAIR_VARS) RCX_RULES FILL_CELLS

@@ -22,15 +22,17 @@ step() {
     fi
 }
 
-# Setup and hold slack of a stage must be met, or listed as open in
-# signoff/pending under LEVEL_STAGE_setup or LEVEL_STAGE_hold. Before the
-# clock tree (placement) the clocks are ideal and hold is repaired only
-# after the tree is built, so hold there is printed and not judged.
+# Setup and hold slack of a stage must be met, or stay within the worst
+# slack that signoff/pending lists under LEVEL_STAGE_setup or
+# LEVEL_STAGE_hold as [worst_ps=VALUE]; a row whose miss is gone fails too.
+# Before the clock tree (placement) the clocks are ideal and hold is repaired
+# only after the tree is built, so hold there is printed and not judged.
+# PENDING and STAGE_REPORT stand in for the list and the report in fault runs.
 stage_slack() {
     local level=$1 stage=$2
     local kinds="setup hold"
     [ "$stage" = place ] && kinds=setup
-    local report=build/$level/$stage/wns.rpt
+    local report=${STAGE_REPORT:-build/$level/$stage/wns.rpt}
     local setup hold status=0
     setup=$(awk '/^wns max/ {print $3}' "$report") || return 1
     hold=$(awk '/^worst slack min/ {print $4}' "$report") || return 1
@@ -38,18 +40,35 @@ stage_slack() {
     echo "$level $stage: setup WNS $setup ps, worst hold $hold ps"
     [ "$kinds" = setup ] && echo "hold not judged at $stage: ideal clocks, hold is repaired after the clock tree"
     for kind in $kinds; do
-        local value=$setup
+        local value=$setup figures=()
         [ $kind = hold ] && value=$hold
-        if awk -v w="$value" 'BEGIN {exit !(w < 0)}'; then
-            if grep -q "^${level}_${stage}_${kind} " signoff/pending; then
-                echo "listed in signoff/pending: $(grep "^${level}_${stage}_${kind} " signoff/pending)"
-            else
-                echo "negative $kind slack not listed in signoff/pending"
-                status=1
-            fi
-        fi
+        awk -v w="$value" 'BEGIN {exit !(w < 0)}' && figures=("worst_ps=$value")
+        python3 scripts/checks/pending.py judge --pending "${PENDING:-signoff/pending}" \
+            --key "${level}_${stage}_${kind}" "${figures[@]}" || status=1
     done
     return $status
+}
+
+# Fault runs of the stage slack check on the released layout's report: a row
+# smaller than a miss must fail, as must a row whose miss is gone. The miss is
+# made by lowering the report's setup WNS below zero.
+stage_slack_fault() {
+    local level=$1 stage=$2 dir=$OUT/fault/slack
+    mkdir -p "$dir"
+    awk '/^wns max/ {$3 = "-2.00"} {print}' "build/$level/$stage/wns.rpt" > "$dir/wns_miss.rpt"
+    printf '%s_%s_setup  [worst_ps=-1.0]  fault run: a row smaller than the miss\n' "$level" "$stage" > "$dir/smaller"
+    printf '%s_%s_setup  [worst_ps=-1.0]  fault run: a row whose miss is gone\n' "$level" "$stage" > "$dir/gone"
+    local failed=0
+    if STAGE_REPORT=$dir/wns_miss.rpt PENDING=$dir/smaller stage_slack "$level" "$stage"; then
+        echo "the stage slack check passed a setup miss of 2.0 ps against a row of 1.0 ps"; failed=1
+    fi
+    if [ "$(awk '/^wns max/ {print ($3 < 0)}' "build/$level/$stage/wns.rpt")" = 1 ]; then
+        echo "the released report misses setup, so the row-gone run is not made"; failed=1
+    elif PENDING=$dir/gone stage_slack "$level" "$stage"; then
+        echo "the stage slack check passed a row whose miss is gone"; failed=1
+    fi
+    [ $failed = 0 ] && echo "the stage slack check failed both: a row smaller than the miss, and a row whose miss is gone"
+    return $failed
 }
 
 # The plan check must fail on a placed partition with one macro turned round.
@@ -114,6 +133,7 @@ top_checks() {
     step checks-top make checks-top
     step checks-faults make checks-faults
     step route-checks-fault make route-checks-fault
+    step budgets make budgets-top budgets-top-fault
 }
 top_rest() {
     step handoff make handoff
@@ -126,6 +146,7 @@ top_rest() {
     step slack-top-groute stage_slack fch_top groute
     step slack-top-route stage_slack fch_top route
     step slack-top-eco stage_slack fch_top eco
+    step slack-top-fault stage_slack_fault fch_top eco
     step plan-top python3 scripts/check_plan.py fch_top build/fch_top/place/fch_top.def "${TOP_PLAN_ARGS[@]}"
     step sim-top make scan-top reset-x-top bist-top start-top
     step ready-toggle make ready-toggle

@@ -6,6 +6,9 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts" / "checks"))
+import pending  # noqa: E402
+
 KINDS = ("setup", "hold", "slew", "cap", "drc")
 
 
@@ -189,12 +192,6 @@ def check(args):
     before = summary(args.before, args.before_electrical, args.before_drc)
     after = summary(args.after, args.after_electrical, args.after_drc)
     edits = [line for line in args.edits.read_text().splitlines() if line and not line.startswith("#")]
-    pending = {}
-    if args.pending.exists():
-        for line in args.pending.read_text().splitlines():
-            words = line.split()
-            if words:
-                pending[words[0]] = line
 
     def cell(figures):
         count, worst, total = figures
@@ -211,18 +208,24 @@ def check(args):
         lines.append(f"edits applied: {len(edits)}")
     else:
         lines.append("no edits: nothing to fix, the database is the routed one, written unchanged")
-    failed = False
+    # What remains is open only within the figures of the row under
+    # LEVEL_eco_KIND: count, and for setup and hold worst_ps, for slew and
+    # cap worst (the timer's slack in its own unit).
+    failed = opened = False
     for kind in KINDS:
-        if after[kind][0] == 0:
-            continue
-        key = f"{args.level}_eco_{kind}"
-        if key in pending:
-            lines.append(f"{after[kind][0]} {kind} remain, listed in {args.pending}: {pending[key]}")
-        else:
-            lines.append(f"FAIL  {after[kind][0]} {kind} remain, not listed under {key} in {args.pending}")
-            failed = True
+        count, worst, _ = after[kind]
+        measured = {}
+        if count:
+            measured["count"] = count
+            if worst is not None:
+                measured["worst_ps" if kind in ("setup", "hold") else "worst"] = worst
+        state, judged = pending.judge(args.pending, f"{args.level}_eco_{kind}", measured)
+        if state != "pass" or measured:
+            lines += judged
+        failed |= state == "fail"
+        opened |= state == "open"
     if not failed:
-        lines.append("pass")
+        lines.append("open" if opened else "pass")
     text = "\n".join(lines) + "\n"
     sys.stdout.write(text)
     if failed:
@@ -254,7 +257,7 @@ def main():
     planner.add_argument("--edits", required=True, type=Path)
     planner.add_argument("--report", required=True, type=Path)
 
-    checker = commands.add_parser("check", help="fail on violations after the ECO that signoff/pending does not list")
+    checker = commands.add_parser("check", help="fail on violations after the ECO beyond the figures that signoff/pending lists")
     checker.add_argument("--level", required=True)
     for when in ("before", "after"):
         checker.add_argument(f"--{when}", required=True, type=Path)

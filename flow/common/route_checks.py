@@ -4,6 +4,9 @@ import re
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[2] / "scripts" / "checks"))
+import pending  # noqa: E402
+
 
 def lef_layers(path):
     """Default widths of the routing layers and the layers of each via, from a LEF."""
@@ -128,7 +131,7 @@ def main():
     parser.add_argument("--area", nargs=5, action="append", default=[], metavar=("LAYER", "X0", "Y0", "X1", "Y1"),
                         help="a further layer and box that no signal shape may enter; may be repeated")
     parser.add_argument("--out", required=True, type=Path)
-    parser.add_argument("--pending", type=Path, help="open items; router markers pass only while KEY is listed there")
+    parser.add_argument("--pending", type=Path, help="open items; router markers are open only within the row under KEY, [markers=N]")
     parser.add_argument("--key", help="the row of --pending that lists this level's router markers")
     args = parser.parse_args()
     areas = [(layer, tuple(float(value) for value in box)) for layer, *box in args.area]
@@ -161,19 +164,21 @@ def main():
         lines.append(f"signal shapes on {layer} within {' '.join(f'{value:g}' for value in box)}: {len(inside)}")
         lines += [f"  {net} {left:.3f} {bottom:.3f} {right:.3f} {top:.3f}" for net, left, bottom, right, top in inside[:50]]
     report = "\n".join(lines) + "\n"
-    listed = ""
-    if markers and args.pending and args.key:
-        rows = [line for line in args.pending.read_text().splitlines() if line.split()[:1] == [args.key]]
-        listed = rows[0] if rows else ""
-        if listed:
-            report += f"markers listed in {args.pending}: {listed}\n"
+    # Markers are open only within the row under the key, [markers=N].
+    state = "pass" if not markers else "fail"
+    if args.pending and args.key:
+        state, judged = pending.judge(args.pending, args.key, {"markers": markers} if markers else {})
+        if state != "pass":
+            report += "\n".join(judged) + "\n"
+    elif markers:
+        report += "FAIL  router markers, and no pending list to judge them by\n"
     sys.stdout.write(report)
     empty = [layer for layer, shapes in by_layer.items() if not shapes]
     for layer in empty:
         sys.stdout.write(f"no signal shape on {layer} was found, so the reading is suspect\n")
     if failed:
         sys.stdout.write(f"FAIL  {failed} signal shapes inside the areas kept from the top's wires\n")
-    if (markers and not listed) or failed or empty:
+    if state == "fail" or failed or empty:
         sys.exit(1)
     args.out.write_text(report)
 

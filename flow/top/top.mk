@@ -309,9 +309,21 @@ $(TOP_ROUTE_DIR)/checks.rpt: $(TOP_ROUTE_DIR)/$(TOP_DESIGN).odb flow/common/rout
 
 # Fault run: M6 over each whole partition, the third that the top may use included.
 top_m6_outlines = $(shell python3 -c 'import json, sys; print(" ".join(f"--area M6 {x:.3f} {y:.3f} {x + w:.3f} {y + h:.3f}" for part in json.load(open(sys.argv[1]))["partitions"].values() for (x, y), (w, h) in [(part["origin"], part["size"])]))' $(TOP_FLOORPLAN_DIR)/plan.json)
+# Then the routed top against a row of one marker: with two markers added to
+# its router report the row is smaller than the miss, and with its own report
+# the row lists a miss that is gone.
+top_route_check_fault = python3 flow/common/route_checks.py --def $(TOP_FINAL_DIR)/$(TOP_DESIGN).def --lef $(TECH_LEF) \
+  --drc $(1) $(top_checked_areas) --out $(CHECK_FAULT_DIR)/route_checks_out.rpt \
+  --pending $(CHECK_FAULT_DIR)/route_pending --key $(TOP_DESIGN)_route_drc
 route-checks-fault: $(TOP_FINAL_DIR)/checks.rpt
 	$(call check_fault,python3 flow/common/route_checks.py --def $(TOP_FINAL_DIR)/$(TOP_DESIGN).def --lef $(TECH_LEF) \
 	  --drc $(TOP_FINAL_DIR)/drc.rpt $(top_m6_outlines) --out $(CHECK_FAULT_DIR)/route_checks_out.rpt,route_checks,with M6 closed over whole partitions,FAIL  )
+	printf '$(TOP_DESIGN)_route_drc  [markers=1]  fault run: a row of one marker\n' > $(CHECK_FAULT_DIR)/route_pending
+	{ cat $(TOP_FINAL_DIR)/drc.rpt; for net in a b; do \
+	  printf 'violation type: Short\n\tsrcs: net:fault_%s net:fault_%s_1\n\tbbox = ( 1, 1 ) - ( 2, 2 ) on Layer M3\n' $$net $$net; \
+	  done; } > $(CHECK_FAULT_DIR)/route_drc_two.rpt
+	$(call check_fault,$(call top_route_check_fault,$(CHECK_FAULT_DIR)/route_drc_two.rpt),route_checks_smaller,with two more markers than its row of one,is worse than the row)
+	$(call check_fault,$(call top_route_check_fault,$(TOP_FINAL_DIR)/drc.rpt),route_checks_gone,on a row of one marker where none remains,a miss that no longer exists)
 
 route-top: $(TOP_ROUTE_DIR)/checks.rpt
 

@@ -4,6 +4,8 @@ import fnmatch
 import re
 import sys
 
+import pending
+
 GROUPS = [
     ("req_ready", "output", ["req_ready"]),
     ("rst_n", "input", ["rst_n"]),
@@ -68,7 +70,7 @@ def main():
     parser.add_argument("--hold-uncertainty", type=float, default=8.0)
     parser.add_argument("--partition-sdc", required=True, help="the partition's SDC as written by its final stage")
     parser.add_argument("--tighten", type=float, default=0.0, help="ps taken off every budget, for the fault run")
-    parser.add_argument("--pending", help="list of open items, a key and its figure a line")
+    parser.add_argument("--pending", help="list of open items, a row each: KEY [name=value ...] reason")
     parser.add_argument("--key", help="the key under which misses stand as open")
     args = parser.parse_args()
     budgets = read_budgets(args.partition_sdc)
@@ -80,6 +82,7 @@ def main():
     least = {}
     limit = {}
     misses = []
+    over = {"setup": [], "hold": []}
     for instance, name, direction, arrival, slack, period in read(args.setup):
         label = group_of(name, direction)
         if label is None:
@@ -94,6 +97,7 @@ def main():
         left = budget - args.tighten - need
         if left < 0:
             misses.append(f"setup {instance}/{name} takes {need:.1f} ps outside against {budget - args.tighten:.1f}")
+            over["setup"].append(left)
         key = (label, "max")
         if key not in least or left < least[key]:
             least[key], limit[key] = left, budget - args.tighten
@@ -114,6 +118,7 @@ def main():
         left = need - earliest
         if left < 0:
             misses.append(f"hold {instance}/{name} gives {need:.1f} ps against {earliest:.1f}")
+            over["hold"].append(left)
         key = (label, "min")
         if key not in least or left < least[key]:
             least[key], limit[key] = left, earliest
@@ -134,19 +139,27 @@ def main():
         print(f"{row[0]:<15} {row[1]:>13} {row[2]:>7} {row[3]:>6} {row[4]:<30} {row[5]:>12} {row[6]:>8} {row[7]:>6} {row[8]:<30}")
     print("Outside shares count from each copy's reference register. An input's hold figure is its earliest arrival, "
           "an output's the latest minimum delay that the top allows; left is the room to the partition's budget.")
-    if misses:
-        for miss in misses[:20]:
-            print(f"miss  {miss}")
-        text = f"{len(misses)} partition pins take more than their budgets on the routed top"
-        listed = None
-        if args.pending and args.key:
-            with open(args.pending) as pending:
-                listed = next((line.strip() for line in pending if line.split(maxsplit=1)[:1] == [args.key]), None)
-        if listed:
-            print(f"open  {text}, listed in {args.pending}: {listed}")
-            return
-        sys.exit(f"FAIL  {text}")
-    print("every partition pin is within its budgets on the routed top")
+    for miss in misses[:20]:
+        print(f"miss  {miss}")
+    for kind, lefts in over.items():
+        if lefts:
+            print(f"{len(lefts)} partition pins take more than their {kind} budgets on the routed top, "
+                  f"worst by {-min(lefts):.1f} ps")
+        else:
+            print(f"every partition pin is within its {kind} budgets on the routed top")
+
+    # A miss is open only within the figures of the row under the key.
+    measured = {}
+    for kind, lefts in over.items():
+        if lefts:
+            measured[f"{kind}_pins"] = len(lefts)
+            measured[f"{kind}_worst_ps"] = min(lefts)
+    key = args.key or "port_budgets"
+    state, lines = pending.judge(args.pending or "", key, measured)
+    print("\n".join(lines))
+    if state == "fail":
+        sys.exit(f"FAIL  partition pins take more than their budgets, beyond what {args.pending or 'the open items'} lists")
+    print(f"budgets: {state.upper()}")
 
 
 if __name__ == "__main__":

@@ -7,7 +7,8 @@ CHECK_FAULT_DIR  = $(CHECKS_DIR)/faults
 .PHONY: checks checks-port checks-top checks-faults check-estimate-top \
         check-vt-port check-gating-port check-floorplan-port check-clock-port \
         check-vt-top check-gating-top check-floorplan-top check-clock-top check-flat-top \
-        check-vt-fault check-gating-fault check-floorplan-fault check-clock-fault check-flat-fault
+        check-vt-fault check-gating-fault check-floorplan-fault check-clock-fault check-flat-fault \
+        check-flat-pending-fault
 
 checks: checks-port checks-top checks-faults
 
@@ -15,7 +16,8 @@ checks-port: check-vt-port check-gating-port check-floorplan-port check-clock-po
 
 checks-top: check-vt-top check-gating-top check-floorplan-top check-clock-top check-flat-top
 
-checks-faults: check-vt-fault check-gating-fault check-floorplan-fault check-clock-fault check-flat-fault
+checks-faults: check-vt-fault check-gating-fault check-floorplan-fault check-clock-fault check-flat-fault \
+               check-flat-pending-fault
 
 # INPUTS
 # The top's routed database lands in its final folder. Until then the top's
@@ -202,9 +204,18 @@ budget_check = $(PYTHON) $(CHECKS)/budgets.py --setup $(CHECK_TOP_DIR)/budgets_s
 budgets-top: $(CHECK_TOP_DIR)/budgets_slow_max.rpt $(CHECK_TOP_DIR)/budgets_fast_min.rpt
 	$(budget_check) --pending signoff/pending --key $(TOP_DESIGN)_port_budgets | tee $(CHECK_TOP_DIR)/budgets.rpt
 
-# Fault run: the same pins against budgets 100 ps tighter must fail.
+# Fault runs: the same pins against budgets 100 ps tighter must fail, since
+# the row lists no setup miss; and the routed top must fail against a row of
+# one pin fewer, and against a row of a miss 0.1 ps smaller, than it measures.
+budget_smaller = $(PYTHON) $(CHECKS)/pending.py smaller --report $(CHECK_TOP_DIR)/budgets.rpt \
+  --key $(TOP_DESIGN)_port_budgets --only $(1) --out $(CHECK_FAULT_DIR)/budgets_pending_$(2)
 budgets-top-fault: budgets-top
-	$(call check_fault,$(budget_check) --tighten 100,budgets,with every budget 100 ps tighter,partition pins take more than their budgets)
+	$(call check_fault,$(budget_check) --tighten 100 --pending signoff/pending --key $(TOP_DESIGN)_port_budgets,budgets,with every budget 100 ps tighter,partition pins take more than their budgets)
+	@mkdir -p $(CHECK_FAULT_DIR)
+	$(call budget_smaller,'*_pins',pins)
+	$(call check_fault,$(budget_check) --pending $(CHECK_FAULT_DIR)/budgets_pending_pins --key $(TOP_DESIGN)_port_budgets,budgets_pins,against a row of one pin fewer,pins=.* is worse than the row)
+	$(call budget_smaller,'*_worst_ps',worst)
+	$(call check_fault,$(budget_check) --pending $(CHECK_FAULT_DIR)/budgets_pending_worst --key $(TOP_DESIGN)_port_budgets,budgets_worst,against a row of a smaller miss,worst_ps=.* is worse than the row)
 
 # The partition's clock tree nets are taken out of a copy of its SPEF. The
 # global-routed top serves as the good copy, since it exists from the first run.
@@ -217,6 +228,27 @@ check-flat-fault: $(FAULT_TOP_DIR)/$(TOP_DESIGN).spef
 	$(call flat_session,views,slow,max,$(PORT_CHECK_SPEF),$(FAULT_TOP_DIR),0) > $(CHECK_FAULT_DIR)/views_slow_max.rpt 2>&1
 	$(call check_fault,$(PYTHON) $(CHECKS)/flat_timing.py --setup $(CHECK_FAULT_DIR)/flat_slow_max.rpt \
 	  $(CHECK_FAULT_DIR)/views_slow_max.rpt --partitions $(PARTITIONS),flat_timing,with a partition SPEF that lacks its clock nets,loaded drivers without parasitics)
+
+# Fault runs of the crossing-path verdict against the open items: the routed
+# top against a row of a setup miss that it does not have; and its setup
+# sessions with every slack 100 ps lower against a row of a miss 0.1 ps
+# smaller than that.
+flat_pending_check = $(PYTHON) $(CHECKS)/flat_timing.py --setup $(1) $(2) --partitions $(PARTITIONS) \
+  --pending $(3) --key $(TOP_DESIGN)_flat
+check-flat-pending-fault:
+	@for file in $(CHECK_TOP_DIR)/flat_slow_max.rpt $(CHECK_TOP_DIR)/views_slow_max.rpt; do \
+	  [ -f $$file ] || { echo "FAIL  no $$file: make check-flat-top first"; exit 1; }; done
+	@mkdir -p $(CHECK_FAULT_DIR)
+	printf '$(TOP_DESIGN)_flat_setup  [worst_ps=-0.1]  fault run: a row whose miss is gone\n' > $(CHECK_FAULT_DIR)/flat_pending_gone
+	$(call check_fault,$(call flat_pending_check,$(CHECK_TOP_DIR)/flat_slow_max.rpt,$(CHECK_TOP_DIR)/views_slow_max.rpt,$(CHECK_FAULT_DIR)/flat_pending_gone),flat_pending_gone,against a row whose miss is gone,a miss that no longer exists)
+	$(PYTHON) $(CHECKS)/faults.py slack --by -100 $(CHECK_TOP_DIR)/flat_slow_max.rpt $(CHECK_FAULT_DIR)/flat_slow_max_lower.rpt
+	$(PYTHON) $(CHECKS)/faults.py slack --by -100 $(CHECK_TOP_DIR)/views_slow_max.rpt $(CHECK_FAULT_DIR)/views_slow_max_lower.rpt
+	: > $(CHECK_FAULT_DIR)/flat_pending_none
+	$(call flat_pending_check,$(CHECK_FAULT_DIR)/flat_slow_max_lower.rpt,$(CHECK_FAULT_DIR)/views_slow_max_lower.rpt,$(CHECK_FAULT_DIR)/flat_pending_none) \
+	  > $(CHECK_FAULT_DIR)/flat_pending_measured.rpt || true
+	$(PYTHON) $(CHECKS)/pending.py smaller --report $(CHECK_FAULT_DIR)/flat_pending_measured.rpt \
+	  --key $(TOP_DESIGN)_flat_setup --out $(CHECK_FAULT_DIR)/flat_pending_smaller
+	$(call check_fault,$(call flat_pending_check,$(CHECK_FAULT_DIR)/flat_slow_max_lower.rpt,$(CHECK_FAULT_DIR)/views_slow_max_lower.rpt,$(CHECK_FAULT_DIR)/flat_pending_smaller),flat_pending_smaller,with every setup slack 100 ps lower against a smaller row,worst_ps=.* is worse than the row)
 
 # GLOBAL-ROUTED TOP
 # Wires estimated from the global routes stand in for the top's extraction

@@ -73,6 +73,22 @@ def edit_spef(args):
     print(f"{'dropped' if args.drop else 'scaled'} {matched} nets matching {args.nets}")
 
 
+def shift_slack(args):
+    """Lowers the slack of every path and worst line of a flat timing session by --by ps."""
+    lines, count = [], 0
+    for line in Path(args.input).read_text().splitlines(keepends=True):
+        words = line.split()
+        if words[:1] in (["path"], ["worst"]) and len(words) >= 2:
+            words[1] = f"{float(words[1]) + args.by:.3f}"
+            line = " ".join(words) + "\n"
+            count += 1
+        lines.append(line)
+    if not count:
+        raise SystemExit(f"no path or worst line in {args.input}")
+    Path(args.output).write_text("".join(lines))
+    print(f"moved the slack of {count} lines by {args.by} ps")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -95,6 +111,9 @@ def main():
     command.add_argument("--factor", type=float, default=1.0)
     command.add_argument("--drop", action="store_true")
     command.set_defaults(run=edit_spef)
+    command = commands.add_parser("slack")
+    command.add_argument("--by", type=float, required=True)
+    command.set_defaults(run=shift_slack)
     for sub in commands.choices.values():
         sub.add_argument("input")
         sub.add_argument("output")

@@ -5,6 +5,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+import pending
+
 KINDS = ("top to partition", "partition to top", "partition to partition", "partition through top")
 
 
@@ -44,15 +46,6 @@ def kind_of(start, end, partitions):
     return ("partition through top" if first == last else "partition to partition"), first
 
 
-def open_item(path, key):
-    if not Path(path).is_file():
-        return None
-    for line in Path(path).read_text().splitlines():
-        if line.split(maxsplit=1)[:1] == [key]:
-            return line
-    return None
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--setup", nargs=2, required=True, metavar=("FLAT", "VIEWS"),
@@ -61,8 +54,9 @@ def main():
     parser.add_argument("--shift-hold", nargs=2, metavar=("FLAT", "VIEWS"), help="hold in the shift mode")
     parser.add_argument("--partitions", nargs="+", required=True)
     parser.add_argument("--show", type=int, default=5, help="worst crossing paths listed for each kind")
-    parser.add_argument("--pending", help="list of open items, a key and its figure a line")
-    parser.add_argument("--key", help="negative slack is open where KEY_setup or KEY_hold is listed")
+    parser.add_argument("--pending", help="list of open items, a row each: KEY [name=value ...] reason")
+    parser.add_argument("--key", help="negative slack is open within the worst slack that KEY_SIDE lists, "
+                        "[worst_ps=VALUE]; SIDE is setup, hold or shift_hold")
     args = parser.parse_args()
 
     failures = 0
@@ -126,14 +120,21 @@ def main():
 
         crossing = [path for kind in KINDS for path in found[kind]]
         worst = min(crossing) if crossing else None
-        text = (f"{side}: no negative slack across a partition boundary (worst "
-                f"{worst[0] if worst else float('nan'):.1f} ps, {worst[1] if worst else ''} -> {worst[2] if worst else ''})")
-        listed = open_item(args.pending, f"{args.key}_{side}") if args.pending and args.key else None
-        if worst is not None and worst[0] < 0 and listed:
+        if worst is None:
+            check(False, f"{side}: no crossing path was found")
+            continue
+        where = f"worst {worst[0]:.1f} ps, {worst[1]} -> {worst[2]}"
+        measured = {"worst_ps": worst[0]} if worst[0] < 0 else {}
+        state, lines = pending.judge(args.pending or "", f"{args.key or 'flat'}_{side}", measured)
+        for line in lines:
+            print(line if line.startswith(("FAIL", "open", "note")) else f"      {line}")
+        if state == "open":
             open_items += 1
-            print(f"open  {text}, listed in {args.pending}: {listed}")
+            print(f"open  {side}: negative slack across a partition boundary, within its row ({where})")
+        elif state == "fail":
+            check(False, f"{side}: slack across a partition boundary beyond what {args.pending} lists ({where})")
         else:
-            check(worst is not None and worst[0] >= 0, text)
+            check(True, f"{side}: no negative slack across a partition boundary ({where})")
     print(f"flat timing: {'FAIL' if failures else 'OPEN' if open_items else 'PASS'}")
     return 1 if failures else 0
 
