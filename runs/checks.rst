@@ -185,8 +185,9 @@ The same sessions with the partitions as their timing views give the top's
 own timing for comparison. A driver without parasitics fails the check
 where anything loads it. The check reports the worst path to each endpoint
 among all paths through a partition's pins, and fails on negative slack
-there unless ``signoff/pending`` lists it under ``fch_top_flat_setup`` or
-``fch_top_flat_hold``, as CI treats the stages' own slack.
+there beyond the worst slack that ``signoff/pending`` lists under
+``fch_top_flat_setup`` or ``fch_top_flat_hold``, as CI treats the stages'
+own slack ("Open items judged by their figures").
 
 ================================  ===========  ===========  =====================
 paths                             flat         views        endpoints

@@ -27,8 +27,9 @@ How it works
   and ``-end_incremental``, legalises with every unchanged cell locked,
   destroys the wires of the changed nets and runs ``detailed_route`` with the
   level's own keep-outs (the partition's M6 band, the top's pin-edge strips).
-* ``eco.py check`` fails the stage while a violation of any kind is left and
-  ``signoff/pending`` has no row ``LEVEL_eco_KIND`` for it.
+* ``eco.py check`` fails the stage while a violation of any kind is left
+  beyond the count and worst slack that ``signoff/pending`` lists under
+  ``LEVEL_eco_KIND`` ("Open items judged by their figures").
   ``make eco-check-fault`` shows it failing on one unlisted setup miss.
 
 Top route 3

@@ -73,7 +73,11 @@ take more than their hold budget on the routed top, by at most 0.9 ps
 ## What is open
 
 The routing and timing items stand in `signoff/pending` with their figures
-and causes. None of them is a check of the sign-off command.
+and causes. None of them is a check of the sign-off command. A row that one
+of the project's checks honours states its figures in brackets after the
+key; the check fails on a miss worse than them, of a kind that the row does
+not list, or on a row whose miss is gone ("Open items judged by their
+figures" in runs/).
 
 - Global-route overflow at the top. One gcell edge stays one track over
   the adjusted capacity after repair (x 0.6 um, y 124.8 um, at the west
@@ -86,8 +90,10 @@ and causes. None of them is a check of the sign-off command.
   for the BIRsp chains, routing without timing weights, clock layers M2 to
   M6 and a strip kept free of cells beside the pins did not help.
 - Partition port budgets. On the released top 54 partition pins take more
-  than their hold budget (`make budgets-top`: `bist_fail` of `u_port6` by
-  0.9 ps, `dev_grant_rec` by up to 0.5 ps, `dev_birsp_data` and
+  than their hold budget, and the row `fch_top_port_budgets` states
+  `[hold_pins=54 hold_worst_ps=-0.9]` (`make budgets-top` on a rebuild of
+  0da63d0, the release 1.3 layout: open within the row; `bist_fail` of
+  `u_port6` by 0.9 ps, `dev_grant_rec` by up to 0.5 ps, `dev_birsp_data` and
   `dev_grant_valid` by 0.1 ps), none more than a setup budget (446 pins in
   release 1.2). The top is closed against the partition's timing views, so
   the shares move with each layout; every crossing path keeps positive
@@ -116,7 +122,8 @@ detailed routing, the ECO stage, fill, GDS and views; both levels' hand-off set 
 its fault run (`make handoff`, `make handoff-fault`); equivalence of each
 level's final netlist with its RTL and a fault run of it; the sign-off
 command's early check on each placed DEF; each stage's setup and hold slack
-against `signoff/pending`; the project's floorplan and scan plan check
+against `signoff/pending`; the partition port budgets on the routed top
+(`make budgets-top`); the project's floorplan and scan plan check
 (`scripts/check_plan.py`); the project's own checks (`scripts/checks`: SLVT
 share, clock gating, utilization and channels, clock tree figures, flat
 timing); the netlist simulations (`tb/netlist.mk`: scan flush through every
