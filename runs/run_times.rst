@@ -128,3 +128,9 @@ A trial from a clean clone of commit 2fd65d6 with an empty HOME, whose flow
 is that of c862f4e and whose later changes are records, documents and
 ``signoff/pending``, gave ``37 passed, 0 failed in 948 s``, 15.8 minutes,
 with nothing else on the machine.
+
+A trial from a clean clone of commit b7e547b with an empty HOME, the first
+with the open items judged by their figures, gave ``39 passed, 0 failed in
+1095 s``, 18.3 minutes, with nothing else on the machine. The two new steps
+are the port budgets with their fault runs (27 s) and the stage-slack fault
+runs (``slack-top-fault``); the layout is that of release 1.3.

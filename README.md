@@ -36,9 +36,9 @@ PASS**, the partition with 27 checks passed and the top with 28, and every
 project step passed. The sign-off command's lock check reads N/A in the
 clone, which has no locked limits beside it, and passes at both levels in
 the project's checkout. Later commits change the top's equivalence fault
-run (c862f4e), records, documents, `signoff/pending` and the layout
-pictures, none of the flow, so every figure below belongs to the layout of
-fb4f3bd. CI trials at c862f4e and 2fd65d6 gave 37 passed, 0 failed.
+run (c862f4e), the way the project's own checks judge open items
+(8262d0e), records, documents, `signoff/pending` and the layout pictures,
+none of the flow, so every figure below belongs to the layout of fb4f3bd. The CI trial at b7e547b gave 39 passed, 0 failed.
 
 Signing off both levels does not close everything. The top's global route
 leaves one gcell edge over the adjusted capacity, and 54 partition pins
@@ -134,8 +134,8 @@ copy of the IR feed points that the top's sign-off configuration reads
 (`make sources-top`). Every project check has a fault run that must fail.
 It ends with a line `N passed, N failed`. The partition's checks run
 beside the top's flow, and the top's checks in three groups. A trial from a
-clean clone with an empty HOME at commit 2fd65d6 gave 37 passed, 0 failed
-in 948 s, 16 minutes ("Stage run times", section CI at full size).
+clean clone with an empty HOME at commit b7e547b gave 39 passed, 0 failed
+in 1,095 s, 18 minutes ("Stage run times", section CI at full size).
 
 `make signoff` rebuilds both levels from their sources through the ECO
 stage to GDS and views, runs the sign-off command at both levels (partition
